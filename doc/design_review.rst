@@ -1,0 +1,99 @@
+Design review
+=============
+
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With four threads, slot 0 needs first reads of window 0 (forward) and window 1 (dummy backward) from the single-port read bank, 256 reads in 128 cycles, so a 6,144-bit half-iteration takes about 1,792 cycles.
+     - high
+     - Window-0 values are also written at their index into a register file of ``THREADS x 32 x 8`` bits, and the bank serves only window 1 in slot 0.
+     - ``FIGURE half_iteration_cycles`` in the ``workload`` run (limit 1,700); the RTL assertion that no SRAM gets two accesses in a cycle, in every run.
+   * - R2
+     - The dummy backward recursion of the last window of a slice needs the next slice's LLRs and a-priori values, which no bus carries.
+     - high
+     - Next-iteration initialization at every sub-block edge. Forward metrics cross a slice edge on the load chain and backward metrics on the hard-decision chain.
+     - Bit-exact model and RTL on blocks whose windows straddle every slice edge (``lte_6144``, ``lte_mixed``, ``g3_sizes``); ``model/error_rate.py`` against an undivided max-log-MAP decoder.
+   * - R3
+     - With stations under each neighbour the far-to-far exchange path had five registers, so padding every path to four was impossible and the drain closed one cycle early.
+     - high
+     - No exchange stations. Every path has three registers, the drain count resets to 3 and counts from the last message leaving its slice.
+     - ``FIGURE exchange_latency_cycles`` from the ``drain`` run (limit 6); ``STATUS.late`` checked after every run; flat extracted slack on each exchange path.
+   * - R4
+     - ``u_chan`` could not hold two blocks, so the block load added about 880 cycles between blocks and the sustained rate was 222 to 236 Mb/s.
+     - high
+     - Two regions in ``u_chan``, each loaded in the half-iteration that does not read it; beats bypass staging; the rate is measured from block to block.
+     - ``FIGURE decode_mbps`` in the ``workload`` run (limit 240).
+   * - R5
+     - TBCC with per-pass normalization chose 19% of survivors on biased metrics, and a window of 64 metrics needed 256 stack words.
+     - high
+     - One offset per step, the largest metric of the finished step before; wrap-around Viterbi with 64 survivor bits a step in one stack word.
+     - ``tbcc`` run (40 and 256 bits, and a block near saturation), bit-exact with the model.
+   * - R6
+     - 3G interleavers put up to 72 values in one destination queue, and the exchange port could not stall a sender, so values were lost without a flag.
+     - high
+     - ``xo_ready`` stalls all four slices; queues per source and destination; 3G at one step every two cycles; the drain waits for empty queues.
+     - ``g3_sizes`` run (40, 160, 4,710 and 5,114 bits) bit-exact, with ``STATUS.late`` clear; the RTL assertion that no queue overflows.
+   * - R7
+     - Both 3G lists need 33,254 bits against the 32,768 of ``u_addr``.
+     - medium
+     - 11-bit ``{thread, step}`` indices at 11 a word in ``u_addr`` and the 2-bit slice fields in the top 40 words of ``u_chan``.
+     - Memory-map test of the model for every block size; ``g3_sizes`` run at 5,114 bits.
+   * - R8
+     - With ``rst_n`` low a ring write was executed after the reset, a toggle handshake repeated a command, and ``ring_rst_n`` cleared held data inside the core's capture window.
+     - high
+     - Each reset is synchronized into the other domain and clears request and acknowledge on both sides; held data changes only while the request is low; core-bound accesses fail at once while the core is in reset; ``ring_in_ready`` is low during ring reset.
+     - ``core_reset`` and ``ring_reset`` runs, with ring accesses in the asserting cycle, during the reset and in the first cycle after it.
+   * - R9
+     - The SRAM column fixed the slice height, which left the front end at about 36% utilization in a 3:1 die.
+     - medium
+     - The stacks leave the columns (126 um tall), and each partition's width follows from its own area at 56% at the common height.
+     - ``scripts/check_floorplan.py`` on each placed partition, and the outline computed at RTL freeze.
+   * - R10
+     - With one source point for each bump the top's drop was estimated at 2.2% against a share of 2%.
+     - medium (an estimate)
+     - The limit is shared as 0.5% in a partition and 2.5% at the top, and each bump is given to sign-off as points across its pad.
+     - ``signoff`` ir at each level, with the sources in the top's configuration.
+   * - D1
+     - A decided block waits under ``dec_ready`` back-pressure while the next block's first natural half-iteration writes its decisions over it, because no store held the decided block.
+     - high
+     - ``u_stage1`` becomes the decision buffer and ``u_stage0`` alone stages demapper beats. Iteration control starts a block's first natural half-iteration only when the buffer is empty (``ctl_out_free``).
+     - ``backpressure`` run.
+   * - D2
+     - In 3G mode the crossbar delivers up to one value a cycle to a slice that can write only one every two cycles, and the ``xi_`` port has no ready.
+     - high
+     - Each crossbar output sends at most one value every two cycles in 3G mode, so the backlog stays in the queues that drive ``xo_ready``.
+     - ``g3_sizes`` run bit-exact with ``STATUS.late`` clear; the queue assertion.
+   * - D3
+     - Region B loads at a word a cycle into one slice while that slice reads region A at 0.3 reads a cycle, 1.3 accesses a cycle on a single port.
+     - high
+     - The front end sends ``u_chan`` words to any one slice at most every other cycle, and a slice fetches its LLR words at least two cycles early.
+     - The RTL assertion that no SRAM gets two accesses in a cycle, in the ``workload`` and ``lte_6144`` runs.
+   * - D4
+     - A message needs 8 value bits, an 11-bit index and a 2-bit destination, 21 bits on a 20-bit port.
+     - medium
+     - Exchanged values are saturated to 7 bits at the sender and sign-extended at the receiver, in the model and the RTL alike.
+     - Every turbo run, bit-exact with the model.
+   * - D5
+     - A 40-bit block cut into 16 sub-blocks of 2 or 3 steps starts every interior sub-block from equal metrics, and its first iterations give almost no extrinsic information.
+     - medium
+     - Blocks below 512 bits are one sub-block in thread 0 of slice 0.
+     - ``model/error_rate.py`` for short blocks against an undivided decoder; ``lte_40`` and ``short`` runs.
+   * - S1
+     - The next block's configuration arrives while the running block's first-iteration interleaved half-iteration has yet to start, and would be taken by it.
+     - medium
+     - CFG and TAIL take effect only at a start with ``ctl_first`` high and ``ctl_interleaved`` low.
+     - ``lte_mixed`` run with one iteration per block.
+   * - S2
+     - A size change rewrites the interleaver lists that the running block reads.
+     - medium
+     - The front end writes the lists only when no block runs.
+     - ``lte_mixed`` and ``g3_sizes`` runs.
