@@ -1,0 +1,1231 @@
+// Engine top-level testbench
+
+module tdec_tb;
+
+  // Case table sizes
+  localparam int MAX_BEATS  = 32768;
+  localparam int MAX_WORDS  = 16384;
+  localparam int MAX_BLOCKS = 1024;
+
+  // Ring packet kinds
+  localparam logic [1:0] KIND_IDLE     = 2'd0;
+  localparam logic [1:0] KIND_READ     = 2'd1;
+  localparam logic [1:0] KIND_WRITE    = 2'd2;
+  localparam logic [1:0] KIND_RESPONSE = 2'd3;
+
+  // Response status
+  localparam logic [1:0] DONE          = 2'd0;
+  localparam logic [1:0] CORE_IN_RESET = 2'd1;
+  localparam logic [1:0] NO_REGISTER   = 2'd2;
+
+  // Stations and registers
+  localparam logic [5:0]  STATION_CONTROL = 6'd0;
+  localparam logic [5:0]  STATION_STATUS  = 6'd1;
+  localparam logic [15:0] REG_CTRL   = 16'h0;
+  localparam logic [15:0] REG_DRAIN  = 16'h1;
+  localparam logic [15:0] REG_CLEAR  = 16'h2;
+  localparam logic [15:0] REG_STATUS = 16'h0;
+  localparam logic [15:0] REG_BLOCKS = 16'h1;
+  localparam logic [15:0] REG_FAILS  = 16'h2;
+  localparam logic [15:0] REG_ID     = 16'h3;
+  localparam logic [15:0] REG_HALF   = 16'h4;
+  localparam logic [31:0] ENGINE_ID  = 32'h7DEC_0004;
+
+  // Limits from the reset table and the targets
+  localparam int DM_READY_CYCLES      = 8;
+  localparam int RING_READY_CYCLES    = 4;
+  localparam int RING_RELEASE_CYCLES  = 4;
+  localparam int HALF_ITERATION_LIMIT = 1700;
+  localparam int DECODE_MBPS_MIN      = 240;
+  localparam int EXCHANGE_LATENCY_MAX = 6;
+  localparam real RING_PERIOD_NS      = 10.0;
+
+  // Clocks and resets
+  real  period_ns = 1.25;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  // Start the ring clock at a phase unrelated to the core clock
+  initial begin
+    #3.7;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Design ports
+  logic         dm_valid = 1'b0;
+  logic         dm_ready;
+  logic [127:0] dm_data = '0;
+  logic         dec_valid;
+  logic         dec_ready = 1'b1;
+  logic [63:0]  dec_data;
+  logic         dec_last;
+  logic         dec_crc_ok;
+  logic [3:0]   dec_iter;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_ready;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_ready = 1'b1;
+  logic [31:0]  ring_out_data;
+  logic [4:0]   scan_out;
+
+  tdec_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (5'd0),
+    .scan_out       (scan_out),
+    .dm_valid       (dm_valid),
+    .dm_ready       (dm_ready),
+    .dm_data        (dm_data),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data       (dec_data),
+    .dec_last       (dec_last),
+    .dec_crc_ok     (dec_crc_ok),
+    .dec_iter       (dec_iter),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Run state and error reporting
+  string test_name = "lte_40";
+  string phase = "start";
+  int    error_count = 0;
+  string first_error = "";
+  longint cycle = 0;
+  bit    reset_seen = 1'b0;
+
+  function automatic void report_error(string message);
+    if (error_count == 0) begin
+      first_error = message;
+    end
+    error_count++;
+    if (error_count <= 30) begin
+      $display("[%0t] ERROR %s", $time, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s", $time, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (condition) begin
+      $display("[%0t] ok: %s", $time, message);
+    end else begin
+      report_error(message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s, first: %s", error_count, test_name, first_error);
+    end
+    $finish;
+    #1;
+  endtask
+
+  task automatic abort_run(string message);
+    report_error(message);
+    finish_run();
+  endtask
+
+  // Stop a run that hangs
+  task automatic arm_watchdog(longint cycles);
+    note($sformatf("watchdog set to %0d cycles", cycles));
+    fork
+      begin
+        #(cycles * period_ns);
+        report_error($sformatf("watchdog expired after %0d cycles, phase: %s", cycles, phase));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // Case files
+
+  logic [128:0] beat_file [MAX_BEATS];
+  logic [127:0] beats [MAX_BEATS];
+  logic [72:0]  expected_file [MAX_WORDS];
+  logic [32:0]  manifest [3];
+  logic [63:0]  word_data [MAX_WORDS];
+  logic         word_last [MAX_WORDS];
+  logic         word_crc_ok [MAX_WORDS];
+  logic [3:0]   word_iter [MAX_WORDS];
+  int beat_count;
+  int word_count;
+  int block_count;
+  int block_first_beat [MAX_BLOCKS + 1];
+  int block_first_word [MAX_BLOCKS + 1];
+  int block_code [MAX_BLOCKS];
+  int block_k [MAX_BLOCKS];
+  bit block_has_crc [MAX_BLOCKS];
+  longint block_cycles [MAX_BLOCKS];
+
+  function automatic int ceil_div(int numerator, int denominator);
+    return (numerator + denominator - 1) / denominator;
+  endfunction
+
+  // Steps that slice s holds in a turbo block of k bits
+  function automatic int slice_steps(int k, int s);
+    if (k < 512) begin
+      return (s == 0) ? k : 0;
+    end
+    return ((s + 1) * k) / 4 - (s * k) / 4;
+  endfunction
+
+  function automatic int header_code(logic [127:0] header);
+    return (header[1:0] == 2'd3) ? 0 : int'(header[1:0]);
+  endfunction
+
+  function automatic int header_iterations(logic [127:0] header);
+    return (header[20:17] == 4'd0) ? 1 : int'(header[20:17]);
+  endfunction
+
+  function automatic int header_beats(logic [127:0] header);
+    int code;
+    int k;
+    int region_a;
+    int region_b;
+    code = header_code(header);
+    k = int'(header[14:2]);
+    if (code == 2) begin
+      return 1 + ceil_div(k, 7);
+    end
+    region_a = 0;
+    region_b = 0;
+    for (int s = 0; s < 4; s++) begin
+      region_a += ceil_div(slice_steps(k, s), 10);
+      region_b += ceil_div(slice_steps(k, s), 21);
+    end
+    return 2 + region_a + region_b;
+  endfunction
+
+  // Generous decode time of one block, for watchdogs only
+  function automatic longint header_cycles(logic [127:0] header);
+    int code;
+    int k;
+    int steps;
+    longint half;
+    code = header_code(header);
+    k = int'(header[14:2]);
+    if (code == 2) begin
+      return 18 * k + 1000;
+    end
+    steps = (k < 512) ? k : ceil_div(k, 16);
+    half = (ceil_div(steps, 32) + 1) * 128 * ((code == 1) ? 2 : 1) + 100;
+    return 2 * header_iterations(header) * half + 2 * k + 2 * header_beats(header) + 1000;
+  endfunction
+
+  task automatic load_case(string name);
+    string beats_path;
+    string expected_path;
+    string manifest_path;
+    int beat;
+    int word;
+    beats_path = {"tests/cases/", name, ".beats"};
+    expected_path = {"tests/cases/", name, ".dec"};
+    manifest_path = {"tests/cases/", name, ".manifest"};
+
+    // Read the files and count their lines by the marker bit
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      beat_file[i] = {1'b1, 128'd0};
+    end
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      expected_file[i] = {1'b1, 72'd0};
+    end
+    for (int i = 0; i < 3; i++) begin
+      manifest[i] = {1'b1, 32'd0};
+    end
+    $readmemh(beats_path, beat_file);
+    $readmemh(expected_path, expected_file);
+    $readmemh(manifest_path, manifest);
+    beat_count = 0;
+    while (beat_count < MAX_BEATS && !beat_file[beat_count][128]) begin
+      beats[beat_count] = beat_file[beat_count][127:0];
+      beat_count++;
+    end
+
+    // A line of the expected file is {data, 2'b0, dec_iter, dec_crc_ok, dec_last}
+    word_count = 0;
+    while (word_count < MAX_WORDS && !expected_file[word_count][72]) begin
+      word_data[word_count]   = expected_file[word_count][71:8];
+      word_iter[word_count]   = expected_file[word_count][5:2];
+      word_crc_ok[word_count] = expected_file[word_count][1];
+      word_last[word_count]   = expected_file[word_count][0];
+      word_count++;
+    end
+    if (beat_count == 0 || word_count == 0) begin
+      abort_run($sformatf("case %s: no beats or no expected words read", name));
+    end
+
+    // Split the beats into blocks by their headers
+    block_count = 0;
+    beat = 0;
+    word = 0;
+    while (beat < beat_count) begin
+      if (block_count == MAX_BLOCKS) begin
+        abort_run($sformatf("case %s: more than %0d blocks", name, MAX_BLOCKS));
+      end
+      block_first_beat[block_count] = beat;
+      block_first_word[block_count] = word;
+      block_code[block_count] = header_code(beats[beat]);
+      block_k[block_count] = int'(beats[beat][14:2]);
+      block_has_crc[block_count] = (beats[beat][16:15] == 2'd1) || (beats[beat][16:15] == 2'd2);
+      block_cycles[block_count] = header_cycles(beats[beat]);
+      beat += header_beats(beats[beat]);
+      word += ceil_div(block_k[block_count], 64);
+      block_count++;
+    end
+    block_first_beat[block_count] = beat;
+    block_first_word[block_count] = word;
+
+    // Check that the files agree with the headers
+    if (beat != beat_count) begin
+      abort_run($sformatf("case %s: headers give %0d beats, file has %0d", name, beat, beat_count));
+    end
+    if (word != word_count) begin
+      abort_run($sformatf("case %s: headers give %0d words, file has %0d", name, word, word_count));
+    end
+    if (manifest[0] != 33'(beat_count) || manifest[1] != 33'(word_count) || manifest[2] != 33'(block_count)) begin
+      abort_run($sformatf("case %s: manifest does not match the files", name));
+    end
+    for (int b = 0; b < block_count; b++) begin
+      for (int i = block_first_word[b]; i < block_first_word[b + 1]; i++) begin
+        if (word_last[i] != (i == block_first_word[b + 1] - 1)) begin
+          abort_run($sformatf("case %s: word %0d has a misplaced last flag", name, i));
+        end
+      end
+    end
+    note($sformatf("case %s: %0d blocks, %0d beats, %0d words", name, block_count, beat_count, word_count));
+  endtask
+
+  function automatic longint case_cycles(int first_block, int end_block);
+    longint total = 0;
+    for (int b = first_block; b < end_block; b++) begin
+      total += block_cycles[b];
+    end
+    return total;
+  endfunction
+
+  function automatic string block_label(int b);
+    string code_name;
+    case (block_code[b])
+      0: code_name = "LTE";
+      1: code_name = "3G";
+      default: code_name = "TBCC";
+    endcase
+    return $sformatf("block %0d (%s, k %0d)", b, code_name, block_k[b]);
+  endfunction
+
+  // Blocks with a CRC that the expected output marks as failed
+  function automatic int expected_fails(int first_block, int end_block);
+    int fails = 0;
+    for (int b = first_block; b < end_block; b++) begin
+      if (block_has_crc[b] && !word_crc_ok[block_first_word[b + 1] - 1]) begin
+        fails++;
+      end
+    end
+    return fails;
+  endfunction
+
+  // Demapper stream driver
+
+  bit     feed_enable = 1'b0;
+  int     feed_next = 0;
+  int     feed_end = 0;
+  int     gap_percent = 0;
+  int     beats_taken = 0;
+
+  always @(posedge clk) begin
+    if (dm_valid && dm_ready) begin
+      beats_taken++;
+      feed_next++;
+    end
+    if (!feed_enable) begin
+      dm_valid <= 1'b0;
+    end else if (dm_valid && !dm_ready) begin
+      dm_valid <= 1'b1;
+    end else if (feed_next < feed_end && $urandom_range(99) >= gap_percent) begin
+      dm_valid <= 1'b1;
+      dm_data <= beats[feed_next];
+    end else begin
+      dm_valid <= 1'b0;
+    end
+  end
+
+  // Decoded stream checker
+
+  int     expect_next = 0;
+  int     expect_end = 0;
+  int     expect_block = 0;
+  bit     record_only = 1'b0;
+  int     recorded_mismatches = 0;
+  int     block_mismatches = 0;
+  int     dec_ready_percent = 100;
+  bit     dec_hold = 1'b0;
+  longint last_word_cycles [$];
+  bit     dec_was_held = 1'b0;
+  logic [69:0] dec_held_word;
+
+  task automatic take_word();
+    int index;
+    bit mismatch;
+    index = expect_next;
+    if (index >= expect_end) begin
+      report_error($sformatf("extra word at cycle %0d: data %h last %b", cycle, dec_data, dec_last));
+      return;
+    end
+    while (expect_block < block_count && index >= block_first_word[expect_block + 1]) begin
+      expect_block++;
+    end
+    mismatch = (dec_data !== word_data[index]) || (dec_last !== word_last[index])
+               || (dec_crc_ok !== word_crc_ok[index]) || (dec_iter !== word_iter[index]);
+    if (mismatch) begin
+      block_mismatches++;
+      if (record_only) begin
+        recorded_mismatches++;
+      end
+      if ((!record_only && error_count < 30) || recorded_mismatches == 1) begin
+        $display("[%0t] %0s word %0d (%0d of %0s) at cycle %0d: expected data %h last %b crc_ok %b iter %0d, got data %h last %b crc_ok %b iter %0d",
+                 $time, record_only ? "recorded mismatch," : "ERROR mismatch,", index,
+                 index - block_first_word[expect_block], block_label(expect_block), cycle,
+                 word_data[index], word_last[index], word_crc_ok[index], word_iter[index],
+                 dec_data, dec_last, dec_crc_ok, dec_iter);
+      end
+      if (!record_only) begin
+        if (error_count == 0) begin
+          first_error = $sformatf("word %0d at cycle %0d: expected data %h, got %h", index, cycle, word_data[index], dec_data);
+        end
+        error_count++;
+      end
+    end
+    if (dec_last) begin
+      last_word_cycles.push_back(cycle);
+    end
+    if (index == block_first_word[expect_block + 1] - 1) begin
+      note($sformatf("%s: %0d words, %0d mismatches, iter %0d, crc_ok %b, last word at cycle %0d",
+                     block_label(expect_block), index + 1 - block_first_word[expect_block],
+                     block_mismatches, dec_iter, dec_crc_ok, cycle));
+      block_mismatches = 0;
+    end
+    expect_next++;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // Check the outputs while the core is in reset
+    if (reset_seen && !rst_n) begin
+      if (dm_ready !== 1'b0) begin
+        report_error($sformatf("dm_ready is %b during core reset at cycle %0d", dm_ready, cycle));
+      end
+      if (dec_valid !== 1'b0) begin
+        report_error($sformatf("dec_valid is %b during core reset at cycle %0d", dec_valid, cycle));
+      end
+    end
+
+    // Check that a held word stays valid and steady
+    if (rst_n && dec_was_held && (dec_valid !== 1'b1 || {dec_data, dec_last, dec_crc_ok, dec_iter} !== dec_held_word)) begin
+      report_error($sformatf("dec_ word changed or dropped while dec_ready was low at cycle %0d", cycle));
+    end
+    dec_was_held = reset_seen && rst_n && dec_valid && !dec_ready;
+    dec_held_word = {dec_data, dec_last, dec_crc_ok, dec_iter};
+
+    if (reset_seen && rst_n && dec_valid && dec_ready) begin
+      take_word();
+    end
+
+    dec_ready <= !dec_hold && ($urandom_range(99) < dec_ready_percent);
+  end
+
+  // Register ring driver
+
+  int   ring_ready_percent = 100;
+  logic [31:0] ring_send [$];
+  int   ring_pushed = 0;
+  int   ring_sent = 0;
+  realtime ring_sent_times [$];
+  logic [31:0] ring_received [$];
+  bit   ring_locked = 1'b0;
+  logic [7:0] ring_tag = 8'd0;
+  bit   ring_was_held = 1'b0;
+  logic [31:0] ring_held_flit;
+
+  always @(posedge ring_clk) begin
+
+    // Check the outputs while the ring is in reset
+    if (reset_seen && !ring_rst_n) begin
+      if (ring_in_ready !== 1'b0) begin
+        report_error($sformatf("ring_in_ready is %b during ring reset", ring_in_ready));
+      end
+      if (ring_out_valid !== 1'b0) begin
+        report_error($sformatf("ring_out_valid is %b during ring reset", ring_out_valid));
+      end
+    end
+
+    // Present queued flits in order, each until it is taken
+    if (ring_in_valid && ring_in_ready === 1'b1) begin
+      void'(ring_send.pop_front());
+      ring_sent++;
+      ring_sent_times.push_back($realtime);
+    end
+    if (ring_send.size() > 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_send[0];
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+
+    // Check that a held flit stays valid and steady
+    if (ring_rst_n && ring_was_held && (ring_out_valid !== 1'b1 || ring_out_data !== ring_held_flit)) begin
+      report_error("ring_out flit changed or dropped while ring_out_ready was low");
+    end
+    ring_was_held = reset_seen && ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_held_flit = ring_out_data;
+
+    if (reset_seen && ring_rst_n && ring_out_valid && ring_out_ready) begin
+      ring_received.push_back(ring_out_data);
+    end
+    ring_out_ready <= ($urandom_range(99) < ring_ready_percent);
+  end
+
+  // Queue one flit, and wait until a queued flit is taken
+  task automatic ring_push(logic [31:0] flit, output int number);
+    ring_send.push_back(flit);
+    ring_pushed++;
+    number = ring_pushed;
+  endtask
+
+  task automatic ring_wait_sent(int number, int limit, output bit taken, output realtime taken_time);
+    for (int i = 0; i < limit && ring_sent < number; i++) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+    taken = (ring_sent >= number);
+    taken_time = taken ? ring_sent_times[number - 1] : 0.0;
+  endtask
+
+  // Wait for one flit from the ring output
+  task automatic ring_get(int limit, output logic [31:0] flit, output bit received);
+    received = 1'b0;
+    for (int i = 0; i < limit && ring_received.size() == 0; i++) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+    if (ring_received.size() > 0) begin
+      flit = ring_received.pop_front();
+      received = 1'b1;
+    end
+  endtask
+
+  task automatic ring_lock();
+    while (ring_locked) begin
+      @(posedge ring_clk);
+    end
+    ring_locked = 1'b1;
+  endtask
+
+  // One process sends every packet and collects the two flits that leave in its place
+  localparam int MAX_PACKETS = 4096;
+  logic [31:0] packet_header [$];
+  logic [31:0] packet_data [$];
+  int          packets_issued = 0;
+  int          packets_done = 0;
+  logic [31:0] packet_out_header [MAX_PACKETS];
+  logic [31:0] packet_out_data [MAX_PACKETS];
+  realtime     packet_start [MAX_PACKETS];
+
+  initial begin
+    logic [31:0] header;
+    int header_number;
+    int data_number;
+    realtime data_time;
+    bit taken;
+    bit received;
+    forever begin
+      wait (packet_header.size() > 0 && !ring_locked);
+      ring_locked = 1'b1;
+      header = packet_header.pop_front();
+      ring_push(header, header_number);
+      ring_push(packet_data.pop_front(), data_number);
+      ring_wait_sent(header_number, 2000, taken, packet_start[packets_done % MAX_PACKETS]);
+      if (taken) begin
+        ring_wait_sent(data_number, 2000, taken, data_time);
+      end
+      if (!taken) begin
+        abort_run($sformatf("ring packet %h was not taken", header));
+      end
+      ring_get(2000, packet_out_header[packets_done % MAX_PACKETS], received);
+      if (received) begin
+        ring_get(20, packet_out_data[packets_done % MAX_PACKETS], received);
+      end
+      if (!received) begin
+        abort_run($sformatf("nothing left the ring in place of packet %h", header));
+      end
+      ring_locked = 1'b0;
+      packets_done++;
+    end
+  end
+
+  task automatic ring_send_packet(logic [31:0] header, logic [31:0] data, output int number);
+    number = packets_issued;
+    packets_issued++;
+    packet_header.push_back(header);
+    packet_data.push_back(data);
+    wait (packets_done > number);
+    number = number % MAX_PACKETS;
+  endtask
+
+  // Send a request packet and wait for its response
+  task automatic ring_access(logic [1:0] kind, logic [5:0] station, logic [15:0] address,
+                             logic [31:0] write_data, output logic [1:0] status,
+                             output logic [31:0] read_data, output realtime start_time);
+    logic [31:0] header;
+    int number;
+    ring_tag++;
+    header = {kind, station, ring_tag, address};
+    ring_send_packet(header, write_data, number);
+    if (packet_out_header[number] != {KIND_RESPONSE, packet_out_header[number][29:28], 4'd0, header[23:0]}) begin
+      report_error($sformatf("response header %h does not answer request %h", packet_out_header[number], header));
+    end
+    status = packet_out_header[number][29:28];
+    read_data = packet_out_data[number];
+    start_time = packet_start[number];
+  endtask
+
+  // Register accesses are queued and then run in one loop, so that the access code appears once
+  string       check_names [$];
+  logic [1:0]  check_kinds [$];
+  logic [5:0]  check_stations [$];
+  logic [15:0] check_addresses [$];
+  logic [31:0] check_writes [$];
+  logic [1:0]  check_statuses [$];
+  logic [31:0] check_masks [$];
+  logic [31:0] check_values [$];
+
+  function automatic void expect_access(string name, logic [1:0] kind, logic [5:0] station, logic [15:0] address,
+                                        logic [31:0] write_data, logic [1:0] status, logic [31:0] mask,
+                                        logic [31:0] expected);
+    check_names.push_back(name);
+    check_kinds.push_back(kind);
+    check_stations.push_back(station);
+    check_addresses.push_back(address);
+    check_writes.push_back(write_data);
+    check_statuses.push_back(status);
+    check_masks.push_back(mask);
+    check_values.push_back(expected);
+  endfunction
+
+  function automatic void expect_register(string name, logic [5:0] station, logic [15:0] address,
+                                          logic [31:0] mask, logic [31:0] expected);
+    expect_access(name, KIND_READ, station, address, 32'd0, DONE, mask, expected);
+  endfunction
+
+  function automatic void expect_write(string name, logic [5:0] station, logic [15:0] address, logic [31:0] data);
+    expect_access(name, KIND_WRITE, station, address, data, DONE, 32'hFFFF_FFFF, 32'd0);
+  endfunction
+
+  logic [31:0] check_last_data;
+  bit          check_running = 1'b0;
+
+  initial begin
+    logic [1:0] status;
+    logic [31:0] data;
+    realtime start_time;
+    forever begin
+      wait (check_names.size() > 0);
+      check_running = 1'b1;
+      ring_access(check_kinds[0], check_stations[0], check_addresses[0], check_writes[0], status, data, start_time);
+      check(status == check_statuses[0] && (data & check_masks[0]) == check_values[0],
+            $sformatf("%s: status %0d, data %h under mask %h, expected status %0d data %h", check_names[0],
+                      status, data & check_masks[0], check_masks[0], check_statuses[0], check_values[0]));
+      check_last_data = data;
+      void'(check_names.pop_front());
+      void'(check_kinds.pop_front());
+      void'(check_stations.pop_front());
+      void'(check_addresses.pop_front());
+      void'(check_writes.pop_front());
+      void'(check_statuses.pop_front());
+      void'(check_masks.pop_front());
+      void'(check_values.pop_front());
+      check_running = 1'b0;
+    end
+  end
+
+  task automatic check_registers();
+    wait (check_names.size() == 0 && !check_running);
+  endtask
+
+  task automatic check_register(string name, logic [5:0] station, logic [15:0] address,
+                                logic [31:0] mask, logic [31:0] expected);
+    expect_register(name, station, address, mask, expected);
+    check_registers();
+  endtask
+
+  task automatic read_register(string name, logic [5:0] station, logic [15:0] address, output logic [31:0] data);
+    expect_register(name, station, address, 32'd0, 32'd0);
+    check_registers();
+    data = check_last_data;
+  endtask
+
+  // Send a packet that the engine must pass on, and check what leaves
+  task automatic ring_pass(logic [31:0] header, logic [31:0] data, logic [31:0] expected_header, string label);
+    int number;
+    ring_send_packet(header, data, number);
+    check(packet_out_header[number] == expected_header && packet_out_data[number] == data,
+          $sformatf("%s: %h %h leaves as %h %h", label, header, data, packet_out_header[number], packet_out_data[number]));
+  endtask
+
+  // Common sequences
+
+  task automatic power_up();
+    int waited;
+    phase = "power-up reset";
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    reset_seen = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+    waited = 0;
+    while (ring_in_ready !== 1'b1 && waited <= RING_READY_CYCLES) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(ring_in_ready === 1'b1, $sformatf("ring_in_ready rises %0d ring_clk cycles after ring reset", waited));
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    waited = 0;
+    while (dm_ready !== 1'b1 && waited <= DM_READY_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(dm_ready === 1'b1, $sformatf("dm_ready rises %0d cycles after core reset", waited));
+    check(dec_valid === 1'b0, "dec_valid low after core reset");
+    repeat (RING_RELEASE_CYCLES + 2) @(posedge ring_clk);
+    check_register("ID", STATION_STATUS, REG_ID, 32'hFFFF_FFFF, ENGINE_ID);
+  endtask
+
+  task automatic start_stream(int first_block, int end_block);
+    expect_next = block_first_word[first_block];
+    expect_end = block_first_word[end_block];
+    expect_block = first_block;
+    feed_next = block_first_beat[first_block];
+    feed_end = block_first_beat[end_block];
+    feed_enable = 1'b1;
+  endtask
+
+  task automatic wait_words(longint limit, string label);
+    longint waited = 0;
+    phase = label;
+    while (expect_next < expect_end && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_next < expect_end) begin
+      abort_run($sformatf("%s: %0d of %0d words after %0d cycles, %0d of %0d beats taken",
+                          label, expect_next, expect_end, waited, feed_next, feed_end));
+    end
+    check(feed_next == feed_end, $sformatf("%s: every beat taken (%0d)", label, feed_next));
+  endtask
+
+  // Poll STATUS until the engine reports a block in work
+  task automatic wait_busy();
+    logic [31:0] data;
+    int polls = 0;
+    data = 32'd0;
+    while (data[1] !== 1'b1 && polls < 40) begin
+      read_register("STATUS", STATION_STATUS, REG_STATUS, data);
+      polls++;
+    end
+    check(data[1] === 1'b1, $sformatf("STATUS.busy set after %0d reads, %0d beats taken", polls, feed_next));
+    repeat (100) @(posedge clk);
+  endtask
+
+  // Check that no word follows the last one
+  task automatic wait_quiet(int cycles);
+    int words_before;
+    words_before = expect_next;
+    repeat (cycles) @(posedge clk);
+    check(expect_next == words_before && dec_valid !== 1'b1, $sformatf("no further word in %0d cycles", cycles));
+  endtask
+
+  task automatic check_final_status(int blocks, int fails, int last_iter);
+    expect_register("STATUS.late", STATION_STATUS, REG_STATUS, 32'h1, 32'h0);
+    expect_register("STATUS.busy", STATION_STATUS, REG_STATUS, 32'h2, 32'h0);
+    expect_register("STATUS iterations", STATION_STATUS, REG_STATUS, 32'hF0, 32'(last_iter) << 4);
+    expect_register("BLOCKS", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'(blocks));
+    expect_register("FAILS", STATION_STATUS, REG_FAILS, 32'hFFFF_FFFF, 32'(fails));
+    check_registers();
+  endtask
+
+  // Reset values, missing registers, read-only registers and passing packets
+  task automatic check_register_map();
+    phase = "register map";
+    expect_register("CTRL reset value", STATION_CONTROL, REG_CTRL, 32'h1, 32'h1);
+    expect_register("DRAIN reset value", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
+    expect_register("CLEAR", STATION_CONTROL, REG_CLEAR, 32'hFFFF_FFFF, 32'h0);
+    expect_register("STATUS reset value", STATION_STATUS, REG_STATUS, 32'hF3, 32'h0);
+    expect_register("BLOCKS reset value", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'h0);
+    expect_register("FAILS reset value", STATION_STATUS, REG_FAILS, 32'hFFFF_FFFF, 32'h0);
+    expect_register("HALF reset value", STATION_STATUS, REG_HALF, 32'hFFFF, 32'h0);
+    check_registers();
+
+    expect_access("control address 3", KIND_READ, STATION_CONTROL, 16'h3, 32'd0, NO_REGISTER, 32'hFFFF_FFFF, 32'd0);
+    expect_access("status address 5", KIND_WRITE, STATION_STATUS, 16'h5, 32'hFFFF_FFFF, NO_REGISTER, 32'hFFFF_FFFF, 32'd0);
+    expect_access("status address ffff", KIND_READ, STATION_STATUS, 16'hFFFF, 32'd0, NO_REGISTER, 32'hFFFF_FFFF, 32'd0);
+    expect_write("write to ID", STATION_STATUS, REG_ID, 32'd0);
+    expect_register("ID after a write", STATION_STATUS, REG_ID, 32'hFFFF_FFFF, ENGINE_ID);
+    expect_write("write to BLOCKS", STATION_STATUS, REG_BLOCKS, 32'd5);
+    expect_register("BLOCKS after a write", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'h0);
+    expect_write("write DRAIN 9", STATION_CONTROL, REG_DRAIN, 32'h9);
+    expect_register("DRAIN written", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h9);
+    expect_write("write DRAIN 3", STATION_CONTROL, REG_DRAIN, 32'h3);
+    expect_register("DRAIN restored", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
+    expect_write("write CTRL 0", STATION_CONTROL, REG_CTRL, 32'h0);
+    expect_register("CTRL written", STATION_CONTROL, REG_CTRL, 32'h1, 32'h0);
+    expect_write("write CTRL 1", STATION_CONTROL, REG_CTRL, 32'h1);
+    expect_register("CTRL restored", STATION_CONTROL, REG_CTRL, 32'h1, 32'h1);
+    check_registers();
+
+    ring_pass({KIND_READ, 6'd2, 8'h51, 16'h0003}, 32'h0, {KIND_READ, 6'd0, 8'h51, 16'h0003}, "read with hop 2");
+    ring_pass({KIND_WRITE, 6'd7, 8'h52, 16'h0001}, 32'h1234_5678, {KIND_WRITE, 6'd5, 8'h52, 16'h0001}, "write with hop 7");
+    ring_pass({KIND_IDLE, 6'd0, 8'h53, 16'h0000}, 32'hCAFE_0001, {KIND_IDLE, 6'd0, 8'h53, 16'h0000}, "idle packet");
+    ring_pass({KIND_RESPONSE, 6'd0, 8'h54, 16'h0001}, 32'h0000_0007, {KIND_RESPONSE, 6'd0, 8'h54, 16'h0001}, "response packet");
+    check_register("DRAIN after passing packets", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
+  endtask
+
+  // Runs
+
+  // Decode a whole case and check every word and the status registers
+  task automatic run_case(string name, int gaps, int ready, bit map_check);
+    load_case(name);
+    arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+    power_up();
+    if (map_check) begin
+      check_register_map();
+    end
+    expect_write("write CLEAR", STATION_CONTROL, REG_CLEAR, 32'h3);
+    check_registers();
+    gap_percent = gaps;
+    dec_ready_percent = ready;
+    note($sformatf("stream %s with %0d%% valid gaps and dec_ready high %0d%% of cycles", name, gaps, ready));
+    start_stream(0, block_count);
+    wait_words(2 * case_cycles(0, block_count) + 5000, name);
+    dec_ready_percent = 100;
+    wait_quiet(2000);
+    check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
+  endtask
+
+  // Hold dec_ready low from the first offered word while later blocks arrive
+  task automatic run_backpressure(string name, int hold_cycles);
+    longint offered;
+    int beats_before;
+    load_case(name);
+    arm_watchdog(3 * case_cycles(0, block_count) + hold_cycles + 50000);
+    power_up();
+    dec_hold = 1'b1;
+    start_stream(0, block_count);
+    phase = "waiting for the first word";
+    while (dec_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    offered = cycle;
+    beats_before = beats_taken;
+    note($sformatf("first word offered at cycle %0d, %0d beats taken; holding dec_ready low for %0d cycles",
+                   offered, beats_before, hold_cycles));
+    phase = "holding dec_ready low";
+    repeat (hold_cycles) @(posedge clk);
+    check(expect_next == 0, "no word taken while dec_ready was low");
+    note($sformatf("%0d more beats taken during the hold, %0d of %0d in all",
+                   beats_taken - beats_before, beats_taken, beat_count));
+    check(dm_ready === 1'b0 || feed_next == feed_end, "demapper stream stalled or complete at the end of the hold");
+    dec_hold = 1'b0;
+    dec_ready_percent = 100;
+    wait_words(2 * case_cycles(0, block_count) + 5000, name);
+    wait_quiet(2000);
+    check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
+  endtask
+
+  // Ring accesses that run across a core reset, with their outcome
+  realtime ring_starts [$];
+  logic [1:0] ring_statuses [$];
+  logic [31:0] ring_results [$];
+  logic [31:0] ring_expected [$];
+  bit ring_loop_stop = 1'b0;
+  bit ring_loop_done = 1'b0;
+
+  task automatic ring_loop();
+    logic [1:0] status;
+    logic [31:0] data;
+    realtime start_time;
+    int step = 0;
+    ring_loop_done = 1'b0;
+    while (!ring_loop_stop) begin
+      case (step % 3)
+        0: begin
+          ring_access(KIND_READ, STATION_STATUS, REG_ID, 32'd0, status, data, start_time);
+          ring_expected.push_back(ENGINE_ID);
+        end
+        1: begin
+          ring_access(KIND_WRITE, STATION_CONTROL, REG_CTRL, 32'h1, status, data, start_time);
+          ring_expected.push_back(32'd0);
+        end
+        default: begin
+          ring_access(KIND_READ, STATION_CONTROL, REG_CTRL, 32'd0, status, data, start_time);
+          ring_expected.push_back(32'h1);
+        end
+      endcase
+      ring_starts.push_back(start_time);
+      ring_statuses.push_back(status);
+      ring_results.push_back(data);
+      step++;
+    end
+    ring_loop_done = 1'b1;
+  endtask
+
+  // Judge the logged accesses against the reset table
+  function automatic void check_ring_log(realtime assert_time, realtime release_time);
+    int during = 0;
+    int early = 0;
+    int after = 0;
+    realtime window_end;
+    window_end = release_time + RING_RELEASE_CYCLES * RING_PERIOD_NS;
+    for (int i = 0; i < ring_starts.size(); i++) begin
+      if (ring_starts[i] > assert_time && ring_starts[i] < release_time) begin
+        during++;
+        if (ring_statuses[i] != CORE_IN_RESET || ring_results[i] != 32'd0) begin
+          report_error($sformatf("ring access started at %0t during core reset: status %0d data %h, expected status 1 data 0",
+                                 ring_starts[i], ring_statuses[i], ring_results[i]));
+        end
+      end else if (ring_starts[i] >= release_time && ring_starts[i] <= window_end) begin
+        early++;
+        if (!(ring_statuses[i] == CORE_IN_RESET && ring_results[i] == 32'd0)
+            && !(ring_statuses[i] == DONE && ring_results[i] == ring_expected[i])) begin
+          report_error($sformatf("ring access started at %0t just after core reset: status %0d data %h",
+                                 ring_starts[i], ring_statuses[i], ring_results[i]));
+        end
+      end else if (ring_starts[i] > window_end) begin
+        after++;
+        if (ring_statuses[i] != DONE || ring_results[i] != ring_expected[i]) begin
+          report_error($sformatf("ring access started at %0t after core reset: status %0d data %h, expected status 0 data %h",
+                                 ring_starts[i], ring_statuses[i], ring_results[i], ring_expected[i]));
+        end
+      end else if (ring_statuses[i] == DONE && ring_results[i] != ring_expected[i]) begin
+        report_error($sformatf("ring access started at %0t before core reset returned %h", ring_starts[i], ring_results[i]));
+      end
+    end
+    check(during >= 3, $sformatf("%0d ring accesses started during core reset, each checked for status 1", during));
+    check(after >= 3, $sformatf("%0d ring accesses started after the release window, each checked for status 0", after));
+    note($sformatf("%0d ring accesses in the release window of %0d ring_clk cycles", early, RING_RELEASE_CYCLES));
+  endfunction
+
+  // Reset the core alone while a block decodes, the next one streams in and the ring is busy
+  task automatic run_core_reset(string name);
+    realtime assert_time;
+    realtime release_time;
+    int waited;
+    int resume_block;
+    load_case(name);
+    if (block_count < 3) begin
+      abort_run($sformatf("case %s needs at least three blocks", name));
+    end
+    resume_block = 2;
+    arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+    power_up();
+    expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'h4);
+    check_register("DRAIN before core reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h4);
+    gap_percent = 10;
+    dec_ready_percent = 90;
+
+    // Reset while the first block decodes and the second streams in slowly
+    phase = "first block";
+    start_stream(0, resume_block);
+    while (feed_next <= block_first_beat[1]) begin
+      @(posedge clk);
+    end
+    gap_percent = 95;
+    wait_busy();
+    check(expect_next == 0, "no word of the first block before the reset");
+    note($sformatf("%0d beats of %0d taken before the reset", feed_next, block_first_beat[resume_block]));
+
+    phase = "core reset";
+    ring_loop_stop = 1'b0;
+    ring_loop_done = 1'b0;
+    fork
+      ring_loop();
+    join_none
+    repeat (3) @(posedge ring_clk);
+    @(posedge clk);
+    #(period_ns * 0.35);
+    rst_n = 1'b0;
+    feed_enable = 1'b0;
+    gap_percent = 0;
+    assert_time = $realtime;
+    note("rst_n asserted");
+    #0.01;
+    check(dm_ready === 1'b0 && dec_valid === 1'b0, "dm_ready and dec_valid low at once after rst_n asserts");
+    repeat (60) @(posedge ring_clk);
+    ring_loop_stop = 1'b1;
+    wait (ring_loop_done);
+
+    // Present a header beat and a ring request in the first cycle after the release
+    start_stream(resume_block, block_count);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    ring_loop_stop = 1'b0;
+    ring_loop_done = 1'b0;
+    fork
+      ring_loop();
+    join_none
+    note("rst_n released with a header beat and a ring request presented");
+    waited = 0;
+    while (!(dm_valid && dm_ready) && waited <= DM_READY_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(waited <= DM_READY_CYCLES, $sformatf("header beat taken %0d cycles after the release", waited));
+    gap_percent = 10;
+    repeat (400) @(posedge clk);
+    ring_loop_stop = 1'b1;
+    wait (ring_loop_done);
+    check_ring_log(assert_time, release_time);
+    check_register("DRAIN after core reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
+
+    wait_words(2 * case_cycles(resume_block, block_count) + 5000, "blocks after core reset");
+    wait_quiet(2000);
+    check_final_status(block_count - resume_block, expected_fails(resume_block, block_count),
+                       int'(word_iter[word_count - 1]));
+  endtask
+
+  // Reset the ring alone with a request in the asserting cycle, during reset and after it
+  task automatic run_ring_reset(string name);
+    logic [31:0] header;
+    logic [31:0] response;
+    logic [31:0] data;
+    int header_number;
+    int data_number;
+    realtime release_time;
+    realtime taken_time;
+    int edges;
+    bit taken;
+    bit received;
+    load_case(name);
+    arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+    power_up();
+    expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'h4);
+    check_registers();
+    ring_ready_percent = 70;
+    gap_percent = 10;
+    dec_ready_percent = 90;
+    start_stream(0, block_count);
+
+    // Wait until the first block decodes
+    phase = "first block";
+    while (feed_next <= block_first_beat[1] && feed_next < feed_end) begin
+      @(posedge clk);
+    end
+    wait_busy();
+
+    // Assert the reset in the cycle that presents a request, and keep presenting it
+    phase = "ring reset";
+    wait (packets_done == packets_issued);
+    ring_lock();
+    ring_tag++;
+    header = {KIND_READ, STATION_STATUS, ring_tag, REG_ID};
+    ring_push(header, header_number);
+    @(posedge ring_clk);
+    #2.0;
+    check(ring_in_valid === 1'b1, "request presented in the cycle that ring_rst_n asserts");
+    ring_rst_n = 1'b0;
+    note("ring_rst_n asserted with a request presented");
+    #0.01;
+    check(ring_in_ready === 1'b0 && ring_out_valid === 1'b0, "ring_in_ready and ring_out_valid low at once after ring_rst_n asserts");
+    repeat (12) @(posedge ring_clk);
+    check(ring_sent < header_number, "request presented during ring reset not taken");
+    ring_received.delete();
+    #3.0;
+    ring_rst_n = 1'b1;
+    release_time = $realtime;
+    note("ring_rst_n released with the request still presented");
+
+    // The request must be taken within the reset table's limit and answered
+    ring_wait_sent(header_number, 2000, taken, taken_time);
+    edges = int'($ceil((taken_time - release_time) / RING_PERIOD_NS));
+    check(taken && edges <= RING_READY_CYCLES,
+          $sformatf("request presented since the release taken at ring_clk edge %0d after it", edges));
+    ring_push(32'd0, data_number);
+    ring_wait_sent(data_number, 2000, taken, taken_time);
+    ring_get(2000, response, received);
+    if (received) begin
+      ring_get(20, data, received);
+    end
+    check(received && response == {KIND_RESPONSE, 2'd0, 4'd0, ring_tag, REG_ID} && data == ENGINE_ID,
+          $sformatf("request after ring reset answered with %h %h", response, data));
+    ring_locked = 1'b0;
+
+    check_register("DRAIN after ring reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h4);
+    expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'h3);
+    check_registers();
+    ring_ready_percent = 100;
+
+    wait_words(2 * case_cycles(0, block_count) + 5000, name);
+    wait_quiet(2000);
+    check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
+  endtask
+
+  // Back-to-back blocks at full rate for throughput
+  task automatic run_workload(string name);
+    logic [31:0] data;
+    longint interval;
+    longint longest;
+    int first_interval;
+    int half_cycles;
+    int mbps;
+    load_case(name);
+    arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+    power_up();
+    expect_write("write CLEAR", STATION_CONTROL, REG_CLEAR, 32'h3);
+    check_register("HALF after clearing", STATION_STATUS, REG_HALF, 32'hFFFF, 32'h0);
+    gap_percent = 0;
+    dec_ready_percent = 100;
+    start_stream(0, block_count);
+    wait_words(2 * case_cycles(0, block_count) + 5000, name);
+    wait_quiet(500);
+    check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
+    for (int b = 0; b < block_count; b++) begin
+      if (block_code[b] != 0 || block_k[b] != 6144 || word_iter[block_first_word[b + 1] - 1] != 4'd6) begin
+        report_error($sformatf("%s is not a 6144-bit LTE block at six iterations", block_label(b)));
+      end
+    end
+
+    // Longest half-iteration as counted by the engine
+    read_register("HALF", STATION_STATUS, REG_HALF, data);
+    half_cycles = int'(data[15:0]);
+    $display("FIGURE half_iteration_cycles %0d", half_cycles);
+    check(half_cycles > 0 && half_cycles <= HALF_ITERATION_LIMIT,
+          $sformatf("half_iteration_cycles %0d within %0d", half_cycles, HALF_ITERATION_LIMIT));
+
+    // Steady-state block interval, leaving out the first one when three or more follow
+    if (last_word_cycles.size() < 3) begin
+      abort_run("workload needs at least three blocks for two intervals");
+    end
+    first_interval = (last_word_cycles.size() >= 4) ? 2 : 1;
+    longest = 0;
+    for (int i = first_interval; i < last_word_cycles.size(); i++) begin
+      interval = last_word_cycles[i] - last_word_cycles[i - 1];
+      note($sformatf("interval between block %0d and %0d: %0d cycles", i - 1, i, interval));
+      if (interval > longest) begin
+        longest = interval;
+      end
+    end
+    mbps = int'((64'd6144 * 64'd800) / longest);
+    $display("FIGURE decode_mbps %0d", mbps);
+    check(mbps >= DECODE_MBPS_MIN, $sformatf("decode_mbps %0d at least %0d (longest interval %0d cycles)",
+                                             mbps, DECODE_MBPS_MIN, longest));
+  endtask
+
+  // Decode the drain case at growing DRAIN values to find the exchange latency
+  task automatic run_drain(string name);
+    logic [31:0] data;
+    bit clean;
+    int latency = 0;
+    int passes = 0;
+    load_case(name);
+    arm_watchdog(3 * (EXCHANGE_LATENCY_MAX + 1) * case_cycles(0, block_count) + 20000);
+    power_up();
+    for (int drain = 1; drain <= EXCHANGE_LATENCY_MAX; drain++) begin
+      if (drain > 3 && latency != 0) begin
+        break;
+      end
+      phase = $sformatf("drain %0d", drain);
+      expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'(drain));
+      check_register("DRAIN", STATION_CONTROL, REG_DRAIN, 32'hF, 32'(drain));
+      expect_write("write CLEAR", STATION_CONTROL, REG_CLEAR, 32'h1);
+      check_register("STATUS.late after clearing", STATION_STATUS, REG_STATUS, 32'h1, 32'h0);
+      record_only = 1'b1;
+      recorded_mismatches = 0;
+      start_stream(0, block_count);
+      wait_words(2 * case_cycles(0, block_count) + 5000, phase);
+      wait_quiet(500);
+      passes++;
+      read_register("STATUS", STATION_STATUS, REG_STATUS, data);
+      clean = (data[0] == 1'b0) && (recorded_mismatches == 0);
+      note($sformatf("DRAIN %0d: STATUS.late %b, %0d mismatched words", drain, data[0], recorded_mismatches));
+      if (clean && latency == 0) begin
+        latency = drain;
+      end
+    end
+    record_only = 1'b0;
+    check_register("BLOCKS after every pass", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'(passes * block_count));
+    if (latency == 0) begin
+      report_error($sformatf("late values or wrong output at every DRAIN up to %0d", EXCHANGE_LATENCY_MAX));
+    end else begin
+      $display("FIGURE exchange_latency_cycles %0d", latency);
+      check(latency <= EXCHANGE_LATENCY_MAX,
+            $sformatf("exchange_latency_cycles %0d within %0d", latency, EXCHANGE_LATENCY_MAX));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    int gaps;
+    int ready;
+    string case_override;
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    case_override = "";
+    void'($value$plusargs("case=%s", case_override));
+    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+
+    // Assert both resets before the first clock edge
+    #0.2;
+
+    case (test_name)
+      "lte_40", "lte_6144", "g3_sizes", "tbcc", "lte_et", "lte_mixed": begin
+        case (test_name)
+          "lte_40":   begin gaps = 30; ready = 90; end
+          "lte_6144": begin gaps = 0;  ready = 95; end
+          "g3_sizes": begin gaps = 10; ready = 90; end
+          "tbcc":     begin gaps = 25; ready = 80; end
+          "lte_et":   begin gaps = 15; ready = 90; end
+          default:    begin gaps = 20; ready = 85; end
+        endcase
+        run_case(test_name, gaps, ready, test_name == "lte_40");
+      end
+      "backpressure": run_backpressure((case_override != "") ? case_override : "lte_mixed", 20000);
+      "core_reset":   run_core_reset((case_override != "") ? case_override : "lte_mixed");
+      "ring_reset":   run_ring_reset((case_override != "") ? case_override : "short");
+      "workload":     run_workload("workload");
+      "drain":        run_drain("drain");
+      default:        report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
