@@ -1,10 +1,10 @@
 #!/bin/sh
 # Four-state check of the engine's control outputs, built and run with Icarus
-# XCHECK_RTL, when set, replaces the design file list
+# XCHECK_RTL, when set, replaces the design file list, and XCHECK_OUT the build folder
 
 set -e
 cd "$(dirname "$0")/.."
-out=build/tb/xcheck
+out=${XCHECK_OUT:-build/tb/xcheck}
 kit=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog
 mkdir -p "$out"
 

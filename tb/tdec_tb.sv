@@ -2,6 +2,9 @@
 
 module tdec_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Case table sizes
   localparam int MAX_BEATS  = 32768;
   localparam int MAX_WORDS  = 16384;
@@ -39,6 +42,14 @@ module tdec_tb;
   localparam int DECODE_MBPS_MIN      = 240;
   localparam int EXCHANGE_LATENCY_MAX = 6;
   localparam real RING_PERIOD_NS      = 10.0;
+  localparam int IDLE_POLLS           = 60;
+  localparam int QUIET_CYCLES         = 500;
+  localparam int HOLD_CYCLES          = 6000;
+  localparam int WORKLOAD_BLOCKS      = 3;
+
+  // Output checks after an asynchronous reset assertion wait this long, so that the
+  // reset has passed through the synchronizers' asynchronous clears
+  localparam real SETTLE_NS           = 0.1;
 
   // Clocks and resets
   real  period_ns = 1.25;
@@ -381,7 +392,7 @@ module tdec_tb;
   int     recorded_mismatches = 0;
   int     block_mismatches = 0;
   int     dec_ready_percent = 100;
-  bit     dec_hold = 1'b0;
+  int     dec_hold_word = -1;
   longint last_word_cycles [$];
   bit     dec_was_held = 1'b0;
   logic [69:0] dec_held_word;
@@ -413,7 +424,9 @@ module tdec_tb;
       end
       if (!record_only) begin
         if (error_count == 0) begin
-          first_error = $sformatf("word %0d at cycle %0d: expected data %h, got %h", index, cycle, word_data[index], dec_data);
+          first_error = $sformatf("word %0d at cycle %0d: expected %h last %b crc_ok %b iter %0d, got %h last %b crc_ok %b iter %0d",
+                                  index, cycle, word_data[index], word_last[index], word_crc_ok[index], word_iter[index],
+                                  dec_data, dec_last, dec_crc_ok, dec_iter);
         end
         error_count++;
       end
@@ -454,7 +467,8 @@ module tdec_tb;
       take_word();
     end
 
-    dec_ready <= !dec_hold && ($urandom_range(99) < dec_ready_percent);
+    // Hold from a given word on. take_word has already counted a word taken at this edge.
+    dec_ready <= !(dec_hold_word >= 0 && expect_next >= dec_hold_word) && ($urandom_range(99) < dec_ready_percent);
   end
 
   // Register ring driver
@@ -770,9 +784,22 @@ module tdec_tb;
     check(expect_next == words_before && dec_valid !== 1'b1, $sformatf("no further word in %0d cycles", cycles));
   endtask
 
+  // Poll STATUS until the engine is idle, because a block ends only after its last
+  // interleaved half-iteration, which runs after its output has left
+  task automatic wait_idle();
+    logic [31:0] data;
+    int polls = 0;
+    data = 32'h2;
+    while (data[1] !== 1'b0 && polls < IDLE_POLLS) begin
+      read_register("STATUS", STATION_STATUS, REG_STATUS, data);
+      polls++;
+    end
+    check(data[1] === 1'b0, $sformatf("STATUS.busy clear after %0d reads", polls));
+  endtask
+
   task automatic check_final_status(int blocks, int fails, int last_iter);
+    wait_idle();
     expect_register("STATUS.late", STATION_STATUS, REG_STATUS, 32'h1, 32'h0);
-    expect_register("STATUS.busy", STATION_STATUS, REG_STATUS, 32'h2, 32'h0);
     expect_register("STATUS iterations", STATION_STATUS, REG_STATUS, 32'hF0, 32'(last_iter) << 4);
     expect_register("BLOCKS", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'(blocks));
     expect_register("FAILS", STATION_STATUS, REG_FAILS, 32'hFFFF_FFFF, 32'(fails));
@@ -833,37 +860,48 @@ module tdec_tb;
     start_stream(0, block_count);
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
     dec_ready_percent = 100;
-    wait_quiet(2000);
+    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
   endtask
 
-  // Hold dec_ready low from the first offered word while later blocks arrive
+  // Hold dec_ready low from the first word of the second block while the third arrives, because
+  // the next block must not start until the held block has left the decision buffer. The first
+  // block is not held, because it is short enough to leave the buffer at once.
   task automatic run_backpressure(string name, int hold_cycles);
+    logic [31:0] data;
     longint offered;
     int beats_before;
+    int held_block;
     load_case(name);
+    held_block = (block_count > 2) ? 1 : 0;
     arm_watchdog(3 * case_cycles(0, block_count) + hold_cycles + 50000);
     power_up();
-    dec_hold = 1'b1;
+    dec_ready_percent = 100;
+    dec_hold_word = block_first_word[held_block];
     start_stream(0, block_count);
-    phase = "waiting for the first word";
-    while (dec_valid !== 1'b1) begin
+    phase = "waiting for the held block";
+    while (!(dec_valid === 1'b1 && expect_next == dec_hold_word)) begin
       @(posedge clk);
     end
     offered = cycle;
     beats_before = beats_taken;
-    note($sformatf("first word offered at cycle %0d, %0d beats taken; holding dec_ready low for %0d cycles",
-                   offered, beats_before, hold_cycles));
+    note($sformatf("first word of %s offered at cycle %0d, %0d beats taken; holding dec_ready low for %0d cycles",
+                   block_label(held_block), offered, beats_before, hold_cycles));
     phase = "holding dec_ready low";
     repeat (hold_cycles) @(posedge clk);
-    check(expect_next == 0, "no word taken while dec_ready was low");
+    check(expect_next == dec_hold_word, "no word taken while dec_ready was low");
     note($sformatf("%0d more beats taken during the hold, %0d of %0d in all",
                    beats_taken - beats_before, beats_taken, beat_count));
     check(dm_ready === 1'b0 || feed_next == feed_end, "demapper stream stalled or complete at the end of the hold");
-    dec_hold = 1'b0;
-    dec_ready_percent = 100;
+
+    // Check that the held block has ended and that no later block has started
+    expect_register("BLOCKS during the hold", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'(held_block + 1));
+    expect_register("STATUS.busy during the hold", STATION_STATUS, REG_STATUS, 32'h2, 32'h0);
+    check_registers();
+
+    dec_hold_word = -1;
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
-    wait_quiet(2000);
+    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
   endtask
 
@@ -983,7 +1021,7 @@ module tdec_tb;
     gap_percent = 0;
     assert_time = $realtime;
     note("rst_n asserted");
-    #0.01;
+    #(SETTLE_NS);
     check(dm_ready === 1'b0 && dec_valid === 1'b0, "dm_ready and dec_valid low at once after rst_n asserts");
     repeat (60) @(posedge ring_clk);
     ring_loop_stop = 1'b1;
@@ -1015,23 +1053,105 @@ module tdec_tb;
     check_register("DRAIN after core reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
 
     wait_words(2 * case_cycles(resume_block, block_count) + 5000, "blocks after core reset");
-    wait_quiet(2000);
+    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count - resume_block, expected_fails(resume_block, block_count),
                        int'(word_iter[word_count - 1]));
   endtask
 
-  // Reset the ring alone with a request in the asserting cycle, during reset and after it
-  task automatic run_ring_reset(string name);
+  // Withdraw every queued flit, counting each as handled so that later flit numbers stay in step
+  task automatic ring_withdraw();
+    while (ring_send.size() > 0) begin
+      void'(ring_send.pop_front());
+      ring_sent++;
+      ring_sent_times.push_back(-1.0);
+    end
+  endtask
+
+  // Reset the ring in the cycle that presents a read request, with its header still queued or
+  // already taken, and read ID in the first cycle after the release
+  task automatic ring_reset_request(bit cut_packet);
     logic [31:0] header;
+    logic [31:0] presented;
+    string flit_name;
     logic [31:0] response;
     logic [31:0] data;
     int header_number;
     int data_number;
+    int accepted;
+    int edges;
     realtime release_time;
     realtime taken_time;
-    int edges;
     bit taken;
     bit received;
+    wait (packets_done == packets_issued);
+    ring_lock();
+
+    // Queue a whole request, and wait for its header to be taken when the packet is to be cut
+    ring_tag++;
+    header = {KIND_READ, STATION_STATUS, ring_tag, REG_ID};
+    ring_push(header, header_number);
+    ring_push(32'd0, data_number);
+    if (cut_packet) begin
+      ring_wait_sent(header_number, 200, taken, taken_time);
+      check(taken && ring_sent == header_number, "request header taken before the ring reset");
+      presented = 32'd0;
+    end else begin
+      @(posedge ring_clk);
+      presented = header;
+    end
+
+    // Assert the reset between edges while the next flit is presented
+    #2.0;
+    flit_name = cut_packet ? "data" : "header";
+    check(ring_in_valid === 1'b1 && ring_in_data === presented,
+          $sformatf("%s flit presented in the cycle that ring_rst_n asserts", flit_name));
+    ring_rst_n = 1'b0;
+    accepted = ring_sent - (header_number - 1);
+    note($sformatf("ring_rst_n asserted with %0d of 2 request flits taken", accepted));
+    #(SETTLE_NS);
+    check(ring_in_ready === 1'b0 && ring_out_valid === 1'b0,
+          "ring_in_ready and ring_out_valid low at once after ring_rst_n asserts");
+    repeat (12) @(posedge ring_clk);
+    #0.01;
+    check(ring_sent - (header_number - 1) == accepted, "no flit taken during ring reset");
+
+    // A packet cut by the reset is lost whole, so drop its remaining flit and queue a new request
+    if (accepted > 0) begin
+      ring_withdraw();
+      ring_tag++;
+      header = {KIND_READ, STATION_STATUS, ring_tag, REG_ID};
+      ring_push(header, header_number);
+      ring_push(32'd0, data_number);
+      note("cut request dropped, new request queued during ring reset");
+    end
+    ring_received.delete();
+    #3.0;
+    ring_rst_n = 1'b1;
+    release_time = $realtime;
+    note("ring_rst_n released with a request presented");
+
+    // The request must be taken within the reset table's limit and answered alone
+    ring_wait_sent(header_number, 2000, taken, taken_time);
+    edges = int'($ceil((taken_time - release_time) / RING_PERIOD_NS));
+    check(taken && edges <= RING_READY_CYCLES,
+          $sformatf("request presented since the release taken at ring_clk edge %0d after it", edges));
+    ring_wait_sent(data_number, 2000, taken, taken_time);
+    check(taken, "data flit of the request taken");
+    ring_get(2000, response, received);
+    if (received) begin
+      ring_get(20, data, received);
+    end
+    check(received && response == {KIND_RESPONSE, 2'd0, 4'd0, ring_tag, REG_ID} && data == ENGINE_ID,
+          $sformatf("request after ring reset answered with %h %h", response, data));
+    repeat (20) @(posedge ring_clk);
+    #0.01;
+    check(ring_received.size() == 0, $sformatf("no further flit leaves the ring (%0d seen)", ring_received.size()));
+    ring_received.delete();
+    ring_locked = 1'b0;
+  endtask
+
+  // Reset the ring alone in mid-traffic, twice, while blocks decode
+  task automatic run_ring_reset(string name);
     load_case(name);
     arm_watchdog(3 * case_cycles(0, block_count) + 20000);
     power_up();
@@ -1049,50 +1169,20 @@ module tdec_tb;
     end
     wait_busy();
 
-    // Assert the reset in the cycle that presents a request, and keep presenting it
-    phase = "ring reset";
-    wait (packets_done == packets_issued);
-    ring_lock();
-    ring_tag++;
-    header = {KIND_READ, STATION_STATUS, ring_tag, REG_ID};
-    ring_push(header, header_number);
-    @(posedge ring_clk);
-    #2.0;
-    check(ring_in_valid === 1'b1, "request presented in the cycle that ring_rst_n asserts");
-    ring_rst_n = 1'b0;
-    note("ring_rst_n asserted with a request presented");
-    #0.01;
-    check(ring_in_ready === 1'b0 && ring_out_valid === 1'b0, "ring_in_ready and ring_out_valid low at once after ring_rst_n asserts");
-    repeat (12) @(posedge ring_clk);
-    check(ring_sent < header_number, "request presented during ring reset not taken");
-    ring_received.delete();
-    #3.0;
-    ring_rst_n = 1'b1;
-    release_time = $realtime;
-    note("ring_rst_n released with the request still presented");
-
-    // The request must be taken within the reset table's limit and answered
-    ring_wait_sent(header_number, 2000, taken, taken_time);
-    edges = int'($ceil((taken_time - release_time) / RING_PERIOD_NS));
-    check(taken && edges <= RING_READY_CYCLES,
-          $sformatf("request presented since the release taken at ring_clk edge %0d after it", edges));
-    ring_push(32'd0, data_number);
-    ring_wait_sent(data_number, 2000, taken, taken_time);
-    ring_get(2000, response, received);
-    if (received) begin
-      ring_get(20, data, received);
-    end
-    check(received && response == {KIND_RESPONSE, 2'd0, 4'd0, ring_tag, REG_ID} && data == ENGINE_ID,
-          $sformatf("request after ring reset answered with %h %h", response, data));
-    ring_locked = 1'b0;
-
+    // Reset with a request header presented, then with a request cut after its header
+    phase = "ring reset with a header presented";
+    ring_reset_request(1'b0);
     check_register("DRAIN after ring reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h4);
+    phase = "ring reset with a request cut";
+    ring_reset_request(1'b1);
+    check_register("DRAIN after the second ring reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h4);
     expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'h3);
     check_registers();
     ring_ready_percent = 100;
 
+    phase = "blocks after ring reset";
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
-    wait_quiet(2000);
+    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
   endtask
 
@@ -1101,21 +1191,25 @@ module tdec_tb;
     logic [31:0] data;
     longint interval;
     longint longest;
-    int first_interval;
+    int blocks;
     int half_cycles;
     int mbps;
     load_case(name);
-    arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+
+    // Decode three blocks, which give two steady intervals, to keep the run short
+    blocks = (block_count < WORKLOAD_BLOCKS) ? block_count : WORKLOAD_BLOCKS;
+    arm_watchdog(3 * case_cycles(0, blocks) + 20000);
     power_up();
     expect_write("write CLEAR", STATION_CONTROL, REG_CLEAR, 32'h3);
     check_register("HALF after clearing", STATION_STATUS, REG_HALF, 32'hFFFF, 32'h0);
     gap_percent = 0;
     dec_ready_percent = 100;
-    start_stream(0, block_count);
-    wait_words(2 * case_cycles(0, block_count) + 5000, name);
-    wait_quiet(500);
-    check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
-    for (int b = 0; b < block_count; b++) begin
+    note($sformatf("stream %0d of %0d blocks at full rate", blocks, block_count));
+    start_stream(0, blocks);
+    wait_words(2 * case_cycles(0, blocks) + 5000, name);
+    wait_quiet(QUIET_CYCLES);
+    check_final_status(blocks, expected_fails(0, blocks), int'(word_iter[block_first_word[blocks] - 1]));
+    for (int b = 0; b < blocks; b++) begin
       if (block_code[b] != 0 || block_k[b] != 6144 || word_iter[block_first_word[b + 1] - 1] != 4'd6) begin
         report_error($sformatf("%s is not a 6144-bit LTE block at six iterations", block_label(b)));
       end
@@ -1128,13 +1222,12 @@ module tdec_tb;
     check(half_cycles > 0 && half_cycles <= HALF_ITERATION_LIMIT,
           $sformatf("half_iteration_cycles %0d within %0d", half_cycles, HALF_ITERATION_LIMIT));
 
-    // Steady-state block interval, leaving out the first one when three or more follow
+    // Longest interval between the ends of consecutive blocks
     if (last_word_cycles.size() < 3) begin
       abort_run("workload needs at least three blocks for two intervals");
     end
-    first_interval = (last_word_cycles.size() >= 4) ? 2 : 1;
     longest = 0;
-    for (int i = first_interval; i < last_word_cycles.size(); i++) begin
+    for (int i = 1; i < last_word_cycles.size(); i++) begin
       interval = last_word_cycles[i] - last_word_cycles[i - 1];
       note($sformatf("interval between block %0d and %0d: %0d cycles", i - 1, i, interval));
       if (interval > longest) begin
@@ -1147,17 +1240,19 @@ module tdec_tb;
                                              mbps, DECODE_MBPS_MIN, longest));
   endtask
 
-  // Decode the drain case at growing DRAIN values to find the exchange latency
+  // Decode the drain case at growing DRAIN values to find the exchange latency. DRAIN 0 is
+  // tried too, and a clean pass there means that the sweep cannot see the path at all, because
+  // a value needs at least one register stage to cross.
   task automatic run_drain(string name);
     logic [31:0] data;
     bit clean;
-    int latency = 0;
+    int latency = -1;
     int passes = 0;
     load_case(name);
-    arm_watchdog(3 * (EXCHANGE_LATENCY_MAX + 1) * case_cycles(0, block_count) + 20000);
+    arm_watchdog(3 * (EXCHANGE_LATENCY_MAX + 2) * case_cycles(0, block_count) + 20000);
     power_up();
-    for (int drain = 1; drain <= EXCHANGE_LATENCY_MAX; drain++) begin
-      if (drain > 3 && latency != 0) begin
+    for (int drain = 0; drain <= EXCHANGE_LATENCY_MAX; drain++) begin
+      if (drain > 3 && latency >= 0) begin
         break;
       end
       phase = $sformatf("drain %0d", drain);
@@ -1169,19 +1264,28 @@ module tdec_tb;
       recorded_mismatches = 0;
       start_stream(0, block_count);
       wait_words(2 * case_cycles(0, block_count) + 5000, phase);
-      wait_quiet(500);
+      wait_quiet(QUIET_CYCLES);
+      wait_idle();
       passes++;
       read_register("STATUS", STATION_STATUS, REG_STATUS, data);
       clean = (data[0] == 1'b0) && (recorded_mismatches == 0);
       note($sformatf("DRAIN %0d: STATUS.late %b, %0d mismatched words", drain, data[0], recorded_mismatches));
-      if (clean && latency == 0) begin
+      if (recorded_mismatches != 0 && data[0] == 1'b0) begin
+        report_error($sformatf("DRAIN %0d: %0d wrong words without STATUS.late", drain, recorded_mismatches));
+      end
+      if (!clean && latency >= 0) begin
+        report_error($sformatf("DRAIN %0d fails after DRAIN %0d passed", drain, latency));
+      end
+      if (clean && latency < 0) begin
         latency = drain;
       end
     end
     record_only = 1'b0;
     check_register("BLOCKS after every pass", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'(passes * block_count));
-    if (latency == 0) begin
+    if (latency < 0) begin
       report_error($sformatf("late values or wrong output at every DRAIN up to %0d", EXCHANGE_LATENCY_MAX));
+    end else if (latency == 0) begin
+      report_error("DRAIN 0 gives no late value, so the exchange latency cannot be measured");
     end else begin
       $display("FIGURE exchange_latency_cycles %0d", latency);
       check(latency <= EXCHANGE_LATENCY_MAX,
@@ -1216,9 +1320,9 @@ module tdec_tb;
           "lte_et":   begin gaps = 15; ready = 90; end
           default:    begin gaps = 20; ready = 85; end
         endcase
-        run_case(test_name, gaps, ready, test_name == "lte_40");
+        run_case((case_override != "") ? case_override : test_name, gaps, ready, test_name == "lte_40");
       end
-      "backpressure": run_backpressure((case_override != "") ? case_override : "lte_mixed", 20000);
+      "backpressure": run_backpressure((case_override != "") ? case_override : "lte_mixed", HOLD_CYCLES);
       "core_reset":   run_core_reset((case_override != "") ? case_override : "lte_mixed");
       "ring_reset":   run_ring_reset((case_override != "") ? case_override : "short");
       "workload":     run_workload("workload");

@@ -27,7 +27,9 @@ module tdec_acs_array
 
   output logic                        out_valid,
   output logic [7:0][METRIC_BITS-1:0] out_metrics,
-  output logic [7:0]                  out_decisions
+  output logic [7:0]                  out_decisions,
+  output logic [METRIC_BITS-1:0]      out_peak,
+  output logic [2:0]                  out_peak_state
 );
 
   localparam int SUM_BITS   = METRIC_BITS + 1;
@@ -208,16 +210,43 @@ module tdec_acs_array
     end
   end
 
+  // Keep the largest normalized metric and its state for the TBCC decoder
+  logic signed [DIFF_BITS-1:0] peak_difference;
+  logic [METRIC_BITS-1:0]      peak;
+  logic [2:0]                  peak_state;
+
+  assign peak_difference = $signed(step_max) - subtrahend;
+
+  always_comb begin
+    if (peak_difference < METRIC_MIN) begin
+      peak = METRIC_MIN[METRIC_BITS-1:0];
+    end else if (peak_difference > METRIC_MAX) begin
+      peak = METRIC_MAX[METRIC_BITS-1:0];
+    end else begin
+      peak = peak_difference[METRIC_BITS-1:0];
+    end
+    peak_state = '0;
+    for (int state = 1; state < 8; state++) begin
+      if (winner[state]) begin
+        peak_state = 3'(state);
+      end
+    end
+  end
+
   // Close the loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_metrics   <= '0;
-      out_decisions <= '0;
-      out_valid     <= 1'b0;
+      out_metrics    <= '0;
+      out_decisions  <= '0;
+      out_valid      <= 1'b0;
+      out_peak       <= '0;
+      out_peak_state <= '0;
     end else if (enable) begin
-      out_metrics   <= normalized;
-      out_decisions <= stage_decisions[LAST];
-      out_valid     <= stage_valid[LAST];
+      out_metrics    <= normalized;
+      out_decisions  <= stage_decisions[LAST];
+      out_valid      <= stage_valid[LAST];
+      out_peak       <= peak;
+      out_peak_state <= peak_state;
     end
   end
 

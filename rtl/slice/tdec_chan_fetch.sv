@@ -86,6 +86,7 @@ module tdec_chan_fetch
 
   // Work out the lanes that the granted word gives
   chan_position_t granted_position;
+  logic [9:0]     granted_issued;
   logic [9:0]     granted_step;
   logic           granted_descending;
   logic [4:0]     granted_lane;
@@ -95,6 +96,7 @@ module tdec_chan_fetch
   logic [5:0]     lane_count;
 
   assign granted_position   = position[granted];
+  assign granted_issued     = issued[granted];
   assign granted_step       = step[granted];
   assign granted_descending = granted < INDEX_BITS_LOCAL'(THREADS);
   assign granted_lane       = granted_position.lane;
@@ -134,7 +136,7 @@ module tdec_chan_fetch
       if (grant) begin
         flight_buffer     <= granted;
         flight_descending <= granted_descending;
-        flight_first      <= issued[granted][4:0];
+        flight_first      <= granted_issued[4:0];
         flight_lane       <= granted_lane;
         flight_count      <= lane_count;
       end
@@ -245,7 +247,7 @@ module tdec_chan_fetch
         end
       end
       if (grant) begin
-        issued[granted] <= issued[granted] + 10'(lane_count);
+        issued[granted] <= granted_issued + 10'(lane_count);
         if (granted_descending) begin
           if (window_edge) begin
             chan_position_t bottom;
@@ -257,14 +259,12 @@ module tdec_chan_fetch
               done[granted] <= 1'b1;
             end
           end else begin
-            step[granted]          <= granted_step - 10'(lane_count);
-            position[granted].word <= granted_position.word - 8'd1;
-            position[granted].lane <= radix - 5'd1;
+            step[granted]     <= granted_step - 10'(lane_count);
+            position[granted] <= {granted_position.word - 8'd1, radix - 5'd1};
           end
         end else begin
-          step[granted]          <= granted_step + 10'(lane_count);
-          position[granted].word <= granted_position.word + 8'd1;
-          position[granted].lane <= '0;
+          step[granted]     <= granted_step + 10'(lane_count);
+          position[granted] <= {granted_position.word + 8'd1, 5'd0};
           if (granted_step + 10'(lane_count) >= {windows, 5'd0}) begin
             done[granted] <= 1'b1;
           end
@@ -318,7 +318,7 @@ module tdec_chan_fetch
             units = store[recursion * THREADS + thread];
           end
         end
-        sequence_number = extract_sequence[recursion][4:0];
+        sequence_number = 5'(extract_sequence[recursion]);
         pair            = interleaved ? sequence_number[4:1] : sequence_number[3:0];
         slot            = {units[{pair, 1'b1}], units[{pair, 1'b0}]};
         if (interleaved) begin

@@ -2,10 +2,14 @@
 
 module tdec_list_reader
   import tdec_pkg::*;
-(
+#(
+  parameter bit ELEVEN = 0,
+  parameter bit FIELD  = 0
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        mode_3g,
 
   input  logic                        preload,
   input  logic [THREADS-1:0]          preload_mask,
@@ -13,7 +17,7 @@ module tdec_list_reader
 
   input  logic                        use_valid,
   input  logic [1:0]                  use_thread,
-  input  logic [2:0]                  use_lane,
+  input  logic [3:0]                  use_lane,
   input  logic                        use_last,
   input  logic [7:0]                  next_word,
   output logic [12:0]                 entry,
@@ -26,13 +30,19 @@ module tdec_list_reader
   input  logic [127:0]                rdata
 );
 
-  logic [THREADS-1:0]           pending;
-  logic [THREADS-1:0][7:0]      word;
-  logic [THREADS-1:0][1:0]      age;
-  logic [THREADS-1:0][7:0][12:0] holder;
-  logic                         capture;
-  logic [1:0]                   capture_thread;
-  logic [7:0][12:0]             arriving;
+  // LTE words hold eight 13-bit entries in 16-bit lanes. With ELEVEN a 3G word holds
+  // eleven 11-bit entries; with FIELD a 3G word is one of the eight 16-bit parts of a
+  // memory word, eight 2-bit slice fields, chosen by the low bits of the word number.
+  localparam int HOLD_BITS = ELEVEN ? 121 : 104;
+
+  logic [THREADS-1:0]                pending;
+  logic [THREADS-1:0][7:0]           word;
+  logic [THREADS-1:0][1:0]           age;
+  logic [THREADS-1:0][HOLD_BITS-1:0] holder;
+  logic                              capture;
+  logic [1:0]                        capture_thread;
+  logic [2:0]                        capture_part;
+  logic [HOLD_BITS-1:0]              arriving;
 
   // Offer the oldest waiting word, or the word asked for in this cycle, which may be read
   // at once because the holder is last used in this same cycle. A word read up to three
@@ -76,9 +86,11 @@ module tdec_list_reader
       age            <= '0;
       capture        <= 1'b0;
       capture_thread <= '0;
+      capture_part   <= '0;
     end else begin
       capture        <= serve;
       capture_thread <= chosen;
+      capture_part   <= request_word[2:0];
       for (int thread = 0; thread < THREADS; thread++) begin
         if (pending[thread] && (age[thread] != 2'd3)) begin
           age[thread] <= age[thread] + 2'd1;
@@ -101,10 +113,10 @@ module tdec_list_reader
     end
   end
 
-  // Hold the eight entries of each thread's word behind the thread's clock gate
+  // Hold the entries of each thread's word behind the thread's clock gate
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_holder
-    logic             holder_clk;
-    logic [7:0][12:0] holder_value;
+    logic                 holder_clk;
+    logic [HOLD_BITS-1:0] holder_value;
 
     tdec_clock_gate u_gate (
       .clk         (clk),
@@ -120,18 +132,58 @@ module tdec_list_reader
     assign holder[thread] = holder_value;
   end
 
-  // Take the entry from the memory in the cycle that its word arrives
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign arriving[lane] = rdata[16*lane +: 13];
+  // Lay out the arriving word in the holder format
+  logic [15:0] part;
+
+  always_comb begin
+    part = rdata[15:0];
+    for (int index = 1; index < 8; index++) begin
+      if (capture_part == 3'(index)) begin
+        part = rdata[16*index +: 16];
+      end
+    end
   end
 
-  assign entry = (capture && (capture_thread == use_thread)) ? arriving[use_lane] : holder[use_thread][use_lane];
+  always_comb begin
+    arriving = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      arriving[13*lane +: 13] = rdata[16*lane +: 13];
+    end
+    if (ELEVEN && mode_3g) begin
+      arriving = HOLD_BITS'(rdata[120:0]);
+    end
+    if (FIELD && mode_3g) begin
+      arriving = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        arriving[13*lane +: 2] = part[2*lane +: 2];
+      end
+    end
+  end
+
+  // Take the entry from the memory in the cycle that its word arrives
+  logic [HOLD_BITS-1:0] source;
+
+  assign source = holder[use_thread];
+
+  always_comb begin
+    entry = '0;
+    for (int lane = 0; lane < 11; lane++) begin
+      if (ELEVEN && mode_3g && (use_lane == 4'(lane))) begin
+        entry = (capture && (capture_thread == use_thread)) ? 13'(arriving[11*lane +: 11])
+                                                           : 13'(source[11*lane +: 11]);
+      end
+    end
+    if (!(ELEVEN && mode_3g)) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (use_lane == 4'(lane)) begin
+          entry = (capture && (capture_thread == use_thread)) ? arriving[13*lane +: 13]
+                                                             : source[13*lane +: 13];
+        end
+      end
+    end
+  end
 
   // A word that has not been read by its first use is late
   assign late = use_valid && pending[use_thread];
-
-  logic [23:0] unused_rdata;
-  assign unused_rdata = {rdata[127:125], rdata[111:109], rdata[95:93], rdata[79:77],
-                         rdata[63:61], rdata[47:45], rdata[31:29], rdata[15:13]};
 
 endmodule

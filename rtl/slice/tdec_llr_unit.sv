@@ -88,13 +88,18 @@ module tdec_llr_unit
   logic [TAG_BITS-1:0]           branch_tag;
   logic                          branch_valid;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int bit_u = 0; bit_u < 2; bit_u++) begin
-        for (int pair = 0; pair < 4; pair++) begin
+  for (genvar bit_u = 0; bit_u < 2; bit_u++) begin : g_pair_input
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (enable) begin
           pair_max[bit_u][pair] <= larger(branch_sum[bit_u][2*pair], branch_sum[bit_u][2*pair+1]);
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
       branch_ls          <= in_ls;
       branch_la          <= in_la;
       branch_interleaved <= in_interleaved;
@@ -159,6 +164,9 @@ module tdec_llr_unit
   assign systematic_term = raw_interleaved ? '0 : SCALED_BITS'($signed(raw_ls)) <<< 2;
   assign scaled_sum      = SCALED_BITS'(raw_extrinsic) + (SCALED_BITS'(raw_extrinsic) <<< 1) + systematic_term;
   assign scaled_value    = scaled_sum[SCALED_BITS-1:2];
+
+  logic [1:0] unused_fraction;
+  assign unused_fraction = scaled_sum[1:0];
 
   always_comb begin
     if (scaled_value < VALUE_MIN) begin

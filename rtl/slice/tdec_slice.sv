@@ -83,6 +83,10 @@ module tdec_slice
   logic        ready_q;
   logic        xi_valid_q;
   logic [19:0] xi_data_q;
+  logic        mode_3g;
+  logic        mode_tbcc;
+  logic [63:0] ext_rdata [2];
+  logic [63:0] stack_rdata [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,9 +117,22 @@ module tdec_slice
   // ------------------------------------------------------------------
 
   logic advance;
+  logic advance_q;
+  logic phase;
   logic pipe_clk;
 
-  assign advance = ready_q;
+  // Step on every other cycle in 3G, so that each arrival can be read and written back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase     <= 1'b0;
+      advance_q <= 1'b0;
+    end else begin
+      phase     <= !phase;
+      advance_q <= advance;
+    end
+  end
+
+  assign advance = ready_q && (phase || !mode_3g);
 
   tdec_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -237,10 +254,13 @@ module tdec_slice
 
   logic                         apply;
   logic [1:0]                   code;
+  logic                         pending_tbcc;
   logic                         single;
   logic [8:0]                   length;
+  logic [8:0]                   size;
   logic [4:0]                   windows;
-  logic [5:0]                   last_length;
+  logic [THREADS-1:0][4:0]      thread_windows;
+  logic [THREADS-1:0][5:0]      thread_last;
   logic [THREADS-1:0]           thread_mask;
   logic                         threads_all;
   logic                         block_start_slice;
@@ -256,6 +276,7 @@ module tdec_slice
   logic [THREADS-1:0][10:0]     offset_linear;
   chan_position_t [THREADS-1:0] offset_a;
   chan_position_t [THREADS-1:0] offset_b;
+  chan_position_t [THREADS-1:0] offset_list;
   logic [63:0]                  tail_first;
   logic [63:0]                  tail_second;
 
@@ -271,10 +292,13 @@ module tdec_slice
     .tail_data          (ld_out_data),
     .apply              (apply),
     .code               (code),
+    .pending_tbcc       (pending_tbcc),
     .single             (single),
     .length             (length),
+    .size               (size),
     .windows            (windows),
-    .last_length        (last_length),
+    .thread_windows     (thread_windows),
+    .thread_last        (thread_last),
     .thread_mask        (thread_mask),
     .threads_all        (threads_all),
     .block_start_slice  (block_start_slice),
@@ -290,12 +314,13 @@ module tdec_slice
     .offset_linear      (offset_linear),
     .offset_a           (offset_a),
     .offset_b           (offset_b),
+    .offset_list        (offset_list),
     .tail_first         (tail_first),
     .tail_second        (tail_second)
   );
 
-  logic unused_code;
-  assign unused_code = ^code;
+  assign mode_3g   = (code == CODE_3G);
+  assign mode_tbcc = (code == CODE_TBCC);
 
   // ------------------------------------------------------------------
   // Half-iteration state
@@ -306,6 +331,7 @@ module tdec_slice
   logic [1:0] running_tag;
   logic       write_bank;
   logic       read_bank;
+  logic       staging_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,19 +347,55 @@ module tdec_slice
     end
   end
 
-  assign read_bank = !write_bank;
+  // The 3G write bank is taken by read-modify-write, so its staging ring is in the read bank
+  assign read_bank    = !write_bank;
+  assign staging_bank = mode_3g ? read_bank : write_bank;
+
+  // The new tag holds from the cycle the start takes effect, so that a message of the
+  // closed half-iteration in that cycle is dropped as late
+  logic [1:0] arrival_tag;
+
+  assign arrival_tag = start_q ? tag_q : running_tag;
 
   // Time the start of each part from the start pulse
   logic [LINE-1:0] start_line;
+  logic            start_turbo;
+  logic            start_waiting;
+
+  // A TBCC block runs on its own sequencer
+  assign start_turbo = start_q && !(apply && pending_tbcc);
+
   logic            init;
+
+  // Hold a start or abort that lands on a cycle without a step
+  logic abort_waiting;
+  logic abort_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_waiting <= 1'b0;
+    end else begin
+      abort_waiting <= abort_step && !advance;
+    end
+  end
+
+  assign abort_step = abort_q || abort_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_waiting <= 1'b0;
+    end else begin
+      start_waiting <= (start_turbo || start_waiting) && !advance;
+    end
+  end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_line <= '0;
-    end else if (abort_q) begin
+    end else if (abort_step) begin
       start_line <= '0;
     end else begin
-      start_line <= {start_line[LINE-2:0], start_q};
+      start_line <= {start_line[LINE-2:0], start_turbo || start_waiting};
     end
   end
 
@@ -419,25 +481,28 @@ module tdec_slice
     entry.ring        = ring;
     entry.window      = window;
     entry.offset      = ascending ? round : 5'd31 - round;
-    entry.last_window = (window == windows - 5'd1);
-    entry.real_step   = entry.active && thread_mask[thread] &&
-                        (!entry.last_window || ({1'b0, entry.offset} < last_length));
+    entry.last_window = (window == thread_windows[thread] - 5'd1);
+    entry.real_step   = entry.active && thread_mask[thread] && (window < thread_windows[thread]) &&
+                        (!entry.last_window || ({1'b0, entry.offset} < thread_last[thread]));
     entry.load        = entry.active && load;
     return entry;
   endfunction
 
-  schedule_t dummy_stage    [10];
-  schedule_t forward_stage  [10];
-  schedule_t backward_stage [OUT_STAGE+1];
+  schedule_t dummy_head;
+  schedule_t forward_head;
+  schedule_t backward_head;
+  schedule_t dummy_stage    [1:9];
+  schedule_t forward_stage  [1:9];
+  schedule_t backward_stage [1:OUT_STAGE];
 
-  assign dummy_stage[0] = schedule(dummy_running, dummy_slot + 5'd1,
+  assign dummy_head = schedule(dummy_running, dummy_slot + 5'd1,
                                    ({1'b0, dummy_slot} + 6'd1) < {1'b0, windows},
                                    ring_next(dummy_ring), dummy_round, dummy_thread, 1'b0,
                                    dummy_slot, dummy_round == 5'd0);
-  assign forward_stage[0] = schedule(forward_running, forward_slot, forward_slot < windows,
+  assign forward_head = schedule(forward_running, forward_slot, forward_slot < windows,
                                      forward_ring, forward_round, forward_thread, 1'b1,
                                      forward_slot, (forward_slot == 5'd0) && (forward_round == 5'd0));
-  assign backward_stage[0] = schedule(backward_running, backward_slot - 5'd1,
+  assign backward_head = schedule(backward_running, backward_slot - 5'd1,
                                       (backward_slot != 5'd0) && (backward_slot <= windows),
                                       ring_next(ring_next(backward_ring)), backward_round,
                                       backward_thread, 1'b0, backward_slot, backward_round == 5'd0);
@@ -451,7 +516,7 @@ module tdec_slice
       for (int stage = 1; stage <= OUT_STAGE; stage++) begin
         backward_stage[stage] <= '0;
       end
-    end else if (abort_q) begin
+    end else if (abort_step) begin
       for (int stage = 1; stage < 10; stage++) begin
         dummy_stage[stage]   <= '0;
         forward_stage[stage] <= '0;
@@ -460,19 +525,67 @@ module tdec_slice
         backward_stage[stage] <= '0;
       end
     end else begin
-      for (int stage = 1; stage < 10; stage++) begin
+      dummy_stage[1]    <= dummy_head;
+      forward_stage[1]  <= forward_head;
+      backward_stage[1] <= backward_head;
+      for (int stage = 2; stage < 10; stage++) begin
         dummy_stage[stage]   <= dummy_stage[stage-1];
         forward_stage[stage] <= forward_stage[stage-1];
       end
-      for (int stage = 1; stage <= OUT_STAGE; stage++) begin
+      for (int stage = 2; stage <= OUT_STAGE; stage++) begin
         backward_stage[stage] <= backward_stage[stage-1];
       end
     end
   end
 
+  // Name the stages in use, one signal each, because some simulators cannot select a
+  // member of an array element
+  // verilator lint_off UNUSEDSIGNAL
+
+  schedule_t backward_at3;
+  schedule_t backward_at4;
+  schedule_t backward_at5;
+  schedule_t backward_at6;
+  schedule_t backward_at9;
+  schedule_t backward_at_out;
+  schedule_t dummy_at2;
+  schedule_t dummy_at3;
+  schedule_t dummy_at4;
+  schedule_t dummy_at5;
+  schedule_t dummy_at9;
+  schedule_t forward_at3;
+  schedule_t forward_at4;
+  schedule_t forward_at5;
+  schedule_t forward_at8;
+  schedule_t forward_at9;
+
+  assign backward_at3    = backward_stage[3];
+  assign backward_at4    = backward_stage[4];
+  assign backward_at5    = backward_stage[5];
+  assign backward_at6    = backward_stage[6];
+  assign backward_at9    = backward_stage[9];
+  assign backward_at_out = backward_stage[OUT_STAGE];
+  assign dummy_at2       = dummy_stage[2];
+  assign dummy_at3       = dummy_stage[3];
+  assign dummy_at4       = dummy_stage[4];
+  assign dummy_at5       = dummy_stage[5];
+  assign dummy_at9       = dummy_stage[9];
+  assign forward_at3     = forward_stage[3];
+  assign forward_at4     = forward_stage[4];
+  assign forward_at5     = forward_stage[5];
+  assign forward_at8     = forward_stage[8];
+  assign forward_at9     = forward_stage[9];
+  // verilator lint_on UNUSEDSIGNAL
+
   // Pair word and lane of a step in the list and staging layouts
   function automatic logic [2:0] pair_lane(logic [THREAD_BITS-1:0] thread, logic odd);
     return {2'(thread), odd};
+  endfunction
+
+  // The channel LLR ring holds one window of pairs, odd windows in reverse pair order, so that
+  // the forward overwrites each pair six steps after the real backward has read it
+  function automatic logic [7:0] ring_address(logic odd_window, logic [3:0] pair);
+    return RING_BASE + {4'd0, odd_window ? ~pair : pair};
   endfunction
 
   function automatic logic [7:0] staging_address(logic [1:0] ring, logic [3:0] pair);
@@ -486,6 +599,7 @@ module tdec_slice
   logic                  arrival_late;
   logic [VALUE_BITS-1:0] window_value;
   logic                  arrival_request;
+  logic                  arrival_write;
   logic                  arrival_bank;
   logic [7:0]            arrival_address;
   logic [63:0]           arrival_data;
@@ -495,19 +609,22 @@ module tdec_slice
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .mode_3g       (mode_3g),
     .start         (start_q),
     .write_bank    (write_bank),
-    .tag           (running_tag),
+    .tag           (arrival_tag),
     .message_valid (xi_valid_q),
     .message       (xi_data_q),
     .late          (arrival_late),
-    .window_thread (2'(forward_stage[3].thread)),
-    .window_step   (forward_stage[3].offset),
+    .window_thread (2'(forward_at3.thread)),
+    .window_step   (forward_at3.offset),
     .window_value  (window_value),
     .store_request (arrival_request),
+    .store_write   (arrival_write),
     .store_bank    (arrival_bank),
     .store_address (arrival_address),
     .store_data    (arrival_data),
+    .store_rdata   (ext_rdata[arrival_bank]),
     .store_grant   (arrival_grant)
   );
 
@@ -526,12 +643,12 @@ module tdec_slice
   logic [7:0]                fetch_address;
   logic [127:0]              chan_rdata;
 
-  assign extract_valid[0]    = dummy_stage[3].active;
-  assign extract_thread[0]   = 2'(dummy_stage[3].thread);
-  assign extract_sequence[0] = {dummy_stage[3].slot, dummy_stage[3].round};
-  assign extract_valid[1]    = forward_stage[3].active;
-  assign extract_thread[1]   = 2'(forward_stage[3].thread);
-  assign extract_sequence[1] = {forward_stage[3].slot, forward_stage[3].round};
+  assign extract_valid[0]    = dummy_at3.active;
+  assign extract_thread[0]   = 2'(dummy_at3.thread);
+  assign extract_sequence[0] = {dummy_at3.slot, dummy_at3.round};
+  assign extract_valid[1]    = forward_at3.active;
+  assign extract_thread[1]   = 2'(forward_at3.thread);
+  assign extract_sequence[1] = {forward_at3.slot, forward_at3.round};
 
   tdec_chan_fetch u_chan_fetch (
     .clk              (clk),
@@ -592,12 +709,30 @@ module tdec_slice
     return 8'(index >> 3);
   endfunction
 
+  // Use the list words at stage 0 of the dummy and stage 4 of the real backward. In 3G the
+  // dummy needs no partner, so its reader walks the real backward's steps through the
+  // 11-bit list in u_addr while the backward reader takes the 2-bit slice fields from u_chan.
+  // verilator lint_off UNUSEDSIGNAL
+  schedule_t                    dummy_use;
+  schedule_t                    backward_use;
+  logic [10:0]                  dummy_linear;
+  logic [10:0]                  backward_linear;
+  // verilator lint_on UNUSEDSIGNAL
   logic [2:0]                   dummy_lane;
   logic [2:0]                   backward_lane;
   logic [THREADS-1:0][7:0]      dummy_first_word;
+  logic [7:0]                   dummy_next_word;
+  logic [7:0]                   backward_next_word;
 
-  assign dummy_lane    = offset_linear[dummy_stage[0].thread][2:0] + dummy_stage[0].offset[2:0];
-  assign backward_lane = offset_linear[backward_stage[4].thread][2:0] + backward_stage[4].offset[2:0];
+  assign dummy_use          = dummy_head;
+  assign backward_use       = backward_stage[4];
+  assign dummy_linear       = offset_linear[dummy_use.thread];
+  assign backward_linear    = offset_linear[backward_use.thread];
+  assign dummy_lane         = dummy_linear[2:0] + dummy_use.offset[2:0];
+  assign backward_lane      = backward_linear[2:0] + backward_use.offset[2:0];
+  assign dummy_next_word    = list_next(dummy_use.thread, dummy_use.round, dummy_use.window, dummy_use.offset);
+  assign backward_next_word = list_next(backward_use.thread, backward_use.round, backward_use.window,
+                                        backward_use.offset);
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
@@ -607,19 +742,82 @@ module tdec_slice
     end
   end
 
-  tdec_list_reader u_dummy_list (
+  // Track each thread's 3G list position, word and lane of eleven, for the real backward.
+  // Slot 0 only asks for the top word of window 0; later steps count down and jump 63 up
+  // to the top of the next window after offset 0.
+  chan_position_t [THREADS-1:0] eleven_position;
+  chan_position_t               eleven_now;
+  chan_position_t               eleven_jump;
+  chan_position_t               eleven_down;
+  logic                         eleven_slot0;
+
+  assign eleven_now   = eleven_position[backward_use.thread];
+  assign eleven_jump  = chan_add(eleven_now, 8'd5, 5'd8, 5'd11);
+  assign eleven_slot0 = (backward_use.slot == 5'd0);
+
+  always_comb begin
+    eleven_down = eleven_now;
+    if (eleven_now.lane == 5'd0) begin
+      eleven_down.word = eleven_now.word - 8'd1;
+      eleven_down.lane = 5'd10;
+    end else begin
+      eleven_down.lane = eleven_now.lane - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eleven_position <= '0;
+    end else if (init) begin
+      for (int thread = 0; thread < THREADS; thread++) begin
+        eleven_position[thread] <= chan_add(offset_list[thread], 8'd2, 5'd9, 5'd11);
+      end
+    end else if (advance && backward_use.valid && !eleven_slot0) begin
+      eleven_position[backward_use.thread] <= (backward_use.round == 5'd31) ? eleven_jump : eleven_down;
+    end
+  end
+
+  logic       dummy_list_valid;
+  logic [1:0] dummy_list_thread;
+  logic [3:0] dummy_list_lane;
+  logic       dummy_list_last;
+  logic [7:0] dummy_list_next;
+  logic       dummy_list_real;
+
+  always_comb begin
+    if (mode_3g) begin
+      dummy_list_valid  = backward_use.valid && thread_mask[backward_use.thread] && advance;
+      dummy_list_thread = 2'(backward_use.thread);
+      dummy_list_lane   = 4'(eleven_now.lane);
+      dummy_list_last   = (backward_use.round == 5'd31) || (!eleven_slot0 && (eleven_now.lane == 5'd0));
+      dummy_list_next   = eleven_slot0 ? eleven_now.word : ((backward_use.round == 5'd31) ? eleven_jump.word
+                                                                                          : eleven_down.word);
+      dummy_list_real   = backward_use.real_step;
+    end else begin
+      dummy_list_valid  = !interleaved && dummy_use.valid && thread_mask[dummy_use.thread] && advance;
+      dummy_list_thread = 2'(dummy_use.thread);
+      dummy_list_lane   = {1'b0, dummy_lane};
+      dummy_list_last   = (dummy_lane == 3'd0) || (dummy_use.round == 5'd31);
+      dummy_list_next   = dummy_next_word;
+      dummy_list_real   = dummy_use.real_step;
+    end
+  end
+
+  tdec_list_reader #(
+    .ELEVEN (1)
+  ) u_dummy_list (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .preload       (init && !interleaved),
+    .mode_3g       (mode_3g),
+    .preload       (init && !interleaved && !mode_3g),
     .preload_mask  (thread_mask),
     .preload_word  (dummy_first_word),
-    .use_valid     (!interleaved && dummy_stage[0].valid && thread_mask[dummy_stage[0].thread] && advance),
-    .use_thread    (2'(dummy_stage[0].thread)),
-    .use_lane      (dummy_lane),
-    .use_last      ((dummy_lane == 3'd0) || (dummy_stage[0].round == 5'd31)),
-    .next_word     (list_next(dummy_stage[0].thread, dummy_stage[0].round, dummy_stage[0].window,
-                              dummy_stage[0].offset)),
+    .use_valid     (dummy_list_valid),
+    .use_thread    (dummy_list_thread),
+    .use_lane      (dummy_list_lane),
+    .use_last      (dummy_list_last),
+    .next_word     (dummy_list_next),
     .entry         (dummy_list_entry),
     .late          (dummy_list_late),
     .request       (dummy_list_request),
@@ -629,31 +827,44 @@ module tdec_slice
     .rdata         (addr_rdata)
   );
 
-  tdec_list_reader u_backward_list (
+  logic         backward_list_valid;
+  logic [1:0]   backward_list_thread;
+  logic         backward_list_last;
+  logic [127:0] backward_list_rdata;
+
+  assign backward_list_valid  = (!interleaved || mode_3g) && backward_use.valid &&
+                                thread_mask[backward_use.thread] && advance;
+  assign backward_list_thread = 2'(backward_use.thread);
+  assign backward_list_last   = (backward_lane == 3'd0) || (backward_use.round == 5'd31);
+  assign backward_list_rdata  = mode_3g ? chan_rdata : addr_rdata;
+
+  tdec_list_reader #(
+    .FIELD (1)
+  ) u_backward_list (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .mode_3g       (mode_3g),
     .preload       (1'b0),
     .preload_mask  ('0),
     .preload_word  ('0),
-    .use_valid     (!interleaved && backward_stage[4].valid && thread_mask[backward_stage[4].thread] && advance),
-    .use_thread    (2'(backward_stage[4].thread)),
-    .use_lane      (backward_lane),
-    .use_last      ((backward_lane == 3'd0) || (backward_stage[4].round == 5'd31)),
-    .next_word     (list_next(backward_stage[4].thread, backward_stage[4].round, backward_stage[4].window,
-                              backward_stage[4].offset)),
+    .use_valid     (backward_list_valid),
+    .use_thread    (backward_list_thread),
+    .use_lane      ({1'b0, backward_lane}),
+    .use_last      (backward_list_last),
+    .next_word     (backward_next_word),
     .entry         (backward_list_entry),
     .late          (backward_list_late),
     .request       (backward_list_request),
     .request_word  (backward_list_word),
     .request_age   (backward_list_age),
     .serve         (backward_list_serve),
-    .rdata         (addr_rdata)
+    .rdata         (backward_list_rdata)
   );
 
   always_ff @(posedge clk) begin
-    assert (!(dummy_list_late && dummy_stage[0].real_step)) else $error("dummy list word late");
-    assert (!(backward_list_late && backward_stage[4].real_step)) else $error("backward list word late");
+    assert (!(dummy_list_late && dummy_list_real)) else $error("dummy list word late");
+    assert (!(backward_list_late && backward_use.real_step)) else $error("backward list word late");
   end
 
   // Walk the QPP for the dummy (two windows in) and the real backward
@@ -665,15 +876,15 @@ module tdec_slice
   logic       backward_walk_step;
 
   assign dummy_walk_jump = start_line[1] || start_line[2] ||
-                           (dummy_stage[0].valid && (dummy_stage[0].thread == THREAD_BITS'(THREADS - 1)) &&
-                            (dummy_stage[0].round == 5'd31));
-  assign dummy_walk_step = dummy_stage[0].valid && (dummy_stage[0].thread == THREAD_BITS'(THREADS - 1));
+                           (dummy_head.valid && (dummy_head.thread == THREAD_BITS'(THREADS - 1)) &&
+                            (dummy_head.round == 5'd31));
+  assign dummy_walk_step = dummy_head.valid && (dummy_head.thread == THREAD_BITS'(THREADS - 1));
 
-  assign backward_walk_jump = backward_stage[4].valid &&
-                              (backward_stage[4].thread == THREAD_BITS'(THREADS - 1)) &&
-                              (backward_stage[4].round == 5'd31);
-  assign backward_walk_step = backward_stage[4].valid && (backward_stage[4].slot != 5'd0) &&
-                              (backward_stage[4].thread == THREAD_BITS'(THREADS - 1));
+  assign backward_walk_jump = backward_at4.valid &&
+                              (backward_at4.thread == THREAD_BITS'(THREADS - 1)) &&
+                              (backward_at4.round == 5'd31);
+  assign backward_walk_step = backward_at4.valid && (backward_at4.slot != 5'd0) &&
+                              (backward_at4.thread == THREAD_BITS'(THREADS - 1));
 
   tdec_qpp_walker u_dummy_walker (
     .clk            (clk),
@@ -733,7 +944,6 @@ module tdec_slice
   logic [7:0]             dummy_read_word;
   logic [2:0]             dummy_read_lane;
   logic [2:0]             dummy_data_lane;
-  logic [63:0]            ext_rdata [2];
   logic [EXT_BITS-1:0]    dummy_apriori;
   logic [EXT_BITS-1:0]    dummy_lu;
   logic [LLR_BITS-1:0]    dummy_lp;
@@ -753,7 +963,7 @@ module tdec_slice
   logic [1:0]  unused_partner_slice;
   logic [10:0] dummy_arrival;
 
-  assign dummy_partner_next   = partner(dummy_stage[0].thread, dummy_stage[0].offset[2:0], dummy_list_entry, dummy_pi);
+  assign dummy_partner_next   = partner(dummy_head.thread, dummy_head.offset[2:0], dummy_list_entry, dummy_pi);
   assign unused_partner_slice = dummy_partner_next[12:11];
   assign dummy_arrival      = threads_all ? {output_rank(dummy_partner_step), dummy_partner_thread}
                                           : {2'd0, output_rank(dummy_partner_step)};
@@ -766,12 +976,50 @@ module tdec_slice
     dummy_data_lane      <= dummy_read_lane;
   end
 
-  logic dummy_read;
-  assign dummy_read = dummy_stage[2].real_step && !zero_apriori;
+  // Read the a-priori value of each dummy step: in LTE at its arrival number, a cycle ahead,
+  // and in 3G at its own index in the cycle after the step reaches stage 3, which is a
+  // cycle without a step. The value is kept until the next step because a stall may
+  // reach past the read.
+  logic                dummy_read;
+  logic                dummy_read_3g;
+  logic                dummy_read_q;
+  logic [7:0]          dummy_own_word;
+  logic [2:0]          apriori_lane;
+  logic [EXT_BITS-1:0] apriori_word_lane;
+  logic [EXT_BITS-1:0] apriori_kept;
+
+  assign dummy_read     = dummy_at2.real_step && !zero_apriori && !mode_3g;
+  assign dummy_read_3g  = dummy_at3.real_step && !zero_apriori && mode_3g && advance_q;
+  assign dummy_own_word = 8'({dummy_at3.thread, 5'd0}) + 8'({dummy_at3.thread, 3'd0}) +
+                          8'({dummy_at3.window, dummy_at3.offset[4:3]});
+  assign apriori_lane   = mode_3g ? dummy_at3.offset[2:0] : dummy_data_lane;
+
+  always_comb begin
+    apriori_word_lane = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (apriori_lane == 3'(lane)) begin
+        apriori_word_lane = ext_rdata[read_bank][8*lane +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dummy_read_q <= 1'b0;
+    end else begin
+      dummy_read_q <= (dummy_read && advance) || dummy_read_3g;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dummy_read_q) begin
+      apriori_kept <= apriori_word_lane;
+    end
+  end
 
   always_ff @(posedge pipe_clk) begin
-    if (dummy_stage[3].real_step && !zero_apriori) begin
-      dummy_apriori <= ext_rdata[read_bank][8*dummy_data_lane +: 8];
+    if (dummy_at3.real_step && !zero_apriori) begin
+      dummy_apriori <= dummy_read_q ? apriori_word_lane : apriori_kept;
     end else begin
       dummy_apriori <= '0;
     end
@@ -784,7 +1032,7 @@ module tdec_slice
   always_ff @(posedge pipe_clk) begin
     dummy_lu <= interleaved ? dummy_apriori : natural_lu_dummy;
     dummy_lp <= llr_parity[0];
-    dummy_pack[pair_lane(dummy_stage[4].thread, dummy_stage[4].offset[0])] <= dummy_apriori;
+    dummy_pack[pair_lane(dummy_at4.thread, dummy_at4.offset[0])] <= dummy_apriori;
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -792,9 +1040,9 @@ module tdec_slice
       dummy_store         <= 1'b0;
       dummy_store_address <= '0;
     end else begin
-      dummy_store         <= dummy_stage[4].active && dummy_stage[4].round[0] &&
-                             (dummy_stage[4].thread == THREAD_BITS'(THREADS - 1));
-      dummy_store_address <= staging_address(dummy_stage[4].ring, dummy_stage[4].offset[4:1]);
+      dummy_store         <= dummy_at4.active && dummy_at4.round[0] &&
+                             (dummy_at4.thread == THREAD_BITS'(THREADS - 1));
+      dummy_store_address <= staging_address(dummy_at4.ring, dummy_at4.offset[4:1]);
     end
   end
 
@@ -802,6 +1050,8 @@ module tdec_slice
   logic [7:0][METRIC_BITS-1:0] dummy_out;
   logic                        dummy_out_valid;
   logic [7:0]                  dummy_out_decisions;
+  logic [METRIC_BITS-1:0]      dummy_out_peak;
+  logic [2:0]                  dummy_out_peak_state;
 
   tdec_acs_array #(
     .BACKWARD (1)
@@ -809,9 +1059,9 @@ module tdec_slice
     .clk           (clk),
     .rst_n         (rst_n),
     .enable        (advance),
-    .in_load       (dummy_stage[5].load),
+    .in_load       (dummy_at5.load),
     .in_init       ('0),
-    .in_step       (dummy_stage[5].real_step),
+    .in_step       (dummy_at5.real_step),
     .in_lu         (dummy_lu),
     .in_lp         (dummy_lp),
     .entry_metrics (dummy_entry),
@@ -824,7 +1074,9 @@ module tdec_slice
     .tbcc_valid    (1'b0),
     .out_valid     (dummy_out_valid),
     .out_metrics   (dummy_out),
-    .out_decisions (dummy_out_decisions)
+    .out_decisions (dummy_out_decisions),
+    .out_peak       (dummy_out_peak),
+    .out_peak_state (dummy_out_peak_state)
   );
 
   // Keep each thread's dummy result for the real backward recursion
@@ -834,8 +1086,8 @@ module tdec_slice
     logic result_write;
     logic result_clk;
 
-    assign result_write = advance && dummy_stage[9].active && (dummy_stage[9].round == 5'd31) &&
-                          (dummy_stage[9].thread == THREAD_BITS'(thread));
+    assign result_write = advance && dummy_at9.active && (dummy_at9.round == 5'd31) &&
+                          (dummy_at9.thread == THREAD_BITS'(thread));
 
     tdec_clock_gate u_result_gate (
       .clk         (clk),
@@ -878,12 +1130,12 @@ module tdec_slice
   logic [1:0] forward_next_ring;
   logic [3:0] forward_next_pair;
 
-  assign forward_next_window = (forward_stage[3].round == 5'd31) ? forward_stage[3].window + 5'd1 : forward_stage[3].window;
-  assign forward_next_ring   = (forward_stage[3].round == 5'd31) ? ring_next(forward_stage[3].ring) : forward_stage[3].ring;
-  assign forward_next_pair   = (forward_stage[3].round == 5'd31) ? 4'd0 : forward_stage[3].round[4:1] + 4'd1;
+  assign forward_next_window = (forward_at3.round == 5'd31) ? forward_at3.window + 5'd1 : forward_at3.window;
+  assign forward_next_ring   = (forward_at3.round == 5'd31) ? ring_next(forward_at3.ring) : forward_at3.ring;
+  assign forward_next_pair   = (forward_at3.round == 5'd31) ? 4'd0 : forward_at3.round[4:1] + 4'd1;
 
-  assign forward_holder_read    = forward_stage[3].valid && forward_stage[3].round[0] &&
-                                  (forward_stage[3].thread == THREAD_BITS'(THREADS - 2)) &&
+  assign forward_holder_read    = forward_at3.valid && forward_at3.round[0] &&
+                                  (forward_at3.thread == THREAD_BITS'(THREADS - 1)) &&
                                   (forward_next_window != 5'd0) && (forward_next_window < windows);
   assign forward_holder_address = staging_address(forward_next_ring, forward_next_pair);
 
@@ -897,17 +1149,23 @@ module tdec_slice
 
   always_ff @(posedge clk) begin
     if (forward_holder_take) begin
-      forward_holder <= ext_rdata[write_bank];
+      forward_holder <= ext_rdata[staging_bank];
     end
   end
 
+  // The next pair is read on the last thread's step, so the first thread's step takes it
+  // straight from the memory unless a stall lies between
+  logic [7:0][EXT_BITS-1:0] forward_pair;
+
+  assign forward_pair = forward_holder_take ? ext_rdata[staging_bank] : forward_holder;
+
   always_ff @(posedge pipe_clk) begin
-    if (!forward_stage[3].real_step || zero_apriori) begin
+    if (!forward_at3.real_step || zero_apriori) begin
       forward_apriori <= '0;
-    end else if (forward_stage[3].window == 5'd0) begin
+    end else if (forward_at3.window == 5'd0) begin
       forward_apriori <= {window_value[VALUE_BITS-1], window_value};
     end else begin
-      forward_apriori <= forward_holder[pair_lane(forward_stage[3].thread, forward_stage[3].offset[0])];
+      forward_apriori <= forward_pair[pair_lane(forward_at3.thread, forward_at3.offset[0])];
     end
   end
 
@@ -917,8 +1175,8 @@ module tdec_slice
   always_ff @(posedge pipe_clk) begin
     forward_lu <= interleaved ? forward_apriori : natural_lu_forward;
     forward_lp <= llr_parity[1];
-    copy_pack[pair_lane(forward_stage[4].thread, forward_stage[4].offset[0])] <= forward_apriori;
-    forward_llr_pack[pair_lane(forward_stage[4].thread, forward_stage[4].offset[0])] <=
+    copy_pack[pair_lane(forward_at4.thread, forward_at4.offset[0])] <= forward_apriori;
+    forward_llr_pack[pair_lane(forward_at4.thread, forward_at4.offset[0])] <=
       {llr_parity[1], llr_systematic[1]};
   end
 
@@ -928,9 +1186,9 @@ module tdec_slice
       forward_llr_store         <= 1'b0;
       forward_llr_store_address <= '0;
     end else begin
-      forward_llr_store         <= forward_stage[4].active && forward_stage[4].round[0] &&
-                                   (forward_stage[4].thread == THREAD_BITS'(THREADS - 1));
-      forward_llr_store_address <= RING_BASE + {3'd0, forward_stage[4].window[0], forward_stage[4].offset[4:1]};
+      forward_llr_store         <= forward_at4.active && forward_at4.round[0] &&
+                                   (forward_at4.thread == THREAD_BITS'(THREADS - 1));
+      forward_llr_store_address <= ring_address(forward_at4.window[0], forward_at4.offset[4:1]);
     end
   end
 
@@ -939,10 +1197,10 @@ module tdec_slice
       copy_store         <= 1'b0;
       copy_store_address <= '0;
     end else begin
-      copy_store         <= forward_stage[4].active && (forward_stage[4].window == 5'd0) &&
-                            forward_stage[4].round[0] &&
-                            (forward_stage[4].thread == THREAD_BITS'(THREADS - 1));
-      copy_store_address <= staging_address(forward_stage[4].ring, forward_stage[4].offset[4:1]);
+      copy_store         <= forward_at4.active && (forward_at4.window == 5'd0) &&
+                            forward_at4.round[0] &&
+                            (forward_at4.thread == THREAD_BITS'(THREADS - 1));
+      copy_store_address <= staging_address(forward_at4.ring, forward_at4.offset[4:1]);
     end
   end
 
@@ -956,13 +1214,27 @@ module tdec_slice
   logic [7:0][METRIC_BITS-1:0] forward_out;
   logic                        forward_out_valid;
   logic [7:0]                  forward_out_decisions;
+  logic [METRIC_BITS-1:0]      forward_out_peak;
+  logic [2:0]                  forward_out_peak_state;
+  logic                        tbcc_pass;
+  logic [7:0][METRIC_BITS-1:0] tbcc_pred0;
+  logic [7:0][METRIC_BITS-1:0] tbcc_pred1;
+  logic [7:0][EXT_BITS-1:0]    tbcc_gamma0;
+  logic [7:0][EXT_BITS-1:0]    tbcc_gamma1;
+  logic [METRIC_BITS-1:0]      tbcc_offset;
+
+  logic [THREADS-1:0][7:0][STORED_BITS-1:0] forward_start_order;
+  logic [7:0][STORED_BITS-1:0]              forward_start_edge;
+
+  assign forward_start_order = forward_edge[interleaved];
+  assign forward_start_edge  = forward_start_order[forward_at5.thread];
 
   always_comb begin
     for (int state = 0; state < 8; state++) begin
-      if (block_start_slice && (forward_stage[5].thread == '0)) begin
+      if (block_start_slice && (forward_at5.thread == '0)) begin
         forward_init[state] = (state == 0) ? '0 : from_stored(8'd255);
       end else begin
-        forward_init[state] = from_stored(forward_edge[interleaved][forward_stage[5].thread][state]);
+        forward_init[state] = from_stored(forward_start_edge[state]);
       end
     end
   end
@@ -972,23 +1244,80 @@ module tdec_slice
   ) u_forward_array (
     .clk           (clk),
     .rst_n         (rst_n),
-    .enable        (advance),
-    .in_load       (forward_stage[5].load),
+    .enable        (advance || mode_tbcc),
+    .in_load       (forward_at5.load),
     .in_init       (forward_init),
-    .in_step       (forward_stage[5].real_step),
+    .in_step       (forward_at5.real_step),
     .in_lu         (forward_lu),
     .in_lp         (forward_lp),
     .entry_metrics (forward_entry),
-    .tbcc_mode     (1'b0),
-    .tbcc_pred0    ('0),
-    .tbcc_pred1    ('0),
-    .tbcc_gamma0   ('0),
-    .tbcc_gamma1   ('0),
-    .tbcc_offset   ('0),
-    .tbcc_valid    (1'b0),
+    .tbcc_mode     (mode_tbcc),
+    .tbcc_pred0    (tbcc_pred0),
+    .tbcc_pred1    (tbcc_pred1),
+    .tbcc_gamma0   (tbcc_gamma0),
+    .tbcc_gamma1   (tbcc_gamma1),
+    .tbcc_offset   (tbcc_offset),
+    .tbcc_valid    (tbcc_pass),
     .out_valid     (forward_out_valid),
     .out_metrics   (forward_out),
-    .out_decisions (forward_out_decisions)
+    .out_decisions (forward_out_decisions),
+    .out_peak       (forward_out_peak),
+    .out_peak_state (forward_out_peak_state)
+  );
+
+  // ------------------------------------------------------------------
+  // TBCC decoder on the forward array
+  // ------------------------------------------------------------------
+
+  logic                        tbcc_start;
+  logic                        tbcc_busy;
+  logic                        tbcc_chan_read;
+  logic [7:0]                  tbcc_chan_address;
+  logic                        tbcc_stack_en;
+  logic                        tbcc_stack_we;
+  logic                        tbcc_stack_bank;
+  logic [6:0]                  tbcc_stack_address;
+  logic [63:0]                 tbcc_stack_wdata;
+  logic                        tbcc_word_valid;
+  logic [31:0]                 tbcc_word;
+
+  // Start the decoder in the cycle after the configuration is applied
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbcc_start <= 1'b0;
+    end else begin
+      tbcc_start <= apply && pending_tbcc;
+    end
+  end
+
+  tdec_tbcc u_tbcc (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .start             (tbcc_start),
+    .size              (size),
+    .busy              (tbcc_busy),
+    .chan_read         (tbcc_chan_read),
+    .chan_address      (tbcc_chan_address),
+    .chan_rdata        (chan_rdata),
+    .pass_valid        (tbcc_pass),
+    .pass_pred0        (tbcc_pred0),
+    .pass_pred1        (tbcc_pred1),
+    .pass_gamma0       (tbcc_gamma0),
+    .pass_gamma1       (tbcc_gamma1),
+    .pass_offset       (tbcc_offset),
+    .result_metrics    (forward_out),
+    .result_decisions  (forward_out_decisions),
+    .result_peak       (forward_out_peak),
+    .result_peak_state (forward_out_peak_state),
+    .stack_en          (tbcc_stack_en),
+    .stack_we          (tbcc_stack_we),
+    .stack_bank        (tbcc_stack_bank),
+    .stack_address     (tbcc_stack_address),
+    .stack_wdata       (tbcc_stack_wdata),
+    .stack_rdata       (stack_rdata),
+    .word_valid        (tbcc_word_valid),
+    .word_data         (tbcc_word)
   );
 
   // Push the stored forward metrics three cycles later, in step with the backward reads
@@ -1005,8 +1334,8 @@ module tdec_slice
   // Keep the forward metrics at the end of each sub-block
   logic forward_edge_take;
 
-  assign forward_edge_take = forward_stage[9].real_step && forward_stage[9].last_window &&
-                             ({1'b0, forward_stage[9].offset} == last_length - 6'd1);
+  assign forward_edge_take = forward_at9.real_step && forward_at9.last_window &&
+                             ({1'b0, forward_at9.offset} == thread_last[forward_at9.thread] - 6'd1);
 
   // ------------------------------------------------------------------
   // Real backward recursion
@@ -1027,12 +1356,12 @@ module tdec_slice
   logic [1:0] backward_next_ring;
   logic [3:0] backward_next_pair;
 
-  assign backward_next_window = (backward_stage[3].round == 5'd31) ? backward_stage[3].window + 5'd1 : backward_stage[3].window;
-  assign backward_next_ring   = (backward_stage[3].round == 5'd31) ? ring_next(backward_stage[3].ring) : backward_stage[3].ring;
-  assign backward_next_pair   = (backward_stage[3].round == 5'd31) ? 4'd15 : backward_stage[3].offset[4:1] - 4'd1;
+  assign backward_next_window = (backward_at3.round == 5'd31) ? backward_at3.window + 5'd1 : backward_at3.window;
+  assign backward_next_ring   = (backward_at3.round == 5'd31) ? ring_next(backward_at3.ring) : backward_at3.ring;
+  assign backward_next_pair   = (backward_at3.round == 5'd31) ? 4'd15 : backward_at3.offset[4:1] - 4'd1;
 
-  assign backward_holder_read    = backward_stage[3].valid && backward_stage[3].round[0] &&
-                                   (backward_stage[3].thread == THREAD_BITS'(THREADS - 2)) &&
+  assign backward_holder_read    = backward_at3.valid && backward_at3.round[0] &&
+                                   (backward_at3.thread == THREAD_BITS'(THREADS - 1)) &&
                                    (backward_next_window < windows);
   assign backward_holder_address = staging_address(backward_next_ring, backward_next_pair);
 
@@ -1046,15 +1375,19 @@ module tdec_slice
 
   always_ff @(posedge clk) begin
     if (backward_holder_take) begin
-      backward_holder <= ext_rdata[write_bank];
+      backward_holder <= ext_rdata[staging_bank];
     end
   end
 
+  logic [7:0][EXT_BITS-1:0] backward_pair;
+
+  assign backward_pair = backward_holder_take ? ext_rdata[staging_bank] : backward_holder;
+
   always_ff @(posedge pipe_clk) begin
-    if (!backward_stage[3].real_step || zero_apriori) begin
+    if (!backward_at3.real_step || zero_apriori) begin
       backward_apriori <= '0;
     end else begin
-      backward_apriori <= backward_holder[pair_lane(backward_stage[3].thread, backward_stage[3].offset[0])];
+      backward_apriori <= backward_pair[pair_lane(backward_at3.thread, backward_at3.offset[0])];
     end
   end
 
@@ -1065,7 +1398,7 @@ module tdec_slice
   logic [LLR_BITS-1:0] backward_llr_parity;
   logic [7:0]          backward_llr_address;
 
-  assign backward_llr_address = RING_BASE + {3'd0, backward_next_window[0], backward_next_pair};
+  assign backward_llr_address = ring_address(backward_next_window[0], backward_next_pair);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1081,9 +1414,13 @@ module tdec_slice
     end
   end
 
+  logic [7:0][11:0] backward_llr_pair;
+
+  assign backward_llr_pair = backward_llr_take ? addr_rdata[95:0] : backward_llr_holder;
+
   always_ff @(posedge pipe_clk) begin
     {backward_llr_parity, backward_llr_systematic} <=
-      backward_llr_holder[pair_lane(backward_stage[3].thread, backward_stage[3].offset[0])];
+      backward_llr_pair[pair_lane(backward_at3.thread, backward_at3.offset[0])];
   end
 
   logic [EXT_BITS-1:0] natural_lu_backward;
@@ -1094,7 +1431,9 @@ module tdec_slice
     backward_lp      <= backward_llr_parity;
     backward_ls      <= backward_llr_systematic;
     backward_la      <= backward_apriori;
-    backward_partner <= partner(backward_stage[4].thread, backward_stage[4].offset[2:0], backward_list_entry, backward_pi);
+    backward_partner <= mode_3g ? {backward_list_entry[1:0], dummy_list_entry[10:0]}
+                                : partner(backward_at4.thread, backward_at4.offset[2:0],
+                                          backward_list_entry, backward_pi);
   end
 
   logic [7:0][METRIC_BITS-1:0] backward_init;
@@ -1102,19 +1441,32 @@ module tdec_slice
   logic [7:0][METRIC_BITS-1:0] backward_out;
   logic                        backward_out_valid;
   logic [7:0]                  backward_out_decisions;
+  logic [METRIC_BITS-1:0]      backward_out_peak;
+  logic [2:0]                  backward_out_peak_state;
   logic                        block_end_thread;
 
   assign block_end_thread = block_end_slice &&
-                            (backward_stage[5].thread == (threads_all ? THREAD_BITS'(THREADS - 1) : '0));
+                            (backward_at5.thread == (threads_all ? THREAD_BITS'(THREADS - 1) : '0));
+
+  // Pick the start metrics of the thread in stage 5
+  logic [7:0][STORED_BITS-1:0]              backward_start_dummy;
+  logic [THREADS-1:0][7:0][STORED_BITS-1:0] backward_start_order;
+  logic [7:0][STORED_BITS-1:0]              backward_start_edge;
+  logic [63:0]                              backward_start_tail;
+
+  assign backward_start_dummy = dummy_result[backward_at5.thread];
+  assign backward_start_order = backward_edge[interleaved];
+  assign backward_start_edge  = backward_start_order[backward_at5.thread];
+  assign backward_start_tail  = interleaved ? tail_second : tail_first;
 
   always_comb begin
     for (int state = 0; state < 8; state++) begin
-      if (!backward_stage[5].last_window) begin
-        backward_init[state] = from_stored(dummy_result[backward_stage[5].thread][state]);
+      if (!backward_at5.last_window) begin
+        backward_init[state] = from_stored(backward_start_dummy[state]);
       end else if (block_end_thread) begin
-        backward_init[state] = from_stored(interleaved ? tail_second[8*state +: 8] : tail_first[8*state +: 8]);
+        backward_init[state] = from_stored(backward_start_tail[8*state +: 8]);
       end else begin
-        backward_init[state] = from_stored(backward_edge[interleaved][backward_stage[5].thread][state]);
+        backward_init[state] = from_stored(backward_start_edge[state]);
       end
     end
   end
@@ -1125,9 +1477,9 @@ module tdec_slice
     .clk           (clk),
     .rst_n         (rst_n),
     .enable        (advance),
-    .in_load       (backward_stage[5].load),
+    .in_load       (backward_at5.load),
     .in_init       (backward_init),
-    .in_step       (backward_stage[5].real_step),
+    .in_step       (backward_at5.real_step),
     .in_lu         (backward_lu),
     .in_lp         (backward_lp),
     .entry_metrics (backward_entry),
@@ -1140,15 +1492,18 @@ module tdec_slice
     .tbcc_valid    (1'b0),
     .out_valid     (backward_out_valid),
     .out_metrics   (backward_out),
-    .out_decisions (backward_out_decisions)
+    .out_decisions (backward_out_decisions),
+    .out_peak       (backward_out_peak),
+    .out_peak_state (backward_out_peak_state)
   );
 
   logic unused_outputs;
   assign unused_outputs = (^dummy_entry) ^ dummy_out_valid ^ forward_out_valid ^ backward_out_valid ^
-                          (^dummy_out_decisions) ^ (^forward_out_decisions) ^ (^backward_out_decisions);
+                          (^dummy_out_decisions) ^ (^forward_out_decisions) ^ (^backward_out_decisions) ^
+                          (^dummy_out_peak) ^ (^dummy_out_peak_state) ^ (^backward_out_peak) ^
+                          (^backward_out_peak_state) ^ decision_current[31];
 
   // Read the stack a cycle before the entry and meet the new beta at the LLR unit
-  logic [63:0]                     stack_rdata [2];
   logic [7:0][STORED_BITS-1:0]     llr_alpha;
   logic [7:0][METRIC_BITS-1:0]     llr_beta;
   logic [LLR_BITS-1:0]             llr_ls;
@@ -1157,7 +1512,7 @@ module tdec_slice
   logic [12:0]                     llr_partner;
 
   always_ff @(posedge pipe_clk) begin
-    llr_alpha   <= stack_rdata[backward_stage[5].window[0]];
+    llr_alpha   <= stack_rdata[backward_at5.window[0]];
     llr_beta    <= backward_entry;
     llr_ls      <= backward_ls;
     llr_la      <= backward_la;
@@ -1177,7 +1532,7 @@ module tdec_slice
     .clk            (clk),
     .rst_n          (rst_n),
     .enable         (advance),
-    .in_valid       (backward_stage[6].real_step),
+    .in_valid       (backward_at6.real_step),
     .in_interleaved (interleaved),
     .in_alpha       (llr_alpha),
     .in_beta        (llr_beta),
@@ -1205,9 +1560,10 @@ module tdec_slice
   logic        east_half;
   logic [31:0] east_low;
   logic        hd_own_decision;
+  logic        west_edge_now;
 
-  assign backward_edge_take = backward_stage[9].active && (backward_stage[9].window == 5'd0) &&
-                              (backward_stage[9].offset == 5'd0) && thread_mask[backward_stage[9].thread];
+  assign backward_edge_take = backward_at9.active && (backward_at9.window == 5'd0) &&
+                              (backward_at9.offset == 5'd0) && thread_mask[backward_at9.thread];
 
   // Stored metrics leaving the recursions at the sub-block edges
   logic [7:0][STORED_BITS-1:0] forward_out_stored;
@@ -1225,6 +1581,12 @@ module tdec_slice
 
   assign forward_edge_write  = forward_edge_take && advance && threads_all;
   assign backward_edge_write = backward_edge_take && advance && threads_all;
+
+  // Send the first half of the west edge in the cycle it is found when the lane is free,
+  // because at the end of a one-window half-iteration the edge would otherwise trail the
+  // last message
+  assign west_edge_now = backward_edge_write && (backward_at9.thread == '0) && !hd_own_decision &&
+                         !west_edge_pending;
   assign east_edge_complete  = hd_out_valid[1] && hd_out_edge[1] && east_half;
 
   // Keep each edge set behind its own clock gate; the apply clears them all
@@ -1239,7 +1601,7 @@ module tdec_slice
         assign forward_write = apply || (word_edge && (interleaved == 1'(order)));
       end else begin : g_inner
         assign forward_write = apply || (forward_edge_write && (interleaved == 1'(order)) &&
-                                         (forward_stage[9].thread == THREAD_BITS'(thread - 1)));
+                                         (forward_at9.thread == THREAD_BITS'(thread - 1)));
       end
       assign backward_write = apply || (start_q && (interleaved == 1'(order)));
 
@@ -1288,7 +1650,7 @@ module tdec_slice
     if (thread == THREADS - 1) begin : g_east
       assign next_write = apply || east_edge_complete;
     end else begin : g_inner
-      assign next_write = apply || (backward_edge_write && (backward_stage[9].thread == THREAD_BITS'(thread + 1)));
+      assign next_write = apply || (backward_edge_write && (backward_at9.thread == THREAD_BITS'(thread + 1)));
     end
 
     tdec_clock_gate u_next_gate (
@@ -1332,16 +1694,16 @@ module tdec_slice
         east_half <= 1'b0;
       end
 
-      if (forward_edge_write && (forward_stage[9].thread == THREAD_BITS'(THREADS - 1))) begin
+      if (forward_edge_write && (forward_at9.thread == THREAD_BITS'(THREADS - 1))) begin
         east_edge_pending <= 1'b1;
         east_edge         <= forward_out_stored;
       end else if (east_edge_pending && !ld_in_valid) begin
         east_edge_pending <= 1'b0;
       end
 
-      if (backward_edge_write && (backward_stage[9].thread == '0)) begin
+      if (backward_edge_write && (backward_at9.thread == '0)) begin
         west_edge_pending <= 1'b1;
-        west_edge_half    <= 1'b0;
+        west_edge_half    <= west_edge_now;
         west_edge         <= backward_out_stored;
       end else if (west_edge_pending && !hd_own_decision) begin
         west_edge_half <= !west_edge_half;
@@ -1365,17 +1727,18 @@ module tdec_slice
   // ------------------------------------------------------------------
 
   logic [THREADS-1:0][31:0] decision_word;
+  logic [31:0]              decision_current;
   logic [31:0]              decision_shifted;
 
   // Steps leave in descending order, so each new decision enters at bit 0
-  assign decision_shifted = {decision_word[backward_stage[OUT_STAGE].thread][30:0],
-                             backward_stage[OUT_STAGE].real_step && llr_decision};
-  assign hd_own_decision  = backward_stage[OUT_STAGE].active && (backward_stage[OUT_STAGE].offset == 5'd0) &&
+  assign decision_current = decision_word[backward_at_out.thread];
+  assign decision_shifted = {decision_current[30:0], backward_at_out.real_step && llr_decision};
+  assign hd_own_decision  = backward_at_out.active && (backward_at_out.offset == 5'd0) &&
                             !interleaved && advance;
 
   always_ff @(posedge pipe_clk) begin
-    if (backward_stage[OUT_STAGE].active) begin
-      decision_word[backward_stage[OUT_STAGE].thread] <= decision_shifted;
+    if (backward_at_out.active) begin
+      decision_word[backward_at_out.thread] <= decision_shifted;
     end
   end
 
@@ -1388,10 +1751,14 @@ module tdec_slice
       hd_out_valid[3:1]  <= hd_in_valid;
       hd_out_edge[3:1]   <= hd_in_edge;
       hd_out_data[127:32] <= hd_in_data;
-      hd_out_valid[0]    <= hd_own_decision || west_edge_pending;
-      hd_out_edge[0]     <= !hd_own_decision && west_edge_pending;
-      if (hd_own_decision) begin
+      hd_out_valid[0]    <= hd_own_decision || west_edge_pending || west_edge_now || tbcc_word_valid;
+      hd_out_edge[0]     <= !hd_own_decision && (west_edge_pending || west_edge_now) && !tbcc_word_valid;
+      if (tbcc_word_valid) begin
+        hd_out_data[31:0] <= tbcc_word;
+      end else if (hd_own_decision) begin
         hd_out_data[31:0] <= decision_shifted;
+      end else if (west_edge_now) begin
+        hd_out_data[31:0] <= backward_out_stored[3:0];
       end else if (west_edge_pending) begin
         hd_out_data[31:0] <= west_edge_half ? west_edge[63:32] : west_edge[31:0];
       end
@@ -1409,7 +1776,7 @@ module tdec_slice
   logic [19:0] skid_data;
   logic        message_pop;
 
-  assign message_push = advance && backward_stage[OUT_STAGE].real_step;
+  assign message_push = advance && backward_at_out.real_step;
   assign message      = {llr_destination, llr_value};
   assign message_pop  = xo_valid && xo_ready;
 
@@ -1442,14 +1809,28 @@ module tdec_slice
   // Busy and late
   // ------------------------------------------------------------------
 
-  logic pipeline_busy;
+  // Lower the busy in the cycle that the last message of a half-iteration sits in the xo
+  // register, so that the drain count starts as that message leaves. The second half of the
+  // west edge does not hold it, because no decision word follows that message, so the edge
+  // leaves by then and reaches the neighbour before any start.
+  logic                   work_ahead;
+  logic [OUT_STAGE-1:1]   backward_valid_line;
+
+  for (genvar stage = 1; stage < OUT_STAGE; stage++) begin : g_valid_line
+    // verilator lint_off UNUSEDSIGNAL
+    schedule_t element;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign element                    = backward_stage[stage];
+    assign backward_valid_line[stage] = element.valid;
+  end
 
   always_comb begin
-    pipeline_busy = (start_line != '0) || dummy_running || forward_running || backward_running;
-    for (int stage = 1; stage <= OUT_STAGE; stage++) begin
-      if (backward_stage[stage].valid) begin
-        pipeline_busy = 1'b1;
-      end
+    work_ahead = start_q || start_waiting || (start_line != '0) || dummy_running || forward_running ||
+                 backward_running || skid_valid || east_edge_pending || (west_edge_pending && !west_edge_half) ||
+                 tbcc_start || tbcc_busy;
+    if (backward_valid_line[OUT_STAGE-1:1] != '0) begin
+      work_ahead = 1'b1;
     end
   end
 
@@ -1458,8 +1839,8 @@ module tdec_slice
       ctl_busy <= 1'b0;
       ctl_late <= 1'b0;
     end else begin
-      ctl_busy <= start_q || pipeline_busy || xo_valid || skid_valid ||
-                  east_edge_pending || west_edge_pending;
+      ctl_busy <= work_ahead || (backward_at_out.valid && !advance) ||
+                  (message_push && xo_valid && !message_pop);
       ctl_late <= arrival_late;
     end
   end
@@ -1468,24 +1849,44 @@ module tdec_slice
   // Memories
   // ------------------------------------------------------------------
 
-  // u_chan: load writes and ENTRY read-modify-write first, then fetches
+  // u_chan: load writes and ENTRY read-modify-write first, then 3G slice fields, then fetches
   logic         chan_load;
   logic         chan_entry_write;
   logic         chan_en;
   logic         chan_we;
   logic [7:0]   chan_addr;
   logic [127:0] chan_wdata;
+  logic         field_serve;
+  logic [7:0]   field_address;
 
   assign chan_load        = word_chan || (word_entry && (ld_out_data[1:0] == 2'd2));
   assign chan_entry_write = entry_pending && entry_in_chan;
-  assign chan_busy        = chan_load || chan_entry_write;
-  assign chan_en          = chan_busy || fetch_enable;
+  assign field_serve      = mode_3g && backward_list_request && !chan_load && !chan_entry_write;
+  assign field_address    = (interleaved ? FIELD_INTERLEAVED_BASE : FIELD_NATURAL_BASE) +
+                            {3'd0, backward_list_word[7:3]};
+  assign chan_busy        = chan_load || chan_entry_write || field_serve;
+  assign chan_en          = chan_busy || fetch_enable || tbcc_chan_read;
   assign chan_we          = word_chan || chan_entry_write;
-  assign chan_addr        = chan_entry_write ? entry_address : (chan_load ? ld_out_addr : fetch_address);
+
+  always_comb begin
+    if (chan_entry_write) begin
+      chan_addr = entry_address;
+    end else if (chan_load) begin
+      chan_addr = ld_out_addr;
+    end else if (field_serve) begin
+      chan_addr = field_address;
+    end else if (mode_tbcc) begin
+      chan_addr = tbcc_chan_address;
+    end else begin
+      chan_addr = fetch_address;
+    end
+  end
+
   assign chan_wdata       = chan_entry_write ? ((chan_rdata & ~entry_mask) | (entry_value & entry_mask)) : ld_out_data;
 
   always_ff @(posedge clk) begin
     assert (!(chan_load && chan_entry_write)) else $error("u_chan asked for two accesses in one cycle");
+    assert (!(tbcc_chan_read && (chan_load || chan_entry_write))) else $error("u_chan load during a TBCC read");
   end
 
   tdec_sram_256x128 u_chan (
@@ -1497,7 +1898,8 @@ module tdec_slice
     .rdata (chan_rdata)
   );
 
-  // u_addr: list reads on their fixed cycles and list loading between blocks
+  // u_addr: the channel LLR ring on its fixed cycles, list words in the cycles left, and
+  // list loading between blocks
   logic         addr_load;
   logic         addr_entry_write;
   logic         addr_en;
@@ -1507,6 +1909,7 @@ module tdec_slice
   logic         ring_write;
   logic         ring_read;
   logic         list_free;
+  logic         backward_addr_serve;
 
   assign addr_load            = word_addr || (word_entry && (ld_out_data[1:0] != 2'd2));
   assign addr_entry_write     = entry_pending && !entry_in_chan;
@@ -1514,9 +1917,10 @@ module tdec_slice
   assign ring_read            = backward_holder_read && advance;
   assign list_free            = !(addr_load || addr_entry_write || ring_write || ring_read);
   assign dummy_list_serve     = list_free && dummy_list_request &&
-                                (!backward_list_request || (dummy_list_age >= backward_list_age));
-  assign backward_list_serve  = list_free && backward_list_request && !dummy_list_serve;
-  assign addr_en              = !list_free || dummy_list_serve || backward_list_serve;
+                                (mode_3g || !backward_list_request || (dummy_list_age >= backward_list_age));
+  assign backward_addr_serve  = list_free && backward_list_request && !dummy_list_serve && !mode_3g;
+  assign addr_en              = !list_free || dummy_list_serve || backward_addr_serve;
+  assign backward_list_serve  = backward_addr_serve || field_serve;
   assign addr_we              = word_addr || addr_entry_write || ring_write;
 
   always_comb begin
@@ -1525,7 +1929,7 @@ module tdec_slice
     end else if (addr_load) begin
       addr_addr = ld_out_addr;
     end else if (dummy_list_serve) begin
-      addr_addr = dummy_list_word;
+      addr_addr = (mode_3g && interleaved) ? ELEVEN_INTERLEAVED_BASE + dummy_list_word : dummy_list_word;
     end else if (ring_write) begin
       addr_addr = forward_llr_store_address;
     end else if (ring_read) begin
@@ -1559,7 +1963,7 @@ module tdec_slice
     .rdata (addr_rdata)
   );
 
-  // u_ext0 and u_ext1: the read bank serves the dummy, the write bank the
+  // u_ext0 and u_ext1: the read bank serves the dummy, the staging bank the
   // staging ring, and arrival words take any cycle that is left
   logic [1:0]       bank_scheduled;
   logic [1:0]       bank_en;
@@ -1571,8 +1975,10 @@ module tdec_slice
   logic             backward_bank_read;
   logic             dummy_bank_write;
   logic             copy_bank_write;
+  logic [7:0]       dummy_bank_word;
 
-  assign dummy_bank_read    = dummy_read && advance;
+  assign dummy_bank_read    = (dummy_read && advance) || dummy_read_3g;
+  assign dummy_bank_word    = mode_3g ? dummy_own_word : dummy_read_word;
   assign forward_bank_read  = forward_holder_read && advance;
   assign backward_bank_read = backward_holder_read && advance;
   assign dummy_bank_write   = dummy_store && advance;
@@ -1581,50 +1987,53 @@ module tdec_slice
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic is_read_bank;
-      logic is_write_bank;
-      is_read_bank  = (1'(bank) == read_bank);
-      is_write_bank = (1'(bank) == write_bank);
+      logic is_staging_bank;
+      is_read_bank    = (1'(bank) == read_bank);
+      is_staging_bank = (1'(bank) == staging_bank);
       bank_scheduled[bank] = (is_read_bank && dummy_bank_read) ||
-                             (is_write_bank && (forward_bank_read || backward_bank_read ||
-                                                dummy_bank_write || copy_bank_write));
+                             (is_staging_bank && (forward_bank_read || backward_bank_read ||
+                                                  dummy_bank_write || copy_bank_write));
       bank_en[bank]    = bank_scheduled[bank] || (arrival_request && (arrival_bank == 1'(bank)));
       bank_we[bank]    = 1'b0;
       bank_addr[bank]  = arrival_address;
       bank_wdata[bank] = arrival_data;
       if (is_read_bank && dummy_bank_read) begin
-        bank_addr[bank] = dummy_read_word;
-      end else if (is_write_bank && forward_bank_read) begin
+        bank_addr[bank] = dummy_bank_word;
+      end else if (is_staging_bank && forward_bank_read) begin
         bank_addr[bank] = forward_holder_address;
-      end else if (is_write_bank && backward_bank_read) begin
+      end else if (is_staging_bank && backward_bank_read) begin
         bank_addr[bank] = backward_holder_address;
-      end else if (is_write_bank && dummy_bank_write) begin
+      end else if (is_staging_bank && dummy_bank_write) begin
         bank_we[bank]    = 1'b1;
         bank_addr[bank]  = dummy_store_address;
         bank_wdata[bank] = dummy_pack;
-      end else if (is_write_bank && copy_bank_write) begin
+      end else if (is_staging_bank && copy_bank_write) begin
         bank_we[bank]    = 1'b1;
         bank_addr[bank]  = copy_store_address;
         bank_wdata[bank] = copy_pack;
       end else begin
-        bank_we[bank] = 1'b1;
+        bank_we[bank] = arrival_write;
       end
     end
   end
 
   assign arrival_grant = arrival_request && !bank_scheduled[arrival_bank];
 
+  // In 3G every arrival is read and written back in the two cycles after it, so the
+  // write bank must never be busy then
   always_ff @(posedge clk) begin
+    assert (!(mode_3g && arrival_request && !arrival_grant)) else $error("3G arrival blocked");
     assert ($countones({dummy_bank_read && (read_bank == 1'b0),
-                        (write_bank == 1'b0) && forward_bank_read,
-                        (write_bank == 1'b0) && backward_bank_read,
-                        (write_bank == 1'b0) && dummy_bank_write,
-                        (write_bank == 1'b0) && copy_bank_write}) <= 1)
+                        (staging_bank == 1'b0) && forward_bank_read,
+                        (staging_bank == 1'b0) && backward_bank_read,
+                        (staging_bank == 1'b0) && dummy_bank_write,
+                        (staging_bank == 1'b0) && copy_bank_write}) <= 1)
       else $error("u_ext0 asked for two accesses in one cycle");
     assert ($countones({dummy_bank_read && (read_bank == 1'b1),
-                        (write_bank == 1'b1) && forward_bank_read,
-                        (write_bank == 1'b1) && backward_bank_read,
-                        (write_bank == 1'b1) && dummy_bank_write,
-                        (write_bank == 1'b1) && copy_bank_write}) <= 1)
+                        (staging_bank == 1'b1) && forward_bank_read,
+                        (staging_bank == 1'b1) && backward_bank_read,
+                        (staging_bank == 1'b1) && dummy_bank_write,
+                        (staging_bank == 1'b1) && copy_bank_write}) <= 1)
       else $error("u_ext1 asked for two accesses in one cycle");
   end
 
@@ -1651,27 +2060,35 @@ module tdec_slice
   logic [1:0]      stack_en;
   logic [1:0]      stack_we;
   logic [1:0][6:0] stack_addr;
+  logic [1:0][63:0] stack_wdata;
   logic            stack_push;
   logic            stack_pop;
 
-  assign stack_push = forward_stage[8].active && advance;
-  assign stack_pop  = backward_stage[4].active && advance;
+  assign stack_push = forward_at8.active && advance;
+  assign stack_pop  = backward_at4.active && advance;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic push_here;
       logic pop_here;
-      push_here       = stack_push && (forward_stage[8].window[0] == 1'(bank));
-      pop_here        = stack_pop && (backward_stage[4].window[0] == 1'(bank));
+      push_here       = stack_push && (forward_at8.window[0] == 1'(bank));
+      pop_here        = stack_pop && (backward_at4.window[0] == 1'(bank));
       stack_en[bank]  = push_here || pop_here;
       stack_we[bank]  = push_here;
-      stack_addr[bank] = push_here ? {2'(forward_stage[8].thread), forward_stage[8].offset}
-                                   : {2'(backward_stage[4].thread), backward_stage[4].offset};
+      stack_addr[bank] = push_here ? {2'(forward_at8.thread), forward_at8.offset}
+                                   : {2'(backward_at4.thread), backward_at4.offset};
+      stack_wdata[bank] = stack_line[2];
+      if (mode_tbcc) begin
+        stack_en[bank]    = tbcc_stack_en && (tbcc_stack_bank == 1'(bank));
+        stack_we[bank]    = tbcc_stack_we;
+        stack_addr[bank]  = tbcc_stack_address;
+        stack_wdata[bank] = tbcc_stack_wdata;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    assert (!(stack_push && stack_pop && (forward_stage[8].window[0] == backward_stage[4].window[0])))
+    assert (!(stack_push && stack_pop && (forward_at8.window[0] == backward_at4.window[0])))
       else $error("u_stk asked for two accesses in one cycle");
   end
 
@@ -1680,7 +2097,7 @@ module tdec_slice
     .en    (stack_en[0]),
     .we    (stack_we[0]),
     .addr  (stack_addr[0]),
-    .wdata (stack_line[2]),
+    .wdata (stack_wdata[0]),
     .rdata (stack_rdata[0])
   );
 
@@ -1689,7 +2106,7 @@ module tdec_slice
     .en    (stack_en[1]),
     .we    (stack_we[1]),
     .addr  (stack_addr[1]),
-    .wdata (stack_line[2]),
+    .wdata (stack_wdata[1]),
     .rdata (stack_rdata[1])
   );
 

@@ -23,8 +23,13 @@ package tdec_slice_pkg;
   localparam logic [7:0] STAGING_BASE = 8'd192;
   localparam logic [7:0] REGION_B_BASE = 8'd154;
 
-  // Channel LLR ring in u_addr, two windows of sixteen words
-  localparam logic [7:0] RING_BASE = 8'd192;
+  // Channel LLR ring in u_addr, one window of sixteen words above both list layouts
+  localparam logic [7:0] RING_BASE = 8'd234;
+
+  // 3G lists: 11-bit entries in u_addr, 2-bit slice fields in u_chan
+  localparam logic [7:0] ELEVEN_INTERLEAVED_BASE = 8'd117;
+  localparam logic [7:0] FIELD_NATURAL_BASE      = 8'd216;
+  localparam logic [7:0] FIELD_INTERLEAVED_BASE  = 8'd236;
 
   // Store a metric as min(255, -m)
   function automatic logic [STORED_BITS-1:0] to_stored(logic [METRIC_BITS-1:0] metric);

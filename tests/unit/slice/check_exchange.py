@@ -53,18 +53,16 @@ def expected_messages(block):
     apriori = np.zeros((1, k), dtype=np.int64)
     bounds = turbo.sub_block_bounds(k)
     length = bounds[0][1] - bounds[0][0]
-    windows = (length + 31) // 32
     messages = collections.defaultdict(list)
 
-    # Order each slice's messages by rank, then thread
+    # Order each slice's messages by window, then descending step, then thread, which is
+    # the order of the real backward recursion
     def record(half, values, destinations):
         for position in range(k):
             slice_index, thread, step = owner(bounds, position)
-            window = step // 32
-            window_length = 32 if window < windows - 1 else length - 32 * (windows - 1)
-            rank = 32 * window + window_length - 1 - step % 32
+            key = (step // 32, 31 - step % 32, thread)
             target = owner(bounds, destinations[position])
-            messages[(half, slice_index)].append((rank, thread, int(values[position])) + target)
+            messages[(half, slice_index)].append(key + (int(values[position]),) + target)
 
     for iteration in range(1, block.max_iter + 1):
         extrinsic, *natural = turbo.half_iteration(systematic + apriori, parity1, tail1, *natural)
@@ -79,7 +77,7 @@ def expected_messages(block):
         apriori[:, permutation] = values
 
     for key in messages:
-        messages[key] = [entry[2:] for entry in sorted(messages[key])]
+        messages[key] = [entry[3:] for entry in sorted(messages[key])]
     return messages, length
 
 
