@@ -163,21 +163,20 @@ module tdec_list_reader
   // Take the entry from the memory in the cycle that its word arrives
   logic [HOLD_BITS-1:0] source;
 
-  assign source = holder[use_thread];
+  assign source = (capture && (capture_thread == use_thread)) ? arriving : holder[use_thread];
 
   always_comb begin
     entry = '0;
-    for (int lane = 0; lane < 11; lane++) begin
-      if (ELEVEN && mode_3g && (use_lane == 4'(lane))) begin
-        entry = (capture && (capture_thread == use_thread)) ? 13'(arriving[11*lane +: 11])
-                                                           : 13'(source[11*lane +: 11]);
+    if (ELEVEN && mode_3g) begin
+      for (int lane = 0; lane < 11; lane++) begin
+        if (use_lane == 4'(lane)) begin
+          entry = 13'(source[11*lane +: 11]);
+        end
       end
-    end
-    if (!(ELEVEN && mode_3g)) begin
+    end else begin
       for (int lane = 0; lane < 8; lane++) begin
         if (use_lane == 4'(lane)) begin
-          entry = (capture && (capture_thread == use_thread)) ? arriving[13*lane +: 13]
-                                                             : source[13*lane +: 13];
+          entry = source[13*lane +: 13];
         end
       end
     end

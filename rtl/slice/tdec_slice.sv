@@ -87,6 +87,7 @@ module tdec_slice
   logic        mode_tbcc;
   logic [63:0] ext_rdata [2];
   logic [63:0] stack_rdata [2];
+  logic [31:0] decision_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1727,7 +1728,6 @@ module tdec_slice
   // ------------------------------------------------------------------
 
   logic [THREADS-1:0][31:0] decision_word;
-  logic [31:0]              decision_current;
   logic [31:0]              decision_shifted;
 
   // Steps leave in descending order, so each new decision enters at bit 0

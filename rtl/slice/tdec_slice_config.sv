@@ -63,6 +63,7 @@ module tdec_slice_config
 
   logic [CONSTANTS-1:0][HORNER_BITS-1:0] horner_source;
   qpp_value_t                            horner_value;
+  qpp_value_t                            horner_next;
   qpp_value_t [CONSTANTS-1:0]            horner_result;
 
   // Capture the words
@@ -159,8 +160,6 @@ module tdec_slice_config
   end
 
   // Keep each finished constant
-  qpp_value_t horner_next;
-
   assign horner_next = qpp_double(qpp_double(horner_value, horner_high), horner_low);
 
   for (genvar index = 0; index < CONSTANTS; index++) begin : g_result
