@@ -92,9 +92,12 @@ module tdec_front_tail (
         end
       end
 
-      // Stored form of raw - max, limited to 255
-      if (sum_valid && sum_second) begin
-        metrics[64*encoder+8*state_sum+:8] <= (9'(best[encoder] - raw[encoder]) > 9'd255) ? 8'd255 : 8'(best[encoder] - raw[encoder]);
+      // Store raw - max, limited to 255; a constant slice per state keeps the
+      // write a plain register enable in synthesis
+      for (int target = 0; target < 8; target++) begin
+        if (sum_valid && sum_second && state_sum == 3'(target)) begin
+          metrics[64*encoder+8*target+:8] <= (9'(best[encoder] - raw[encoder]) > 9'd255) ? 8'd255 : 8'(best[encoder] - raw[encoder]);
+        end
       end
     end
   end
