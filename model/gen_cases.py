@@ -54,6 +54,8 @@ CASES = {
         Spec(LTE, 1024, CRC_A, 8, 7.0, 1, intent=1),
         Spec(LTE, 1024, CRC_A, 8, 3.0, 1, intent=2),
         Spec(LTE, 1024, CRC_A, 8, 1.5, 1, intent=3),
+        # a passing CRC-24B block, so that each polynomial must be right
+        Spec(LTE, 1024, CRC_B, 8, 7.0, 2, intent=2),
         Spec(LTE, 1024, CRC_B, 2, 0.0, 1, scale=24, intent="fail"),
     ],
     # decisions that keep errors depend on every rounding and saturation rule, and scale 24
