@@ -81,12 +81,12 @@ real backward, last window        stored backward metrics at the start of the ne
 real backward, block end          tail metrics (below)
 ================================= ===================================================================================
 
-In the first iteration every metric that would come from the previous iteration is zero. An iteration is a natural half-iteration followed by an interleaved one, and each order keeps its own edge metrics. The tail metrics of an encoder are computed from its six tail LLRs ``x(K+t)`` and ``z(K+t)``. For every state ``s`` the tail steps that return the encoder from ``s`` to state 0 give ``raw(s) = sum(u(t) x(K+t) + p(t) z(K+t), t = 0..2)``. The tail metric is ``raw(s) - max(raw)``, in stored form.
+The dummy backward recursion starts from zero on every window, the last window of a sub-block included. The forward edge metrics of a sub-block are its forward metrics after its last step, and its backward edge metrics are the backward metrics at its first step, after the real backward recursion has finished window 0. Both are kept in stored form. Slice ``s`` holds steps ``floor(s K / 4)`` to ``floor((s+1) K / 4) - 1`` in both orders, and its beats number the steps from that start. In the first iteration every metric that would come from the previous iteration is zero. An iteration is a natural half-iteration followed by an interleaved one, and each order keeps its own edge metrics. The tail metrics of an encoder are computed from its six tail LLRs ``x(K+t)`` and ``z(K+t)``. For every state ``s`` the tail steps that return the encoder from ``s`` to state 0 give ``raw(s) = sum(u(t) x(K+t) + p(t) z(K+t), t = 0..2)``. The tail metric is ``raw(s) - max(raw)``, in stored form.
 
 Iterations and early termination
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The a-priori values of the first natural half-iteration are zero. Every later half-iteration uses the values sent by the one before. After each natural half-iteration of a block with a CRC, the CRC of its hard decisions is checked. When it passes and ``CTRL.et_enable`` is 1, the block ends and the running interleaved half-iteration is stopped. Otherwise the block ends after the interleaved half-iteration of iteration ``max_iter``. The decoded bits are the hard decisions of the last natural half-iteration that ran, and ``dec_iter`` is its iteration number.
+The a-priori values of the first natural half-iteration are zero. Every later half-iteration uses the values sent by the one before. After each natural half-iteration of a block with a CRC, the CRC of its hard decisions is checked. When it passes and ``CTRL.et_enable`` is 1, the block ends and the running interleaved half-iteration is stopped. Otherwise the block ends after the interleaved half-iteration of iteration ``max_iter``. The decoded bits are the hard decisions of the last natural half-iteration that ran, and ``dec_iter`` is its iteration number. ``dec_crc_ok`` is the CRC result of those decisions whenever the block has a CRC, whatever ``et_enable`` is. Because the interleaved half-iteration of the last iteration changes no output, the model leaves it out, while the hardware runs it as the time in which the next block's region A loads.
 
 TBCC decoding
 ~~~~~~~~~~~~~
@@ -105,7 +105,19 @@ Iteration control in the top starts each half-iteration in all slices together. 
 
 The interleaved half-iteration reads only parity 2, because the systematic LLR reaches it with the a-priori value, and the natural half-iteration never reads parity 2. Region A of the next block is therefore loaded during the last interleaved half-iteration of a block, and region B during the first natural half-iteration of the next block. A new block starts its first half-iteration once its region A and tail are loaded, the previous block has ended, and the decision buffer has been emptied. The last condition stops the decisions of a new block from overwriting a block that is still held back by ``dec_ready``.
 
-When the block size or code changes, the front end first waits for the running block to end and then writes the interleaver lists of the new size into every slice, one entry at a time. This takes about ``K`` cycles and happens only on a change of size, so back-to-back blocks of one size pay nothing.
+When the block size or code changes, the front end first waits until no block runs or waits for output, and then writes the interleaver lists of the new size into every slice, one entry at a time. This happens only on a change of size or code, so back-to-back blocks of one size pay nothing. The 3G generator keeps its table of ``s(j)`` in ``u_stage1`` while it runs.
+
+========== ========= ======================
+Code       K         List cycles
+========== ========= ======================
+LTE        6,144     6,556
+LTE        504       1,011
+3G         5,114     42,768
+3G         4,710     39,700
+3G         160       1,498
+========== ========= ======================
+
+The front end starts sending a block's output as soon as the natural half-iteration of iteration ``max_iter`` has delivered its decisions, and checks the CRC on the same pass, so that the next block does not wait for the output. After an early termination it sends the output when the block ends.
 
 Threads and recursions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -114,7 +126,9 @@ Threads and recursions
 
 The forward recursion pushes the stored metrics of each step onto the forward-metric stack (``u_stk0`` and ``u_stk1``, which alternate by window). The real backward recursion reads them back in reverse order one slot later and feeds the LLR unit, which computes the extrinsic value and the hard decision and hands them to the exchange port.
 
-In 3G mode a slice advances one step every two cycles, so that the single-port extrinsic bank can read and write each arriving value at its index.
+The dummy backward recursion leads, the forward recursion follows one round (``THREADS`` cycles) later and the real backward recursion one round after that. The real backward recursion takes its channel LLRs from a ring in ``u_addr`` that the forward recursion fills, so that each LLR word of ``u_chan`` is read once for the forward and once for the dummy recursion.
+
+In 3G mode a slice advances one step every two cycles, so that the single-port extrinsic bank can read and write each arriving value at its index. Every pipeline step, exchange message and memory access that belongs to a step happens on alternate cycles, and each arrival is read in the cycle after it lands and written back in the next. 3G sub-blocks differ in length by one step, so the threads of a slice can have different window counts. A slice then runs as many slots as its longest thread needs, and a thread sends a zero decision word for a window that it does not have. Only the real backward recursion reads the 3G lists.
 
 Exchange
 ~~~~~~~~
@@ -125,7 +139,7 @@ In LTE mode the QPP interleaver is contention-free for windows of ``K / 4``, so 
 
 3G interleavers are not contention-free. The receiver writes each value at its index by read-modify-write, and each crossbar output sends at most one value every two cycles. The crossbar holds collisions in short queues, one for each source and destination pair, and lowers ``xo_ready`` to every slice while any queue is nearly full. A slice holds its whole pipeline while ``xo_ready`` is low, so no value is lost.
 
-Iteration control starts the next half-iteration ``DRAIN`` cycles after the last message of the running one has left its slice, and in 3G mode after every queue is empty. ``DRAIN`` resets to 3, the exchange latency.
+Iteration control starts the next half-iteration ``DRAIN`` cycles after the last message of the running one has left its slice, and in 3G mode after every queue is empty. ``DRAIN`` resets to 3, the exchange latency. A slice lowers ``ctl_busy`` in the cycle in which its last message sits in its ``xo`` register, and switches its tag in the cycle in which the start reaches it. A message that arrives with the old tag in that cycle or later is dropped and raises ``STATUS.late``. So ``DRAIN`` 3 is exactly enough in LTE mode, and ``DRAIN`` 2 raises ``late``.
 
 Interleaver lists
 ~~~~~~~~~~~~~~~~~
@@ -135,7 +149,7 @@ In the natural order, slice ``s`` needs for each of its positions the producer o
 TBCC blocks
 ~~~~~~~~~~~
 
-The front end sends each TBCC block to one slice, in turn from slice 0 to slice 3, so that four blocks can be decoded at once. The slice runs the forward array over the 64 states in eight passes of eight states per step, and waits for the last pass of a step before it starts the next step, because the normalization offset of a step is the largest metric of the step before. The survivor bits of each step of the second pass fill one 64-bit word of the stack. After the traceback the slice sends the decoded bits as 32-bit words on its lane, from the last word to the first. The front end sends the blocks on the ``dec_`` stream in the order in which they arrived. Turbo and TBCC blocks are not decoded at the same time.
+The front end sends each TBCC block to one slice, in turn from slice 0 to slice 3, so that four blocks can be decoded at once. The slice runs the forward array over the 64 states in eight passes of eight states per step, and waits for the last pass of a step before it starts the next step, because the normalization offset of a step is the largest metric of the step before. The passes of a step run in the order 0, 4, 1, 5, 2, 6, 3, 7, and a step takes 12 cycles. The survivor bits of each step fill one 64-bit word of the stack, and the second pass overwrites those of the first. The traceback takes one step a cycle, so a 256-bit block takes about 6,400 cycles. After the traceback the slice sends the decoded bits as 32-bit words on its lane, from the last word to the first. The front end sends the blocks on the ``dec_`` stream in the order in which they arrived. Turbo and TBCC blocks are not decoded at the same time.
 
 Register ring and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,14 +177,17 @@ Instance   Macro                Contents                                        
 ========== ==================== ======================================================================= =====================
 u_chan     fakeram_256x128      region A at words 0 to 153 (10 steps a word), region B at words 154 to   0.3 reads plus load
                                 227 (21 steps a word); 3G list slice fields at words 216 to 255          writes
-u_addr     fakeram_256x128      LTE: natural-order list, 8 entries of 16 bits a word (192 words). 3G:    1/8
-                                natural list at words 0 to 116 and interleaved list at 117 to 233,
-                                11-bit ``{thread, step}`` at 11 a word
+u_addr     fakeram_256x128      LTE: natural-order list, 8 entries of 16 bits a word (192 words). 3G:    1/8 list reads,
+                                natural list at words 0 to 116 and interleaved list at 117 to 233,       1/8 ring writes,
+                                11-bit ``{thread, step}`` at 11 a word. Both: the channel-LLR ring of    1/8 ring reads
+                                the real backward recursion at words 234 to 249
 u_ext0/1   fakeram_256x64       ping-pong extrinsic banks, 8 values a word; LTE arrivals at words 0 to   read bank 1, write
-                                191 and the staging ring at 192 to 239; 3G values at their index at      bank 1/2
-                                ``40 thread + step / 8``, and the staging ring in the read bank
+                                191 and the staging ring at 192 to 239 of the write bank; 3G values at   bank 1/2
+                                their index at ``40 thread + step / 8``, and the staging ring at 192 to
+                                239 of the read bank
 u_stk0/1   fakeram7_128x64      stored forward metrics of one window per bank (8 states of 8 bits), or   1
-                                TBCC survivor words
+                                TBCC survivor words (step ``t`` at ``u_stk0`` word ``t`` below 128,
+                                else ``u_stk1`` word ``t - 128``)
 ========== ==================== ======================================================================= =====================
 
 In the front end ``u_stage0`` (fakeram_256x64) is the input staging buffer, 128 beats of two words, and ``u_stage1`` (fakeram_256x64) is the decision buffer, with the 32 decisions of window ``w`` of sub-block ``b`` at word ``16 b + w``.
@@ -194,3 +211,48 @@ IR drop
 ~~~~~~~
 
 The static IR-drop limit of 3% per rail is shared out as 0.5% inside each partition and 2.5% at the top, because the drops of the two levels add.
+
+Clocks and modes
+----------------
+
+================= ========== ======== =================================================================
+Clock             ``func``   ``shift`` Use
+================= ========== ======== =================================================================
+``clk``           1.25 ns    10 ns    Core: front end, slices, crossbar, iteration control, registers
+``ring_clk``      10 ns      10 ns    Register ring stations and the ring side of the crossing
+================= ========== ======== =================================================================
+
+The two clocks are asynchronous. The only paths between them are the request, acknowledge and reset synchronizers of the crossing and the held data that the request qualifies. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` held at 1.
+
+Every partition builds its own clock tree from its ``clk`` pin. The top tree drives the five partition ``clk`` pins and the top's own registers, and it is balanced with the insertion delays that the partitions' timing views give, so that the registers on partition ports lie within the port skew limit of the mean clock arrival. SRAM clock pins join the register tree of their partition.
+
+Test
+----
+
+Full scan uses every flip-flop except the reset synchronizers. Clock gates are ICG cells whose test enable is ``scan_en``, so a shift reaches every flop. Chains stay within one clock domain and never end on the first stage of a synchronizer. Each partition has four chains. The top has five: chains 0 to 3 run through the top's own ``clk`` flops and then through the matching chain of ``u_front`` and of each slice in order, and chain 4 holds the ``ring_clk`` flops. The scan flop of ASAP7 has only an inverted output, so a chain inverts at every flop.
+
+Power
+-----
+
+Partitions use followpin rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The top routes signals on M7 over the partitions and on M1 to M7 in the channels, and M8 and M9 carry its power mesh, joined to the partitions' M6 pins through sparse M7 straps. The top is fed from a bump array with each rail's bumps about 50 um apart, and each bump is given to sign-off as points across its pad on the M9 straps. Each SRAM is taken as 1.5 mW.
+
+Floorplan
+---------
+
+The die is one 3:1 rectangle. From west to east it holds a 12 um port channel, ``u_front``, ``u_slice0``, ``u_slice1``, a 12 um middle channel with the crossbar, iteration control and the ring stations, ``u_slice2`` and ``u_slice3``, with a 12 um south channel under all five partitions. Neighbouring partitions stand 2.16 um apart. The ``dm_``, ``dec_``, ``clk`` and reset pins are on the west edge, and the ring pins on the north edge at the middle channel. All four slices are placed in the same orientation, because the load and hard-decision chains need the same port sides in each copy.
+
+Each partition has its own width at a common core height ``c``, with 56% of its core taken by its cells and SRAMs. With ``A`` the sum of the partitions' core areas, each partition adding a 1.08 um core margin on every side, the die is ``W = 42.36 + A / c`` wide and ``H = 15.24 + c`` high, so the 3:1 outline gives ``3 c^2 + 3.36 c - A = 0``.
+
+========================= ================ ================ ================
+Quantity                  ``tdec_slice``   ``tdec_front``   Engine
+========================= ================ ================ ================
+Cells and buffers, um2    9,665            4,261
+SRAMs, um2                4,936            1,404
+Core at 56%, um2          26,081           10,117           114,441 (``A``)
+Core, um                  133.97 x 194.67  52.0 x 194.67
+Die, um                   136.1 x 196.8    54.2 x 196.8     630 x 210
+========================= ================ ================ ================
+
+The figures are those of the synthesized netlists with scan flops at commit ``da5384c``. The outline is fixed from them at RTL freeze.
+
+In a slice ``u_chan`` stands over ``u_ext0`` in a column at the west edge, mirrored so that their pins face the logic, and ``u_addr`` over ``u_ext1`` at the east edge, 126 um tall. ``u_stk0`` and ``u_stk1`` stand back to back in the middle of the arrays with their pins facing outwards. Every SRAM has a strip beside its pin edge that placement may fill only to half density, wide enough for five hold buffers on each input pin. The bus ports at the west and east edges cross the SRAM columns on M6.

@@ -1,0 +1,79 @@
+# SISO slice constraints
+
+source /opt/signoff/sdc.tcl
+
+# The flow reads this file with no mode set, so that scan paths get hold repair
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set period [expr {$mode eq "shift" ? 10000 : 1250}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so they take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+
+# Test controls
+if {$mode eq "func"} {
+  # Hold scan shift and test mode off in functional mode
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  # Hold scan shift and test mode on in shift mode
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # Hold test mode off in the flow, since it changes only between tests; scan
+  # enable stays free so that the shift paths get hold repair
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads. Timing views are written without the driver, because
+# write_timing_model would count its delay into every arc.
+if {![info exists ::env(TDEC_IDEAL_DRIVE)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Shift mode, every port at a quarter of the period
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 2500 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # Load and hard-decision chains from the neighbours
+  set neighbour_in [get_ports {ld_in_* hd_in_*}]
+  set_input_delay {*}$outside -max 95 $neighbour_in
+  set_input_delay {*}$outside -min 0 $neighbour_in
+
+  set neighbour_out [get_ports {ld_out_* hd_out_*}]
+  set_output_delay {*}$outside -max 60 $neighbour_out
+  set_output_delay {*}$outside -min 0 $neighbour_out
+
+  # Exchange, control and reset from the middle channel
+  set middle_in [get_ports {xi_* xo_ready ctl_slice_id* ctl_start ctl_interleaved ctl_first ctl_tag* ctl_abort rst_n}]
+  set_input_delay {*}$outside -max 275 $middle_in
+  set_input_delay {*}$outside -min 0 $middle_in
+
+  set middle_out [get_ports {xo_valid xo_data* ctl_busy ctl_late}]
+  set_output_delay {*}$outside -max 240 $middle_out
+  set_output_delay {*}$outside -min 0 $middle_out
+
+  # Scan ports at half the period
+  set scan_in_ports [get_ports {scan_in* scan_en test_mode}]
+  set_input_delay {*}$outside -max 625 $scan_in_ports
+  set_input_delay {*}$outside -min 0 $scan_in_ports
+
+  set_output_delay {*}$outside -max 625 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}

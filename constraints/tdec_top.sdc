@@ -1,0 +1,109 @@
+# Engine top constraints
+
+source /opt/signoff/sdc.tcl
+
+# The flow reads this file with no mode set, so that scan paths get hold repair
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set period [expr {$mode eq "shift" ? 10000 : 1250}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# Bound the ring-to-core crossing to one core period each way, since only the
+# synchronizers and the held data that their request qualifies cross
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Drop hold between the asynchronous clocks, which have no fixed phase
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test controls
+if {$mode eq "func"} {
+  # Hold scan shift and the reset bypass off in functional mode
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  # Hold scan shift and the reset bypass on in shift mode
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # Hold test mode off in the flow, since it changes only between tests; scan
+  # enable stays free so that the shift paths get hold repair
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads. Timing views are written without the driver, because
+# write_timing_model would count its delay into every arc.
+if {![info exists ::env(TDEC_IDEAL_DRIVE)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Shift mode, every port at a quarter of the period
+if {$mode eq "shift"} {
+  set core_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] dm_valid dm_data* dec_ready}]
+  set_input_delay {*}$core -max 2500 $core_inputs
+  set_input_delay {*}$core -min 0 $core_inputs
+  set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] dm_ready dec_valid dec_data* dec_last dec_crc_ok dec_iter*}]
+  set_output_delay {*}$core -max 2500 $core_outputs
+  set_output_delay {*}$core -min 0 $core_outputs
+
+  set ring_inputs [get_ports {ring_rst_n scan_in[4] ring_in_valid ring_in_data* ring_out_ready}]
+  set_input_delay {*}$ring -max 2500 $ring_inputs
+  set_input_delay {*}$ring -min 0 $ring_inputs
+  set ring_outputs [get_ports {scan_out[4] ring_in_ready ring_out_valid ring_out_data*}]
+  set_output_delay {*}$ring -max 2500 $ring_outputs
+  set_output_delay {*}$ring -min 0 $ring_outputs
+} else {
+  # Core reset, asserted asynchronously and released through its synchronizer
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+  # The reset release has no fixed phase to the clock, so only its bound is kept
+  set_false_path -hold -from [get_ports rst_n]
+
+  # Demapper stream
+  set_input_delay {*}$core -max 625 [get_ports {dm_valid dm_data*}]
+  set_input_delay {*}$core -min 0 [get_ports {dm_valid dm_data*}]
+  set_output_delay {*}$core -max 625 [get_ports dm_ready]
+  set_output_delay {*}$core -min 0 [get_ports dm_ready]
+
+  # Decoded stream to the transport-block buffer
+  set_input_delay {*}$core -max 500 [get_ports dec_ready]
+  set_input_delay {*}$core -min 0 [get_ports dec_ready]
+  set decoded [get_ports {dec_valid dec_data* dec_last dec_crc_ok dec_iter*}]
+  set_output_delay {*}$core -max 500 $decoded
+  set_output_delay {*}$core -min 0 $decoded
+
+  # Register ring, with its reset timed to the ring clock that releases it
+  set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_out_ready}]
+  set_input_delay {*}$ring -max 4500 $ring_inputs
+  set_input_delay {*}$ring -min 0 $ring_inputs
+  set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+  set_output_delay {*}$ring -max 4500 $ring_outputs
+  set_output_delay {*}$ring -min 0 $ring_outputs
+
+  # Scan ports at half the core period, the ring chain on its own clock
+  set scan_core_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_input_delay {*}$core -max 625 $scan_core_in
+  set_input_delay {*}$core -min 0 $scan_core_in
+  set_output_delay {*}$core -max 625 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_input_delay {*}$ring -max 625 [get_ports {scan_in[4]}]
+  set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+  set_output_delay {*}$ring -max 625 [get_ports {scan_out[4]}]
+  set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
+}

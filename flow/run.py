@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+# Flow stage runner
+
+import argparse
+import hashlib
+import re
+import os
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+THREADS = "8"
+
+# Flops without a scan twin and the platform's own bars; the platform
+# overwrites DONT_USE_CELLS, so it goes on make's command line
+DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+COMMON = ["flow/load.tcl", "flow/settings.tcl"]
+PARTITION_STAGES = [
+    ("1_synth", None),
+    ("2_scan", ["flow/scan.tcl"]),
+    ("3_floorplan", ["flow/floorplan.tcl"]),
+    ("4_macros", ["flow/{level}/macros.tcl"]),
+    ("5_pins", ["flow/{level}/pins.tcl"]),
+    ("6_tapcell", ["flow/tapcell.tcl"]),
+    ("7_pdn", ["flow/pdn.tcl"]),
+    ("8_global_place", ["flow/global_place.tcl", "flow/scan_stitch.tcl"]),
+    ("9_resize", ["flow/resize.tcl"]),
+    ("10_detail_place", ["flow/detail_place.tcl"]),
+    ("11_views", ["flow/views.tcl"]),
+]
+STAGES = {
+    "tdec_slice": PARTITION_STAGES,
+    "tdec_front": PARTITION_STAGES,
+    "tdec_top": [
+        ("1_synth", None),
+        ("2_scan", ["flow/scan.tcl"]),
+        ("3_floorplan", ["flow/tdec_top/floorplan.tcl"]),
+        ("4_pins", ["flow/tdec_top/pins.tcl"]),
+        ("5_tapcell", ["flow/tapcell.tcl"]),
+        ("6_pdn", ["flow/tdec_top/pdn.tcl"]),
+        ("7_global_place", ["flow/tdec_top/global_place.tcl", "flow/tdec_top/scan_stitch.tcl"]),
+        ("8_resize", ["flow/resize.tcl"]),
+        ("9_detail_place", ["flow/detail_place.tcl"]),
+    ],
+}
+# Abstract and timing views, one corner a session
+VIEW_CORNERS = ["SS", "TT", "FF"]
+RTL = {
+    "tdec_slice": ["rtl/slice/*.sv", "rtl/common/*.sv"],
+    "tdec_front": ["rtl/front/*.sv", "rtl/common/*.sv"],
+    "tdec_top": ["rtl/top/*.sv", "rtl/slice/*.sv", "rtl/front/*.sv", "rtl/common/*.sv"],
+}
+
+
+def digest(paths, extra=""):
+    hasher = hashlib.sha256(extra.encode())
+    for path in paths:
+        hasher.update(str(path).encode())
+        hasher.update(Path(path).read_bytes())
+    return hasher.hexdigest()
+
+
+def verilog_files(level):
+    if os.environ.get("VERILOG_FILES"):
+        return [Path(name) for name in os.environ["VERILOG_FILES"].split()]
+    found = list(dict.fromkeys(path for pattern in RTL[level] for path in sorted(ROOT.glob(pattern))))
+    # Packages go first, the engine-wide one ahead of the partitions' own
+    packages = sorted((path for path in found if path.name.endswith("_pkg.sv")), key=lambda path: path.parent.name != "common")
+    return packages + [path for path in found if path not in packages]
+
+
+def run_logged(command, log, env):
+    print(f"  $ {' '.join(str(part) for part in command)}", flush=True)
+    with open(log, "w") as out:
+        result = subprocess.run(command, cwd=ROOT, env=env, stdout=out, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def synthesize(level, build, env):
+    work = build / "orfs"
+    shutil.rmtree(work, ignore_errors=True)
+    files = " ".join(str(path) for path in verilog_files(level))
+    command = ["make", "-C", str(FLOW_HOME), f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk",
+               f"WORK_HOME={work}", f"NUM_CORES={THREADS}", f"DONT_USE_CELLS={DONT_USE}",
+               f"VERILOG_FILES={files}", str(work / "results" / "asap7" / level / "base" / "1_2_yosys.v")]
+    code = run_logged(command, build / "logs" / "1_synth.log", env)
+    if code == 0:
+        results = work / "results" / "asap7" / level / "base"
+        netlist = (results / "1_2_yosys.v").read_text()
+        # Slang keeps a black box's parameters on its instances, which the
+        # netlist readers of OpenROAD and OpenSTA cannot parse
+        netlist = re.sub(r"^(\s*(?:tdec_slice|tdec_front)) #\(.*?^\s*\) (\\?\w+)", r"\1 \2", netlist, flags=re.M | re.S)
+        (build / "1_synth.v").write_text(netlist)
+        shutil.copy(work / "reports" / "asap7" / level / "base" / "synth_stat.txt", build / "reports" / "synth_stat.txt")
+    return code
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the flow stages of one level, skipping those whose inputs are unchanged")
+    parser.add_argument("level", choices=sorted(STAGES))
+    parser.add_argument("--to", help="last stage to run, e.g. 8_global_place")
+    parser.add_argument("--force", help="rerun from this stage on")
+    args = parser.parse_args()
+
+    build = ROOT / "build" / args.level
+    for folder in (build, build / "logs", build / "reports"):
+        folder.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ, LEVEL=args.level, BUILD=str(build), FLOW_HOME=str(FLOW_HOME))
+
+    previous, forced = None, False
+    for name, scripts in STAGES[args.level]:
+        forced = forced or name == args.force
+        if name == "1_synth":
+            output = build / "1_synth.v"
+            inputs = verilog_files(args.level) + [ROOT / f"flow/{args.level}/config.mk", ROOT / "flow/synth.mk"]
+            key = digest(inputs, DONT_USE)
+        else:
+            output = build / (f"views/{args.level}.lef" if name == "11_views" else f"{name}.odb")
+            inputs = [ROOT / script.format(level=args.level) for script in COMMON + scripts] + [previous]
+            inputs += [ROOT / f"flow/{args.level}/settings.tcl", ROOT / f"constraints/{args.level}.sdc"]
+            if args.level == "tdec_top":
+                inputs += sorted(ROOT.glob("build/tdec_*/views/*.l*"))
+            key = digest(inputs)
+        stamp = build / f"{name}.hash"
+        if not forced and output.exists() and stamp.exists() and stamp.read_text().strip() == key:
+            print(f"{args.level} {name}: inputs unchanged, kept", flush=True)
+        else:
+            print(f"{args.level} {name}: running", flush=True)
+            started = time.time()
+            # Drop this stage's results and every later one, so that no stale
+            # database stands in for a stage that fails
+            later = [stage for stage, _ in STAGES[args.level]]
+            for stage in later[later.index(name):]:
+                (build / f"{stage}.hash").unlink(missing_ok=True)
+                (build / f"{stage}.odb").unlink(missing_ok=True)
+            output.unlink(missing_ok=True)
+            if name == "1_synth":
+                code = synthesize(args.level, build, env)
+            else:
+                stage_env = dict(env, STAGE=name, STAGE_IN=str(previous), STAGE_OUT=str(output))
+                command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS,
+                           str(ROOT / scripts[0].format(level=args.level))]
+                if name == "11_views":
+                    code = 0
+                    for corner in VIEW_CORNERS:
+                        code = code or run_logged(command, build / "logs" / f"{name}_{corner}.log",
+                                                  dict(stage_env, CORNER=corner, TDEC_IDEAL_DRIVE="1"))
+                else:
+                    code = run_logged(command, build / "logs" / f"{name}.log", stage_env)
+            minutes = (time.time() - started) / 60
+            if code != 0 or not output.exists():
+                print(f"{args.level} {name}: FAILED after {minutes:.1f} min, see {build / 'logs' / (name + '.log')}", flush=True)
+                return 1
+            stamp.write_text(key + "\n")
+            print(f"{args.level} {name}: done in {minutes:.1f} min", flush=True)
+        previous = build / "10_detail_place.odb" if name == "11_views" else output
+        if name == args.to:
+            break
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,78 @@
+# Front-end sign-off
+include = "signoff/tdec_front.limits.toml"
+design = "designs/tdec_front.json"
+
+[files]
+synth = "build/tdec_front/1_synth.v"
+odb = "build/tdec_front/final.odb"
+gds = "build/tdec_front/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdec_front.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdec_front.sdc"]
+
+# Port budgets: the engine's stream budgets plus the port channel, and the
+# period less the other partition's register and the wire through the channel
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+input_ns = [0.0, 0.655]
+output_ns = [0.0, 0.655]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "hd_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.095]
+
+[[timing.port]]
+name = "ld_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.060]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.240]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.275]
+
+# Scan ports in functional mode, at half the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
