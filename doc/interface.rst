@@ -103,7 +103,7 @@ Bits    Header field
 15:0    ``addr``: register word address within the station
 ======= ============================================================================
 
-A request with ``hop`` 0 goes to the control station and one with ``hop`` 1 to the status station. A request with a larger ``hop`` leaves with ``hop`` lowered by two. Responses and idle packets pass unchanged. A station that takes a request sends the response in its place, as a header with ``kind`` 3, ``hop`` 0, the request's ``tag`` and ``addr``, and ``status`` in bits 29:28 (0 done, 1 core in reset, 2 no such register), followed by the read data (zero for a write). A station holds ``ring_in_ready`` low from the request's data flit until its response has left. The data flit of a write request carries the write data.
+A request with ``hop`` 0 goes to the control station and one with ``hop`` 1 to the status station. A request with a larger ``hop`` leaves with ``hop`` lowered by two. Responses and idle packets pass unchanged. A station that takes a request sends the response in its place, as a header with ``kind`` 3, ``hop`` 0, the request's ``tag`` and ``addr``, and ``status`` in bits 29:28 (0 done, 1 core in reset, 2 no such register), followed by the read data (zero for a write). A station holds ``ring_in_ready`` low from the request's data flit until its response has left. The data flit of a write request carries the write data. A packet that a ring reset cuts is lost whole. A station never sends half a packet, and the first flit after the release is taken as a header.
 
 Registers
 ~~~~~~~~~
@@ -116,9 +116,9 @@ Station       Address Name   Reset Fields
 control (0)   0x0     CTRL   0x1   bit 0 ``et_enable``: early termination on a passed CRC
 control (0)   0x1     DRAIN  0x3   bits 3:0 ``drain``: cycles from the last exchange value sent to the next half-iteration start
 control (0)   0x2     CLEAR  0x0   write 1 to bit 0 to clear ``late``, to bit 1 to clear the counters; reads 0
-status (1)    0x0     STATUS 0x0   bit 0 ``late`` (sticky), bit 1 ``busy``, bits 7:4 iterations of the last block
+status (1)    0x0     STATUS 0x0   bit 0 ``late`` (sticky), bit 1 ``busy`` (a block is being decoded), bits 7:4 ``dec_iter`` of the last block (0 for TBCC)
 status (1)    0x1     BLOCKS 0x0   blocks decoded, 32-bit wrapping counter
-status (1)    0x2     FAILS  0x0   blocks whose CRC failed after their last iteration, 32-bit wrapping counter
+status (1)    0x2     FAILS  0x0   blocks with a CRC whose CRC failed after their last iteration, 32-bit wrapping counter
 status (1)    0x3     ID     --    constant 0x7DEC0004: engine code and ``THREADS``
 status (1)    0x4     HALF   0x0   bits 15:0: longest half-iteration since the counters were cleared, in cycles from one start to the next start within a block
 ============= ======= ====== ===== ===================================================================

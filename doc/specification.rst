@@ -197,6 +197,22 @@ The load bus gives any one slice at most one ``u_chan`` write in two cycles, and
 Sizes and budgets
 -----------------
 
+Cells
+~~~~~
+
+The planned sizes were 24,000 cells for a slice, 18,000 for the front end and 10,000 for the top. The first synthesis at the slow corner gives the counts below, and the floorplan follows them. ``THREADS`` stays at 4, because three threads would change the sub-block split on which the exchange's arrival order and the memory maps rest.
+
+================ ======== ========= ===========================================================================
+Level            Planned  Measured  Largest parts
+================ ======== ========= ===========================================================================
+``tdec_slice``   24,000   63,560    channel-LLR fetch buffers (about 9,400), three ACS arrays (about 4,000 each),
+                                    configuration (3,900), window-0 register file (3,100), LLR unit (2,500),
+                                    list readers, TBCC control (2,700)
+``tdec_front``   18,000   29,478    interleaver list generators, decision collection, CRC, staging
+``tdec_top``     10,000   8,186     crossbar queues, iteration control, ring stations and crossing
+Engine           124,000  291,900
+================ ======== ========= ===========================================================================
+
 Half-iteration length
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,6 +223,11 @@ Exchange latency
 
 The exchange is three register stages in the top: the crossbar input, the crossbar output, and the slice input register. The longest route, from ``u_slice0`` to the crossbar in the middle channel, is about 300 um, about 200 ps with repeaters, so the path needs no further station. The latency is 3 cycles against the limit of 6.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered inside its partition. The budgets of the partition ports follow from the floorplan's wire delays and are given in the port budget table (``doc/budgets.rst``).
+
 IR drop
 ~~~~~~~
 
@@ -215,12 +236,12 @@ The static IR-drop limit of 3% per rail is shared out as 0.5% inside each partit
 Clocks and modes
 ----------------
 
-================= ========== ======== =================================================================
-Clock             ``func``   ``shift`` Use
-================= ========== ======== =================================================================
-``clk``           1.25 ns    10 ns    Core: front end, slices, crossbar, iteration control, registers
-``ring_clk``      10 ns      10 ns    Register ring stations and the ring side of the crossing
-================= ========== ======== =================================================================
+================= ========== ========== =================================================================
+Clock             ``func``   ``shift``  Use
+================= ========== ========== =================================================================
+``clk``           1.25 ns    10 ns      Core: front end, slices, crossbar, iteration control, registers
+``ring_clk``      10 ns      10 ns      Register ring stations and the ring side of the crossing
+================= ========== ========== =================================================================
 
 The two clocks are asynchronous. The only paths between them are the request, acknowledge and reset synchronizers of the crossing and the held data that the request qualifies. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` held at 1.
 
@@ -229,7 +250,7 @@ Every partition builds its own clock tree from its ``clk`` pin. The top tree dri
 Test
 ----
 
-Full scan uses every flip-flop except the reset synchronizers. Clock gates are ICG cells whose test enable is ``scan_en``, so a shift reaches every flop. Chains stay within one clock domain and never end on the first stage of a synchronizer. Each partition has four chains. The top has five: chains 0 to 3 run through the top's own ``clk`` flops and then through the matching chain of ``u_front`` and of each slice in order, and chain 4 holds the ``ring_clk`` flops. The scan flop of ASAP7 has only an inverted output, so a chain inverts at every flop.
+Full scan uses every flip-flop except the reset synchronizers. Clock gates are ICG cells whose test enable is ``scan_en``, so a shift reaches every flop. Chains stay within one clock domain and never end on the first stage of a synchronizer. Each partition has four chains. The top has five. Chains 0 to 3 run west to east through the matching chains of ``u_front``, ``u_slice0`` and ``u_slice1``, then through the top's own ``clk`` flops in the middle channel, then through ``u_slice2`` and ``u_slice3``, so that no scan wire crosses the die. Chain 4 holds the ``ring_clk`` flops. The ``scan_in`` pins of chains 0 to 3 are on the west edge, their ``scan_out`` pins on the east edge, and the pins of chain 4 on the north edge beside the ring. The scan flop of ASAP7 has only an inverted output, so a chain inverts at every flop.
 
 Power
 -----

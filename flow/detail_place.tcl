@@ -40,4 +40,7 @@ puts $report "wns_ps [sta::worst_slack_cmd max]"
 puts $report "tns_ps [sta::total_negative_slack_cmd max]"
 close $report
 
+# Write the placed netlist for the own checks
+write_verilog [file rootname $::env(STAGE_OUT)].v
+
 write_db $::env(STAGE_OUT)

@@ -64,17 +64,19 @@ proc link {cells first} {
   return $previous
 }
 
-# Chains 0 to 3: the core flops in four strips west to east, each chain then
-# entering the matching chain of the front end
-set core_cells [lsort -integer -index 0 $core_cells]
+# Chains 0 to 3 run west to east: the front end and the two west slices, then
+# the top's own flops in the middle channel in four strips, then the two east
+# slices, so that no scan wire crosses the die
+set core_cells [lsort -integer -index 1 $core_cells]
 set total [llength $core_cells]
 for {set chain 0} {$chain < 4} {incr chain} {
   set strip [lrange $core_cells [expr {$chain * $total / 4}] [expr {($chain + 1) * $total / 4 - 1}]]
-  set last [link [lsort -integer -index 1 $strip] [port_side_net "scan_in\[$chain\]"]]
-  set front_input [[$block findInst u_front] findITerm "scan_in\[$chain\]"]
-  $front_input disconnect
-  $front_input connect $last
-  puts "Scan chain $chain: [llength $strip] top cells, then u_front"
+  set west_output [[[$block findInst u_slice1] findITerm "scan_out\[$chain\]"] getNet]
+  set last [link [lsort -integer -index 0 $strip] $west_output]
+  set east_input [[$block findInst u_slice2] findITerm "scan_in\[$chain\]"]
+  $east_input disconnect
+  $east_input connect $last
+  puts "Scan chain $chain: u_front, u_slice0, u_slice1, [llength $strip] top cells, u_slice2, u_slice3"
 }
 
 # Chain 4: the ring flops, never ending on a synchronizer's first stage
