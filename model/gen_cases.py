@@ -34,13 +34,17 @@ class Spec(NamedTuple):
 # "residual" for decisions that keep errors
 CASES = {
     "lte_40": [Spec(LTE, 40, CRC_NONE, 6, 3.0, 1)],
-    "lte_6144": [Spec(LTE, 6144, CRC_NONE, 6, 1.2, 1)],
-    # the long blocks keep errors, so that a lost or misplaced exchange value shows in the output
+    # the workload decodes this size at six iterations; two are enough here, and the errors
+    # that remain show a lost or misplaced exchange value
+    "lte_6144": [Spec(LTE, 6144, CRC_NONE, 2, 0.6, 1, intent="residual")],
+    # the long blocks keep errors, so that a lost or misplaced exchange value shows in the output;
+    # two iterations keep the run short, because the 3G lists of the two long blocks alone take
+    # about 82,000 cycles
     "g3_sizes": [
-        Spec(UMTS, 40, CRC_NONE, 4, 4.0, 1),
-        Spec(UMTS, 160, CRC_NONE, 4, 3.0, 1),
-        Spec(UMTS, 4710, CRC_NONE, 4, 0.3, 1, intent="residual"),
-        Spec(UMTS, 5114, CRC_NONE, 4, 0.3, 2, intent="residual"),
+        Spec(UMTS, 40, CRC_NONE, 2, 4.0, 1),
+        Spec(UMTS, 160, CRC_NONE, 2, 3.0, 1),
+        Spec(UMTS, 4710, CRC_NONE, 2, 0.3, 1, intent="residual"),
+        Spec(UMTS, 5114, CRC_NONE, 2, 0.3, 2, intent="residual"),
     ],
     # LLRs at scale 1 make equal path metrics common, and in the 256-bit and first 64-bit
     # blocks the survivor and start-state tie rules decide some of the decoded bits

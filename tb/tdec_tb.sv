@@ -44,8 +44,11 @@ module tdec_tb;
   localparam real RING_PERIOD_NS      = 10.0;
   localparam int IDLE_POLLS           = 60;
   localparam int QUIET_CYCLES         = 500;
-  localparam int HOLD_CYCLES          = 6000;
+  localparam int HOLD_CYCLES          = 3000;
   localparam int WORKLOAD_BLOCKS      = 3;
+  localparam int RESET_TRIALS         = 16;
+  localparam real RESET_STEP_NS       = 2.9;
+  localparam int REQUEST_CYCLES       = 2;
 
   // Output checks after an asynchronous reset assertion wait this long, so that the
   // reset has passed through the synchronizers' asynchronous clears
@@ -978,6 +981,70 @@ module tdec_tb;
     note($sformatf("%0d ring accesses in the release window of %0d ring_clk cycles", early, RING_RELEASE_CYCLES));
   endfunction
 
+  // Pulse the core reset inside a ring write to DRAIN, later in each trial, so that the pulse
+  // meets every step of the crossing handshake. A write whose data flit was taken at least
+  // REQUEST_CYCLES ring_clk cycles before rst_n asserts is in the crossing, so status 1 must
+  // leave DRAIN at its reset value. A write taken later may still reach the core after the
+  // release while it is answered with status 1. The read after the release window must be
+  // carried out.
+  task automatic core_reset_in_write();
+    logic [1:0] status;
+    logic [1:0] read_status;
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime start_time;
+    realtime taken_time;
+    realtime assert_time;
+    bit in_crossing;
+    int flits;
+    int refused = 0;
+    int judged = 0;
+    phase = "core reset inside a ring write";
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      check_registers();
+      value = 32'(4 + trial % 12);
+      flits = ring_sent;
+      fork
+        ring_access(KIND_WRITE, STATION_CONTROL, REG_DRAIN, value, status, data, start_time);
+        begin
+          while (ring_sent < flits + 2) begin
+            @(posedge ring_clk);
+            #0.01;
+          end
+          taken_time = ring_sent_times[flits + 1];
+          #(trial * RESET_STEP_NS);
+          rst_n = 1'b0;
+          assert_time = $realtime;
+          repeat (3) @(posedge clk);
+          #(period_ns * 0.2);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (RING_RELEASE_CYCLES + 2) @(posedge ring_clk);
+      ring_access(KIND_READ, STATION_CONTROL, REG_DRAIN, 32'd0, read_status, data, start_time);
+      in_crossing = (assert_time - taken_time) >= REQUEST_CYCLES * RING_PERIOD_NS;
+      if (status == CORE_IN_RESET) begin
+        refused++;
+      end
+      if (status == CORE_IN_RESET && in_crossing) begin
+        judged++;
+      end
+      if (read_status != DONE) begin
+        report_error($sformatf("trial %0d: read of DRAIN after the release window has status %0d", trial, read_status));
+      end else if (status == CORE_IN_RESET && in_crossing && data[3:0] != 4'd3) begin
+        report_error($sformatf("trial %0d: write of DRAIN %0d answered with status 1, but DRAIN reads %0d",
+                               trial, value, data[3:0]));
+      end else if (status == DONE && data[3:0] != 4'd3 && data[3:0] != value[3:0]) begin
+        report_error($sformatf("trial %0d: write of DRAIN %0d done, but DRAIN reads %0d", trial, value, data[3:0]));
+      end else if (status != DONE && status != CORE_IN_RESET) begin
+        report_error($sformatf("trial %0d: write of DRAIN answered with status %0d", trial, status));
+      end
+    end
+    check(judged > 0 && refused < RESET_TRIALS,
+          $sformatf("%0d of %0d writes cut by a core reset answered with status 1, %0d of them from the crossing",
+                    refused, RESET_TRIALS, judged));
+  endtask
+
   // Reset the core alone while a block decodes, the next one streams in and the ring is busy
   task automatic run_core_reset(string name);
     realtime assert_time;
@@ -989,8 +1056,9 @@ module tdec_tb;
       abort_run($sformatf("case %s needs at least three blocks", name));
     end
     resume_block = 2;
-    arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+    arm_watchdog(3 * case_cycles(0, block_count) + RESET_TRIALS * 1000 + 20000);
     power_up();
+    core_reset_in_write();
     expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'h4);
     check_register("DRAIN before core reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h4);
     gap_percent = 10;
@@ -1314,7 +1382,7 @@ module tdec_tb;
       "lte_40", "lte_6144", "g3_sizes", "tbcc", "lte_et", "lte_mixed": begin
         case (test_name)
           "lte_40":   begin gaps = 30; ready = 90; end
-          "lte_6144": begin gaps = 0;  ready = 95; end
+          "lte_6144": begin gaps = 10; ready = 90; end
           "g3_sizes": begin gaps = 10; ready = 90; end
           "tbcc":     begin gaps = 25; ready = 80; end
           "lte_et":   begin gaps = 15; ready = 90; end
