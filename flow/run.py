@@ -44,7 +44,7 @@ STAGES = {
         ("5_tapcell", ["flow/tapcell.tcl"]),
         ("6_pdn", ["flow/tdec_top/pdn.tcl"]),
         ("7_global_place", ["flow/tdec_top/global_place.tcl", "flow/tdec_top/scan_stitch.tcl"]),
-        ("8_resize", ["flow/resize.tcl"]),
+        ("8_resize", ["flow/tdec_top/resize.tcl"]),
         ("9_detail_place", ["flow/detail_place.tcl"]),
     ],
 }

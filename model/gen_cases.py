@@ -33,7 +33,11 @@ class Spec(NamedTuple):
 # intent: "decode" for an error-free result, n for a CRC pass at iteration n, "fail" for no pass,
 # "residual" for decisions that keep errors
 CASES = {
-    "lte_40": [Spec(LTE, 40, CRC_NONE, 6, 3.0, 1)],
+    # the second block keeps errors near its end, where the tail metrics decide
+    "lte_40": [
+        Spec(LTE, 40, CRC_NONE, 6, 3.0, 1),
+        Spec(LTE, 40, CRC_NONE, 1, -1.0, 2, scale=24, intent="residual"),
+    ],
     # the workload decodes this size at six iterations; two are enough here, and the errors
     # that remain show a lost or misplaced exchange value
     "lte_6144": [Spec(LTE, 6144, CRC_NONE, 2, 0.6, 1, intent="residual")],

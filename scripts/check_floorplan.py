@@ -210,13 +210,18 @@ def check_top_scan(block):
     print("Scan", flush=True)
     order = ["u_front", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
     for chain in range(4):
-        count, reached = trace(block, block.findBTerm(f"scan_in[{chain}]").getNet(), f"u_front/scan_in[{chain}]")
+        # The chain enters u_front straight from its port, and the top's own
+        # flops sit between u_slice1 and u_slice2
+        entry = trace(block, block.findBTerm(f"scan_in[{chain}]").getNet(), f"u_front/scan_in[{chain}]")
         links = [trace(block, block.findInst(one).findITerm(f"scan_out[{chain}]").getNet(), f"{two}/scan_in[{chain}]")
                  for one, two in zip(order, order[1:])]
         links.append(trace(block, block.findInst(order[-1]).findITerm(f"scan_out[{chain}]").getNet(), f"scan_out[{chain}]"))
-        joined = reached is True and all(link == (0, True) for link in links)
-        report(f"scan/chain{chain}", joined, f"{count} top cells, then {' '.join(order)} in turn" if joined else
-               f"top part: {reached}; partition links: {links}")
+        middle = links[2]
+        direct = [entry] + links[:2] + links[3:]
+        joined = all(link == (0, True) for link in direct) and middle[1] is True and middle[0] > 0
+        report(f"scan/chain{chain}", joined,
+               f"u_front, u_slice0, u_slice1, {middle[0]} top cells, u_slice2, u_slice3" if joined else
+               f"port to u_front: {entry}; partition links: {links}")
     count, reached = trace(block, block.findBTerm("scan_in[4]").getNet(), "scan_out[4]")
     report("scan/chain4", reached is True, f"{count} ring cells" if reached is True else str(reached))
 
@@ -265,11 +270,12 @@ def check_top(block, settings):
     report("partitions/order", names == ["u_front", "u_slice0", "u_slice1", "u_slice2", "u_slice3"], " ".join(names))
     report("partitions/orientation", {inst.getOrient() for inst in partitions} == {"R0"},
            ", ".join(sorted({inst.getOrient() for inst in partitions})) + " for every partition")
-    limit = float(settings["channel_width"]) + 0.2
+    # The specification allows channels of at most 12 um
+    limit = 12.0
     widths = [microns(partitions[0].getBBox().xMin() - die.xMin(), block)]
     widths += [microns(two.getBBox().xMin() - one.getBBox().xMax(), block) for one, two in zip(partitions, partitions[1:])]
     widths += [microns(min(inst.getBBox().yMin() for inst in partitions) - die.yMin(), block)]
-    report("channels/width", max(widths) <= limit, f"port, neighbour and middle gaps and the south channel: {' '.join(f'{width:.2f}' for width in widths)} um (at most {limit:.1f})")
+    report("channels/width", max(widths) <= limit, f"port, neighbour and middle gaps and the south channel: {' '.join(f'{width:.2f}' for width in widths)} um (at most {limit:.2f})")
 
 
 def main():
