@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +91,19 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - The next block's configuration arrives while the running block's first-iteration interleaved half-iteration has yet to start, and would be taken by it.
      - medium
      - CFG and TAIL take effect only at a start with ``ctl_first`` high and ``ctl_interleaved`` low.
-     - ``lte_mixed`` run with one iteration per block.
+     - No run yet: no case sends a block of one iteration with another block right behind it. ``lte_mixed`` runs blocks of two iterations back to back.
    * - S2
      - A size change rewrites the interleaver lists that the running block reads.
      - medium
      - The front end writes the lists only when no block runs.
      - ``lte_mixed`` and ``g3_sizes`` runs.
+   * - S3
+     - A ring write whose data flit is taken less than about two ``ring_clk`` cycles before ``rst_n`` falls is answered with status 1 (core in reset), yet the core carries it out after the release.
+     - medium
+     - None yet. The crossing must drop a request that the core's reset overtakes, so that status 1 always means that nothing was done. Listed in ``signoff/pending``.
+     - ``core_reset`` run, phase ``core_reset_in_write``, which now accepts either outcome inside that window.
+   * - S4
+     - Yosys read the variable-offset write of the tail-metric unit as a write of the state 0 metric alone, so the synthesized front end sent zero tail metrics while the RTL simulated correctly.
+     - high
+     - The write goes through one constant slice for each state.
+     - The mutant runs, which simulate the RTL as Yosys reads it, and every bench run.

@@ -270,10 +270,10 @@ Quantity                  ``tdec_slice``   ``tdec_front``   Engine
 Cells and buffers, um2    9,665            4,261
 SRAMs, um2                4,936            1,404
 Core at 56%, um2          26,081           10,117           114,441 (``A``)
-Core, um                  133.97 x 194.67  52.0 x 194.67
-Die, um                   136.1 x 196.8    54.2 x 196.8     630 x 210
+Core, um                  133.97 x 194.67  51.73 x 194.67
+Die, um                   136.13 x 196.83  53.89 x 196.83   630.91 x 210.43
 ========================= ================ ================ ================
 
-The figures are those of the synthesized netlists with scan flops at commit ``da5384c``. The outline is fixed from them at RTL freeze.
+The figures are those of the synthesized netlists with scan flops at commit ``da5384c``, and the die those of run P2. Channels are set to 11.8 um, so that a partition edge snapped up to the 0.192 um placement grid leaves each channel at 11.90 um. The outline is fixed from these figures at RTL freeze.
 
 In a slice ``u_chan`` stands over ``u_ext0`` in a column at the west edge, mirrored so that their pins face the logic, and ``u_addr`` over ``u_ext1`` at the east edge, 126 um tall. ``u_stk0`` and ``u_stk1`` stand back to back in the middle of the arrays with their pins facing outwards. Every SRAM has a strip beside its pin edge that placement may fill only to half density, wide enough for five hold buffers on each input pin. The bus ports at the west and east edges cross the SRAM columns on M6.

@@ -11,7 +11,7 @@ P1    da5384c   ``tdec_front`` detailed place   +108.0     0          --     -- 
 P1    da5384c   ``tdec_top``   global place     -564.6     -434,753   --     --        --    821.0 x 163.4
 P2    8a4a215   ``tdec_slice`` detailed place   -4.7       -47.6      --     --        --    136.1 x 196.8
 P2    8a4a215   ``tdec_front`` detailed place   +72.9      0          --     --        --    53.9 x 196.8
-P2    c85b55d   ``tdec_top``   detailed place   -5.1       -76.3      --     --        --    630.9 x 210.4
+P2    43a2eb1   ``tdec_top``   detailed place   -5.1       -76.3      --     --        --    630.9 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
 P1 ran on the working tree of about the commit named. The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.

@@ -4,23 +4,24 @@ Diffa-TDEC is the LTE/3G turbo and TBCC decoder engine of a multi-mode baseband 
 
 The engine is a top level (`tdec_top`) with five hardened partitions: four identical SISO slices (`tdec_slice`, each with `THREADS` = 4 threads over one forward and two backward add-compare-select arrays, and six SRAMs) and a front end (`tdec_front`, two SRAMs). The top holds the 4x4 extrinsic crossbar, iteration control and the register ring.
 
-![Placed front end and slice](runs/layout_small.png)
+![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** Every level is synthesized and placed; the clock trees, routing, GDS and the full sign-off runs are not built yet. The bench passes on the RTL. Open items are in `signoff/pending`.
+**Status: not signed off.** Every level is synthesized and placed on its floorplan; the clock trees, routing, GDS and the full sign-off runs are not built yet, and RTL freeze is not declared. The bench passes on the RTL, and the mutant bars are met. Open items are in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `870674e`, `signoff run signoff/tdec_top.toml --only design,bench` (runs/b1) |
+| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `43a2eb1`, `signoff run signoff/tdec_top.toml --only lock,design,bench` (runs/b1) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | placed only, ideal clocks: slice see runs/p2, front +72.9 ps | `13a4808`, runs/p2 |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 after routing | not routed yet; after placement with ideal clocks: slice -4.7 ps, front +72.9 ps, top -5.1 ps | `8a4a215` and `43a2eb1`, runs/p2 |
 | Hold at SS and FF | WNS >= 0 | not measured (no clock tree yet) | |
-| SLVT share of cells | at most 25% | 13.5% slice, 15.0% front, 11.3% top (synthesized netlists) | `13a4808`, synthesis |
+| SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | |
-| Outline | one 3:1 rectangle, 56% in each partition | about 630 x 210 um from the derived height (runs/p2) | `13a4808` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `e8d9d38`, `signoff run ... --only mutants` (runs/b1) |
+| Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 630.91 x 210.43 um (3.00:1), partitions at 56.0%, channels 11.90 um (`scripts/check_floorplan.py`) | `43a2eb1`, runs/p2 |
+| Exchange buses, flat extracted slack | at least 0 | not measured (no routed level) | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `c85b55d`, `signoff run signoff/tdec_top.toml --only mutants` (runs/b1) |
 
 ## Sizes
 
