@@ -36,7 +36,7 @@ CASES = {
     # the second block keeps errors near its end, where the tail metrics decide
     "lte_40": [
         Spec(LTE, 40, CRC_NONE, 6, 3.0, 1),
-        Spec(LTE, 40, CRC_NONE, 1, -1.0, 2, scale=24, intent="residual"),
+        Spec(LTE, 40, CRC_NONE, 1, 0.0, 2, intent="residual"),
     ],
     # the workload decodes this size at six iterations; two are enough here, and the errors
     # that remain show a lost or misplaced exchange value

@@ -13,25 +13,45 @@ The mutation flow simulates the RTL as Yosys reads it, so a difference here is a
 
 The second mutant run (commit ``e8d9d38``, ``-j 8``, 15 minutes) caught 27 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. Seven survived:
 
-======= ============================================================== ============================================================
-Mutant  Place and change                                               Answer
-======= ============================================================== ============================================================
-1       ``tdec_chan_fetch.sv:62``, an urgent-fetch request stuck at 1  open: changes only the order of fetches, which no run exposes
-25      ``tdec_ring_crossing.sv:199``, ``armed`` stuck at 1            open: needs a core reset inside a ring access handshake
-28      ``tdec_front_crc.sv:37``, a bit of the CRC-24B matrix select   new test: a CRC-24B block that passes, added to ``lte_et``
-98      ``tdec_crossbar.sv:110``, round-robin turn update inverted     open: the arbitration order is free, and results are unchanged
-103     ``tdec_slice_config.sv:330``, a QPP reduction enable inverted  open: needs an interleaved start before the constants settle
-105     ``tdec_slice.sv:1045``, a dummy-result store condition          open
-109     ``tdec_iteration_control.sv:114``, a settling counter bit      open: shortens a wait that no run makes critical
-======= ============================================================== ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
 
-========================== ========= =========
-Figure                     Before    After
-========================== ========= =========
-Runs passing, RTL read     6 of 11   11 of 11
+   * - Mutant
+     - Place and change
+     - Answer
+   * - 1
+     - ``tdec_chan_fetch.sv:62``, an urgent-fetch request stuck at 1
+     - open: load writes reach a slice at most every other cycle, so no needed word is ever delayed and no port shows the change
+   * - 25
+     - ``tdec_ring_crossing.sv:199``, ``armed`` stuck at 1
+     - caught: ``core_reset`` now lands ``rst_n`` inside a ring write at 16 offsets
+   * - 28
+     - ``tdec_front_crc.sv:37``, a bit of the CRC-24B matrix select
+     - caught: a CRC-24B block that passes, added to ``lte_et``
+   * - 98
+     - ``tdec_crossbar.sv:110``, round-robin turn update inverted
+     - open: the arbitration order is free, and results are unchanged
+   * - 103
+     - ``tdec_slice_config.sv:330``, a QPP reduction enable inverted
+     - open: the reduction settles 66 cycles after CFG, long before any interleaved start of a block that reaches that slice
+   * - 105
+     - ``tdec_slice.sv:1045``, a dummy-result store condition
+     - open: the extra stores seem to hit a staging word that the last thread overwrites at once; not analysed in full
+   * - 109
+     - ``tdec_iteration_control.sv:114``, a settling counter bit
+     - open: shortens a wait that no port result depends on
+
+Shortening the 3G and 6,144-bit runs to two iterations (commit ``c85b55d``) let mutant 9 survive, which forces the systematic term into every step of the tail-metric sum (``tdec_front_tail.sv:34``). The long 3G blocks had shown it in their third iteration. A second ``lte_40`` block of one iteration at 0 dB, chosen with the model so that this change alters its decisions, answers it.
+
+========================== ========= ========= =========
+Figure                     Before    After     ``43a2eb1``
+========================== ========= ========= =========
+Runs passing, RTL read     6 of 11   11 of 11  11 of 11
 by Yosys
-Mutants caught, all        not run   27 of 30
-Mutants caught, control    not run   16 of 20
-========================== ========= =========
+Mutants caught, all        not run   27 of 30  28 of 30
+Mutants caught, control    not run   16 of 20  16 of 20
+Bench run time, s          --        44 to 49  47 to 55
+========================== ========= ========= =========
 
-The bench figures of the same RTL, from ``signoff run signoff/tdec_top.toml --only design,bench`` at commit ``870674e``: ``half_iteration_cycles`` 1,697, ``decode_mbps`` 241, ``exchange_latency_cycles`` 3. The eleven runs take 44 to 49 s in all, above the 40 s that sign-off asks for, which makes the mutant and gate-level runs slow. Gate-level simulation and coverage were not run.
+The bench figures of the same RTL, from ``signoff run signoff/tdec_top.toml --only design,bench`` at commit ``870674e``: ``half_iteration_cycles`` 1,697, ``decode_mbps`` 241, ``exchange_latency_cycles`` 3. The eleven runs take 44 to 55 s in all on a loaded machine, above the 40 s that sign-off asks for, which makes the mutant and gate-level runs slow; most of it is the 3G list writes of the two long 3G blocks. Gate-level simulation and coverage were not run.
