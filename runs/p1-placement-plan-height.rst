@@ -1,7 +1,7 @@
-P1: first placement at the plan's partition height
-==================================================
+P1: first placement at the planned partition height
+===================================================
 
-The first placement of every level used the plan's partition core height of 147.96 um and the working RTL of about commit ``da5384c`` (the slice was synthesized from the tree of that time). Both partitions placed at 56% utilization with every SRAM, pin and strap where the floorplan scripts put them.
+The first placement of every level used the planned partition core height of 147.96 um and the working RTL of about commit ``da5384c`` (the slice was synthesized from the tree of that time). Both partitions placed at 56% utilization with every SRAM, pin and strap where the floorplan scripts put them.
 
 .. code-block:: text
 
@@ -10,7 +10,7 @@ The first placement of every level used the plan's partition core height of 147.
      channels: port and middle 12.00 um, south 12.10 um, between neighbours 2.16 um
      die 820.99 x 163.39 um, aspect 5.02
 
-The slice synthesizes to 63,560 cells, 2.6 times the 24,000 of the plan, so at the plan's height the die came out 5:1 against the 3:1 that the specification requires. The common core height now follows from the outline: with the partitions' core areas adding up to 114,441 um2, ``3 c^2 + 3.36 c - A = 0`` gives ``c`` = 194.67 um (721 rows) and a die of about 630 x 210 um. Run P2 uses it.
+The slice synthesizes to 63,560 cells, 2.6 times the planned 24,000, so at the planned height the die came out 5:1 against the 3:1 that the specification requires. The common core height now follows from the outline: with the partitions' core areas adding up to 114,441 um2, ``3 c^2 + 3.36 c - A = 0`` gives ``c`` = 194.67 um (721 rows) and a die of about 630 x 210 um. Run P2 uses it.
 
 The slice missed by 4.2 ps after detailed placement. Its worst path runs from the half-iteration order register through the branch-metric select into the forward array's add-compare-select, about 40 cells in one cycle:
 

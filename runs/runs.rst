@@ -19,5 +19,5 @@ P1 ran on the working tree of about the commit named. The top's P1 figure is in 
 Records:
 
 - ``b1-bench-and-mutants.rst``: the bench and the first mutant runs.
-- ``p1-placement-plan-height.rst``: the first placement at the plan's height, which gave a 5:1 die.
+- ``p1-placement-plan-height.rst``: the first placement at the planned height, which gave a 5:1 die.
 - ``p2-placement-derived-height.rst``: placement at the height that the 3:1 outline gives.

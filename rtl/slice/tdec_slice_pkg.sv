@@ -1,4 +1,4 @@
-// Slice helpers
+// Slice constants and functions
 
 package tdec_slice_pkg;
 
