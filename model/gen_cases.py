@@ -33,10 +33,10 @@ class Spec(NamedTuple):
 # intent: "decode" for an error-free result, n for a CRC pass at iteration n, "fail" for no pass,
 # "residual" for decisions that keep errors
 CASES = {
-    # the second block keeps errors near its end, where the tail metrics decide
+    # the second block keeps errors, and zero tail metrics would change nine of its decisions
     "lte_40": [
         Spec(LTE, 40, CRC_NONE, 6, 3.0, 1),
-        Spec(LTE, 40, CRC_NONE, 1, 0.0, 2, intent="residual"),
+        Spec(LTE, 40, CRC_NONE, 2, 0.0, 4, intent="residual"),
     ],
     # the workload decodes this size at six iterations; two are enough here, and the errors
     # that remain show a lost or misplaced exchange value

@@ -42,7 +42,7 @@ The second mutant run (commit ``e8d9d38``, ``-j 8``, 15 minutes) caught 27 of 30
      - ``tdec_iteration_control.sv:114``, a settling counter bit
      - open: shortens a wait that no port result depends on
 
-Shortening the 3G and 6,144-bit runs to two iterations (commit ``c85b55d``) let mutant 9 survive, which forces the systematic term into every step of the tail-metric sum (``tdec_front_tail.sv:34``). The long 3G blocks had shown it in their third iteration. A second ``lte_40`` block of one iteration at 0 dB, chosen with the model so that this change alters its decisions, answers it.
+Shortening the 3G and 6,144-bit runs to two iterations (commit ``c85b55d``) let mutant 9 survive, which forces the systematic term into every step of the tail-metric sum (``tdec_front_tail.sv:34``). The long 3G blocks had shown it in their third iteration. A second ``lte_40`` block now keeps errors that depend on the tail metrics: with zero tail metrics the model changes nine of its decisions, and the RTL matches the model. Mutant 9 still survives it (run at commit ``858547f``, 28 of 30 and 16 of 20). For an earlier candidate block the model predicted that this mutant flips one decision, yet the mutated RTL gave the unmutated output, which is not understood yet and stays open.
 
 ========================== ========= ========= =========
 Figure                     Before    After     ``43a2eb1``
