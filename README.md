@@ -12,7 +12,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `43a2eb1`, `signoff run signoff/tdec_top.toml --only lock,design,bench` (runs/b1) |
+| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `4ff80a2`, `signoff run signoff/tdec_top.toml --only lock,design,bench` (runs/b1) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
 | Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 after routing | not routed yet; after placement with ideal clocks: slice -4.7 ps, front +72.9 ps, top -5.1 ps | `8a4a215` and `43a2eb1`, runs/p2 |
@@ -21,7 +21,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 630.91 x 210.43 um (3.00:1), partitions at 56.0%, channels 11.90 um (`scripts/check_floorplan.py`) | `43a2eb1`, runs/p2 |
 | Exchange buses, flat extracted slack | at least 0 | not measured (no routed level) | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `c85b55d`, `signoff run signoff/tdec_top.toml --only mutants` (runs/b1) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `858547f`, `signoff run signoff/tdec_top.toml --only mutants` (runs/b1) |
 
 ## Sizes
 
@@ -67,4 +67,4 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, `signoff` lock, design, bench and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level.
+It runs the model tests, the four-state check, `signoff` lock, design, bench and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. It takes about 40 minutes on 15 cores, most of it the mutant run and the slice flow side by side.
