@@ -34,11 +34,57 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "tdec_tb",
+    "files": [
+      "rtl/slice/tdec_slice_pkg.sv",
+      "rtl/top/tdec_crossbar.sv",
+      "rtl/top/tdec_crossbar_queue.sv",
+      "rtl/top/tdec_iteration_control.sv",
+      "rtl/top/tdec_register_file.sv",
+      "rtl/top/tdec_ring_crossing.sv",
+      "rtl/top/tdec_ring_station.sv",
+      "rtl/top/tdec_top.sv",
+      "rtl/slice/tdec_acs_array.sv",
+      "rtl/slice/tdec_acs_unit.sv",
+      "rtl/slice/tdec_chan_fetch.sv",
+      "rtl/slice/tdec_exchange_in.sv",
+      "rtl/slice/tdec_list_reader.sv",
+      "rtl/slice/tdec_llr_unit.sv",
+      "rtl/slice/tdec_qpp_walker.sv",
+      "rtl/slice/tdec_slice.sv",
+      "rtl/slice/tdec_slice_config.sv",
+      "rtl/slice/tdec_slice_counter.sv",
+      "rtl/slice/tdec_tbcc.sv",
+      "tb/tdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_front",
+    "plusargs": [
+      "+test=lte_40",
+      "+test=lte_6144",
+      "+test=g3_sizes",
+      "+test=tbcc",
+      "+test=lte_et",
+      "+test=lte_mixed",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload",
+      "+test=drain"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

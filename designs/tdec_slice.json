@@ -34,7 +34,51 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "tdec_tb",
+    "files": [
+      "rtl/top/tdec_crossbar.sv",
+      "rtl/top/tdec_crossbar_queue.sv",
+      "rtl/top/tdec_iteration_control.sv",
+      "rtl/top/tdec_register_file.sv",
+      "rtl/top/tdec_ring_crossing.sv",
+      "rtl/top/tdec_ring_station.sv",
+      "rtl/top/tdec_top.sv",
+      "rtl/front/tdec_front.sv",
+      "rtl/front/tdec_front_collect.sv",
+      "rtl/front/tdec_front_crc.sv",
+      "rtl/front/tdec_front_layout.sv",
+      "rtl/front/tdec_front_loadbus.sv",
+      "rtl/front/tdec_front_loader.sv",
+      "rtl/front/tdec_front_prime.sv",
+      "rtl/front/tdec_front_qpp.sv",
+      "rtl/front/tdec_front_qpp_rom.sv",
+      "rtl/front/tdec_front_reader.sv",
+      "rtl/front/tdec_front_stage.sv",
+      "rtl/front/tdec_front_tail.sv",
+      "tb/tdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=lte_40",
+      "+test=lte_6144",
+      "+test=g3_sizes",
+      "+test=tbcc",
+      "+test=lte_et",
+      "+test=lte_mixed",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload",
+      "+test=drain"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [

@@ -91,7 +91,7 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - The next block's configuration arrives while the running block's first-iteration interleaved half-iteration has yet to start, and would be taken by it.
      - medium
      - CFG and TAIL take effect only at a start with ``ctl_first`` high and ``ctl_interleaved`` low.
-     - No run yet: no case sends a block of one iteration with another block right behind it. ``lte_mixed`` runs blocks of two iterations back to back.
+     - ``lte_et`` run, blocks 5 to 7: a 1,024-bit block of one iteration whose CRC fails, then a block of the reserved header values (taken as one iteration), then a block of three iterations, back to back and bit-exact with the model. The model gives 16 and 22 changed decisions in the later blocks if the earlier block's tail metrics were taken, so an early CFG or TAIL would show.
    * - S2
      - A size change rewrites the interleaver lists that the running block reads.
      - medium
@@ -100,8 +100,8 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - S3
      - A ring write whose data flit is taken less than about two ``ring_clk`` cycles before ``rst_n`` falls is answered with status 1 (core in reset), yet the core carries it out after the release.
      - medium
-     - None yet. The crossing must drop a request that the core's reset overtakes, so that status 1 always means that nothing was done. Listed in ``signoff/pending``.
-     - ``core_reset`` run, phase ``core_reset_in_write``, which now accepts either outcome inside that window.
+     - The ring side's alive flag now follows its synchronized view of the core's, and after a core reset the core side takes no request until the ring side has lowered its flag, so it has seen both the reset and the release. A request that the reset overtakes is answered with status 1 and never carried out. Two core resets within about three ``ring_clk`` cycles of each other are not covered by this argument and are not tested.
+     - ``core_reset`` run, phase ``core_reset_in_write``: a write answered with status 1 must leave ``DRAIN`` at its reset value at every phase of the pulse. The check failed on the RTL before the fix (five trials) and passes after it.
    * - S4
      - Yosys read the variable-offset write of the tail-metric unit as a write of the state 0 metric alone, so the synthesized front end sent zero tail metrics while the RTL simulated correctly.
      - high

@@ -118,10 +118,12 @@ control (0)   0x1     DRAIN  0x3   bits 3:0 ``drain``: cycles from the last exch
 control (0)   0x2     CLEAR  0x0   write 1 to bit 0 to clear ``late``, to bit 1 to clear the counters; reads 0
 status (1)    0x0     STATUS 0x0   bit 0 ``late`` (sticky), bit 1 ``busy`` (a block is being decoded), bits 7:4 ``dec_iter`` of the last block (0 for TBCC)
 status (1)    0x1     BLOCKS 0x0   blocks decoded, 32-bit wrapping counter
-status (1)    0x2     FAILS  0x0   blocks with a CRC whose CRC failed after their last iteration, 32-bit wrapping counter
+status (1)    0x2     FAILS  0x0   turbo blocks whose CRC failed after their last iteration, 32-bit wrapping counter
 status (1)    0x3     ID     --    constant 0x7DEC0004: engine code and ``THREADS``
 status (1)    0x4     HALF   0x0   bits 15:0: longest half-iteration since the counters were cleared, in cycles from one start to the next start within a block
 ============= ======= ====== ===== ===================================================================
+
+A TBCC block does not count in FAILS, and its CRC result shows only on ``dec_crc_ok``.
 
 An access to any other address completes with status 2 and read data 0, and a write to a read-only register is ignored with status 0.
 

@@ -76,3 +76,27 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+
+# Coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "tdec_front_qpp"
+text = ["default: begin"]
+reason = "the QPP generator's state register holds only its four named codes, which reset and every transition assign"
+
+[[coverage.exclude]]
+module = "tdec_front_tail"
+text = ["> 9'd255) ? 8'd255"]
+reason = "with 6-bit LLRs the three tail steps of one encoder differ between states by at most 3 x 64 = 192, so the stored metric never reaches the 255 clamp"
+
+[[coverage.exclude]]
+module = "tdec_front_qpp_rom"
+reason = "waived: the constant table of the 188 LTE interleaver coefficient pairs, whose rows the bench can reach only by decoding a block of each size; tests/model/test_qpp_rom.py checks every row against the model's table instead"
+
+# The slices' memories, which the front end's bench simulates beside it
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit ships only an empty stub for this SRAM
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]

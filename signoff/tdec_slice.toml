@@ -102,3 +102,24 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+
+# Coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "tdec_tbcc"
+text = ["default: begin"]
+reason = "the TBCC state register holds only its seven named codes, which reset and every transition assign"
+
+[[coverage.exclude]]
+module = "tdec_acs_array"
+text = ["difference > METRIC_MAX"]
+reason = "turbo steps subtract the largest metric of the step, so no result is above 0, and TBCC steps subtract the largest metric of the step before, so no result exceeds one branch metric of 3 x 31 = 93, and a metric passed through without a step is already within 10 bits"
+
+[[coverage.exclude]]
+module = "tdec_slice"
+text = ["if (skid_valid) begin", "end else if (message_push) begin"]
+reason = "a 3G slice pushes a message only every other cycle, so its xo register has emptied before the registered xo_ready stops the pipeline, and xo_ready stays high in LTE mode, so the skid never fills"
+
+[[coverage.exclude]]
+module = "tdec_chan_fetch"
+text = ["if (extract_valid[recursion] && thread_mask"]
+reason = "this flag drives only the assertion that no channel LLR word is read before it has landed, so it rises only on a design fault"

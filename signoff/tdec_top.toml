@@ -87,3 +87,53 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+
+# Coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "tdec_front_qpp"
+text = ["default: begin"]
+reason = "the QPP generator's state register holds only its four named codes, which reset and every transition assign"
+
+[[coverage.exclude]]
+module = "tdec_front_tail"
+text = ["> 9'd255) ? 8'd255"]
+reason = "with 6-bit LLRs the three tail steps of one encoder differ between states by at most 3 x 64 = 192, so the stored metric never reaches the 255 clamp"
+
+[[coverage.exclude]]
+module = "tdec_tbcc"
+text = ["default: begin"]
+reason = "the TBCC state register holds only its seven named codes, which reset and every transition assign"
+
+[[coverage.exclude]]
+module = "tdec_acs_array"
+text = ["difference > METRIC_MAX"]
+reason = "turbo steps subtract the largest metric of the step, so no result is above 0, and TBCC steps subtract the largest metric of the step before, so no result exceeds one branch metric of 3 x 31 = 93, and a metric passed through without a step is already within 10 bits"
+
+[[coverage.exclude]]
+module = "tdec_ring_station"
+text = ["default: begin"]
+reason = "the station state register holds only its six named codes, which reset and every transition assign"
+
+[[coverage.exclude]]
+module = "tdec_ring_crossing"
+text = ["default: begin"]
+reason = "the ring-side state register holds only its three named codes, which reset and every transition assign"
+
+[[coverage.exclude]]
+module = "tdec_iteration_control"
+text = ["max_iter <= (blk_iter_q == 4'd0)"]
+reason = "the front end maps a max_iter field of 0 to 1 before ctl_blk_iter, so iteration control never receives 0"
+
+[[coverage.exclude]]
+module = "tdec_slice"
+text = ["if (skid_valid) begin", "end else if (message_push) begin"]
+reason = "a 3G slice pushes a message only every other cycle, so its xo register has emptied before the registered xo_ready stops the pipeline, and xo_ready stays high in LTE mode, so the skid never fills"
+
+[[coverage.exclude]]
+module = "tdec_chan_fetch"
+text = ["if (extract_valid[recursion] && thread_mask"]
+reason = "this flag drives only the assertion that no channel LLR word is read before it has landed, so it rises only on a design fault"
+
+[[coverage.exclude]]
+module = "tdec_front_qpp_rom"
+reason = "waived: the constant table of the 188 LTE interleaver coefficient pairs, whose rows the bench can reach only by decoding a block of each size; tests/model/test_qpp_rom.py checks every row against the model's table instead"

@@ -45,7 +45,7 @@ module tdec_tb;
   localparam int IDLE_POLLS           = 60;
   localparam int QUIET_CYCLES         = 500;
   localparam int HOLD_CYCLES          = 3000;
-  localparam int WORKLOAD_BLOCKS      = 3;
+  localparam int WORKLOAD_BLOCKS      = 2;
   localparam int RESET_TRIALS         = 16;
   localparam real RESET_STEP_NS       = 2.9;
   localparam int REQUEST_CYCLES       = 2;
@@ -60,6 +60,7 @@ module tdec_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -97,7 +98,7 @@ module tdec_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (5'd0),
     .scan_out       (scan_out),
     .dm_valid       (dm_valid),
@@ -477,6 +478,9 @@ module tdec_tb;
   // Register ring driver
 
   int   ring_ready_percent = 100;
+  int   ring_ready_force = -1;
+  int   ring_gap_percent = 0;
+  bit   ring_flit_held;
   logic [31:0] ring_send [$];
   int   ring_pushed = 0;
   int   ring_sent = 0;
@@ -499,13 +503,15 @@ module tdec_tb;
       end
     end
 
-    // Present queued flits in order, each until it is taken
+    // Present queued flits in order, each until it is taken, with random gaps between them
+    ring_flit_held = ring_in_valid;
     if (ring_in_valid && ring_in_ready === 1'b1) begin
       void'(ring_send.pop_front());
       ring_sent++;
       ring_sent_times.push_back($realtime);
+      ring_flit_held = 1'b0;
     end
-    if (ring_send.size() > 0) begin
+    if (ring_send.size() > 0 && (ring_flit_held || $urandom_range(99) >= ring_gap_percent)) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_send[0];
     end else begin
@@ -522,7 +528,11 @@ module tdec_tb;
     if (reset_seen && ring_rst_n && ring_out_valid && ring_out_ready) begin
       ring_received.push_back(ring_out_data);
     end
-    ring_out_ready <= ($urandom_range(99) < ring_ready_percent);
+    if (ring_ready_force >= 0) begin
+      ring_out_ready <= ring_ready_force[0];
+    end else begin
+      ring_out_ready <= ($urandom_range(99) < ring_ready_percent);
+    end
   end
 
   // Queue one flit, and wait until a queued flit is taken
@@ -714,9 +724,14 @@ module tdec_tb;
 
   // Common sequences
 
+  // With bypass_resets set, power up with test_mode high, which takes the resets past their
+  // synchronizers, and lower it once both resets are released
+  bit bypass_resets = 1'b0;
+
   task automatic power_up();
     int waited;
     phase = "power-up reset";
+    test_mode = bypass_resets;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     reset_seen = 1'b1;
@@ -740,6 +755,12 @@ module tdec_tb;
     check(dm_ready === 1'b1, $sformatf("dm_ready rises %0d cycles after core reset", waited));
     check(dec_valid === 1'b0, "dec_valid low after core reset");
     repeat (RING_RELEASE_CYCLES + 2) @(posedge ring_clk);
+    if (test_mode) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      test_mode = 1'b0;
+      note("test_mode lowered");
+    end
     check_register("ID", STATION_STATUS, REG_ID, 32'hFFFF_FFFF, ENGINE_ID);
   endtask
 
@@ -809,6 +830,53 @@ module tdec_tb;
     check_registers();
   endtask
 
+  // Stall ring_out while a passing packet and a status read follow each other in, then let one
+  // flit leave, so that the read is taken and answered while a flit still waits at the output
+  task automatic ring_output_stall();
+    logic [31:0] pass_header;
+    logic [31:0] read_header;
+    logic [31:0] expected [4];
+    logic [31:0] flit;
+    int number;
+    int leaving;
+    bit received;
+    wait (packets_done == packets_issued);
+    ring_lock();
+    ring_tag++;
+    pass_header = {KIND_READ, 6'd2, ring_tag, REG_BLOCKS};
+    ring_tag++;
+    read_header = {KIND_READ, STATION_STATUS, ring_tag, REG_ID};
+    expected[0] = {KIND_READ, 6'd0, pass_header[23:0]};
+    expected[1] = 32'h0BAD_F00D;
+    expected[2] = {KIND_RESPONSE, DONE, 4'd0, read_header[23:0]};
+    expected[3] = ENGINE_ID;
+    ring_ready_force = 0;
+    ring_push(pass_header, number);
+    ring_push(32'h0BAD_F00D, number);
+    ring_push(read_header, number);
+    ring_push(32'd0, number);
+    repeat (20) @(posedge ring_clk);
+    #0.01;
+    check(ring_received.size() == 0, "no flit leaves while ring_out_ready is low");
+
+    // Let one flit leave, then hold the output again while the read is answered
+    ring_ready_force = 1;
+    @(posedge ring_clk);
+    #0.01;
+    ring_ready_force = 0;
+    repeat (40) @(posedge ring_clk);
+    #0.01;
+    leaving = ring_received.size();
+    ring_ready_force = -1;
+    for (int i = 0; i < 4; i++) begin
+      ring_get(200, flit, received);
+      check(received && flit == expected[i],
+            $sformatf("flit %0d after the output stall: %h, expected %h", i, flit, expected[i]));
+    end
+    check(leaving == 1, $sformatf("%0d flit left in the one cycle that ring_out_ready was high", leaving));
+    ring_locked = 1'b0;
+  endtask
+
   // Reset values, missing registers, read-only registers and passing packets
   task automatic check_register_map();
     phase = "register map";
@@ -843,6 +911,21 @@ module tdec_tb;
     ring_pass({KIND_IDLE, 6'd0, 8'h53, 16'h0000}, 32'hCAFE_0001, {KIND_IDLE, 6'd0, 8'h53, 16'h0000}, "idle packet");
     ring_pass({KIND_RESPONSE, 6'd0, 8'h54, 16'h0001}, 32'h0000_0007, {KIND_RESPONSE, 6'd0, 8'h54, 16'h0001}, "response packet");
     check_register("DRAIN after passing packets", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
+
+    // Repeat some accesses with gaps between flits and a slow ring output
+    ring_gap_percent = 40;
+    ring_ready_percent = 40;
+    expect_write("write DRAIN 5 with gaps", STATION_CONTROL, REG_DRAIN, 32'h5);
+    expect_register("DRAIN with gaps", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h5);
+    expect_write("write DRAIN 3 with gaps", STATION_CONTROL, REG_DRAIN, 32'h3);
+    expect_register("ID with gaps", STATION_STATUS, REG_ID, 32'hFFFF_FFFF, ENGINE_ID);
+    expect_access("status address 7 with gaps", KIND_READ, STATION_STATUS, 16'h7, 32'd0, NO_REGISTER, 32'hFFFF_FFFF, 32'd0);
+    check_registers();
+    ring_pass({KIND_WRITE, 6'd3, 8'h55, 16'h0000}, 32'h0000_0001, {KIND_WRITE, 6'd1, 8'h55, 16'h0000}, "write with hop 3 with gaps");
+    ring_gap_percent = 0;
+    ring_ready_percent = 100;
+    ring_output_stall();
+    check_register("CTRL after the output stall", STATION_CONTROL, REG_CTRL, 32'h1, 32'h1);
   endtask
 
   // Runs
@@ -982,11 +1065,10 @@ module tdec_tb;
   endfunction
 
   // Pulse the core reset inside a ring write to DRAIN, later in each trial, so that the pulse
-  // meets every step of the crossing handshake. A write whose data flit was taken at least
-  // REQUEST_CYCLES ring_clk cycles before rst_n asserts is in the crossing, so status 1 must
-  // leave DRAIN at its reset value. A write taken later may still reach the core after the
-  // release while it is answered with status 1. The read after the release window must be
-  // carried out.
+  // meets every step of the crossing handshake. Whatever the phase, a write answered with
+  // status 1 must leave DRAIN at its reset value. A write whose data flit was taken at least
+  // REQUEST_CYCLES ring_clk cycles before rst_n asserts is in the crossing, and some of those
+  // must be refused. The read after the release window must be carried out.
   task automatic core_reset_in_write();
     logic [1:0] status;
     logic [1:0] read_status;
@@ -1031,7 +1113,7 @@ module tdec_tb;
       end
       if (read_status != DONE) begin
         report_error($sformatf("trial %0d: read of DRAIN after the release window has status %0d", trial, read_status));
-      end else if (status == CORE_IN_RESET && in_crossing && data[3:0] != 4'd3) begin
+      end else if (status == CORE_IN_RESET && data[3:0] != 4'd3) begin
         report_error($sformatf("trial %0d: write of DRAIN %0d answered with status 1, but DRAIN reads %0d",
                                trial, value, data[3:0]));
       end else if (status == DONE && data[3:0] != 4'd3 && data[3:0] != value[3:0]) begin
@@ -1264,7 +1346,8 @@ module tdec_tb;
     int mbps;
     load_case(name);
 
-    // Decode three blocks, which give two steady intervals, to keep the run short
+    // Decode two blocks, whose one interval is already steady, because the second block's
+    // region A loads while the first block runs
     blocks = (block_count < WORKLOAD_BLOCKS) ? block_count : WORKLOAD_BLOCKS;
     arm_watchdog(3 * case_cycles(0, blocks) + 20000);
     power_up();
@@ -1291,8 +1374,8 @@ module tdec_tb;
           $sformatf("half_iteration_cycles %0d within %0d", half_cycles, HALF_ITERATION_LIMIT));
 
     // Longest interval between the ends of consecutive blocks
-    if (last_word_cycles.size() < 3) begin
-      abort_run("workload needs at least three blocks for two intervals");
+    if (last_word_cycles.size() < 2) begin
+      abort_run("workload needs at least two blocks for an interval");
     end
     longest = 0;
     for (int i = 1; i < last_word_cycles.size(); i++) begin
@@ -1318,6 +1401,7 @@ module tdec_tb;
     int passes = 0;
     load_case(name);
     arm_watchdog(3 * (EXCHANGE_LATENCY_MAX + 2) * case_cycles(0, block_count) + 20000);
+    bypass_resets = 1'b1;
     power_up();
     for (int drain = 0; drain <= EXCHANGE_LATENCY_MAX; drain++) begin
       if (drain > 3 && latency >= 0) begin

@@ -23,10 +23,6 @@ module tdec_ring_crossing (
   localparam logic [1:0] STATUS_DONE     = 2'd0;
   localparam logic [1:0] STATUS_IN_RESET = 2'd1;
 
-  // Keep the core-alive flag low for at least 10 core cycles after reset, so
-  // that a core reset of any length is seen at the next ring_clk edge
-  localparam logic [3:0] ALIVE_DELAY = 4'd10;
-
   // Ring side state
   typedef enum logic [1:0] {
     RING_IDLE,
@@ -46,7 +42,6 @@ module tdec_ring_crossing (
   logic        acknowledge;
   logic        armed;
   logic        core_alive;
-  logic [3:0]  alive_count;
   logic [31:0] read_hold;
 
   // Synchronize each side into the other
@@ -77,9 +72,11 @@ module tdec_ring_crossing (
     .q     (acknowledge_ring)
   );
 
+  // The ring-alive copy resets high, so that after a core reset the core side
+  // waits until the ring side has seen the reset and lowered the flag
   tdec_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_ring_alive_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -115,8 +112,10 @@ module tdec_ring_crossing (
       station_status    <= STATUS_DONE;
       station_read_data <= '0;
     end else begin
-      ring_alive   <= 1'b1;
       station_done <= '0;
+
+      // Echo the core-alive flag, so that the core side knows what this side has seen
+      ring_alive <= core_alive_ring;
 
       case (ring_state)
         RING_IDLE: begin
@@ -168,24 +167,23 @@ module tdec_ring_crossing (
     end
   end
 
-  // Core side handshake
+  // Raise the core-alive flag only after the ring side has seen the reset, and
+  // arm only after it has also seen the flag rise. A request that the ring side
+  // raised on a stale view of the core is then refused there and never lands.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alive_count <= '0;
-      core_alive  <= 1'b0;
-    end else begin
-      if (alive_count != ALIVE_DELAY) begin
-        alive_count <= alive_count + 1'b1;
-      end
-      core_alive <= (alive_count == ALIVE_DELAY);
+      core_alive <= 1'b0;
+    end else if (!ring_alive_core) begin
+      core_alive <= 1'b1;
     end
   end
 
+  // Core side handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
       armed       <= 1'b0;
-    end else if (!ring_alive_core) begin
+    end else if (!ring_alive_core || !core_alive) begin
       acknowledge <= 1'b0;
       armed       <= 1'b0;
     end else if (!request_core) begin
