@@ -202,13 +202,15 @@ module tdec_chan_fetch
 
   assign rotated_units = rotate_stage[5];
 
-  // Mark the units that the lanes fill
-  logic [2*UNITS-1:0] count_mask;
-  logic [2*UNITS-1:0] placed_mask;
+  // Mark the units that the lanes fill, counting round from the first. Each
+  // unit compares its own offset, because a mask built by shift and subtract
+  // put a 64-bit borrow chain in front of every unit's clock gate enable.
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_mask
+    logic [4:0] offset;
 
-  assign count_mask  = (64'd1 << unit_count) - 64'd1;
-  assign placed_mask = count_mask << first_unit;
-  assign write_mask  = placed_mask[UNITS-1:0] | placed_mask[2*UNITS-1:UNITS];
+    assign offset           = 5'(unit) - first_unit;
+    assign write_mask[unit] = {1'b0, offset} < unit_count;
+  end
 
   // Advance the fetch state
   always_ff @(posedge clk or negedge rst_n) begin
