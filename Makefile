@@ -3,17 +3,24 @@
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PARTITIONS = tdec_slice tdec_front
+LEVELS = $(PARTITIONS) tdec_top
+SIGNOFF_JOBS ?= 8
 
-.PHONY: synth views place check-floorplan test ci floorplan-tdec_top place-tdec_top \
-        $(addprefix synth-,$(PARTITIONS) tdec_top) $(addprefix floorplan-,$(PARTITIONS)) \
-        $(addprefix place-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
+.PHONY: all synth views place route check-floorplan signoff own-checks test ci \
+        $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+        $(addprefix route-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) $(addprefix signoff-,$(LEVELS))
 
-synth: $(addprefix synth-,$(PARTITIONS) tdec_top)
+# Hand-off views of every level: GDS, netlist, DEF, SPEF and, for the
+# partitions, LEF and Liberty at each corner
+all: route
+
+synth: $(addprefix synth-,$(LEVELS))
 views: $(addprefix views-,$(PARTITIONS))
-place: $(addprefix place-,$(PARTITIONS)) place-tdec_top
+place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
 
 # Synthesis at the slow corner through ORFS
-$(addprefix synth-,$(PARTITIONS) tdec_top): synth-%:
+$(addprefix synth-,$(LEVELS)): synth-%:
 	$(PYTHON) flow/run.py $* --to 1_synth
 
 # Scan, floorplan, SRAMs, pins, taps and power grid
@@ -24,21 +31,37 @@ $(addprefix floorplan-,$(PARTITIONS)): floorplan-%:
 $(addprefix place-,$(PARTITIONS)): place-%:
 	$(PYTHON) flow/run.py $* --to 10_detail_place
 
-# Abstract and timing views of a placed partition, one corner a session
-$(addprefix views-,$(PARTITIONS)): views-%:
-	$(PYTHON) flow/run.py $* --to 11_views
+# Clock tree, routing, GDS, then abstract and timing views, one corner a session
+$(addprefix route-,$(PARTITIONS)): route-%:
+	$(PYTHON) flow/run.py $* --to 15_views
+$(addprefix views-,$(PARTITIONS)): views-%: route-%
 
-# The top needs the partitions' views
+# The top needs the partitions' routed views
 floorplan-tdec_top: views
 	$(PYTHON) flow/run.py tdec_top --to 6_pdn
 
 place-tdec_top: views
-	$(PYTHON) flow/run.py tdec_top --to 7_global_place
+	$(PYTHON) flow/run.py tdec_top --to 9_detail_place
+
+route-tdec_top: views
+	$(PYTHON) flow/run.py tdec_top --to 13_final
 
 check-floorplan: place-tdec_slice place-tdec_front place-tdec_top
 	openroad -python -exit -no_splash scripts/check_floorplan.py tdec_slice build/tdec_slice/10_detail_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py tdec_front build/tdec_front/10_detail_place.odb
-	openroad -python -exit -no_splash scripts/check_floorplan.py tdec_top build/tdec_top/7_global_place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py tdec_top build/tdec_top/9_detail_place.odb
+
+# Full sign-off of each level, partitions first
+$(addprefix signoff-,$(LEVELS)): signoff-%: route-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+signoff-tdec_top: signoff-tdec_slice signoff-tdec_front
+
+# Rebuild every level to GDS, sign each off, then run the own checks
+signoff: $(addprefix signoff-,$(LEVELS))
+	$(MAKE) own-checks
+
+own-checks:
+	scripts/own_checks.sh
 
 test:
 	scripts/ci_checks.sh

@@ -89,3 +89,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 625 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 }
+
+# Scan enable changes only while the clocks run at the 10 ns shift period, so
+# the flow gives its paths eight core cycles; sign-off times them in shift
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+}

@@ -20,6 +20,8 @@ THREADS = "8"
 DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 COMMON = ["flow/load.tcl", "flow/settings.tcl"]
+ROUTE_COMMON = ["flow/load_corners.tcl", "flow/settings.tcl", "flow/route_settings.tcl"]
+ROUTE_STAGES = ["cts", "global_route", "detail_route", "final"]
 PARTITION_STAGES = [
     ("1_synth", None),
     ("2_scan", ["flow/scan.tcl"]),
@@ -31,7 +33,11 @@ PARTITION_STAGES = [
     ("8_global_place", ["flow/global_place.tcl", "flow/scan_stitch.tcl"]),
     ("9_resize", ["flow/resize.tcl"]),
     ("10_detail_place", ["flow/detail_place.tcl"]),
-    ("11_views", ["flow/views.tcl"]),
+    ("11_cts", ["flow/cts.tcl"]),
+    ("12_global_route", ["flow/global_route.tcl"]),
+    ("13_detail_route", ["flow/detail_route.tcl"]),
+    ("14_final", ["flow/final.tcl", "flow/gds.py"]),
+    ("15_views", ["flow/views.tcl"]),
 ]
 STAGES = {
     "tdec_slice": PARTITION_STAGES,
@@ -46,6 +52,10 @@ STAGES = {
         ("7_global_place", ["flow/tdec_top/global_place.tcl", "flow/tdec_top/scan_stitch.tcl"]),
         ("8_resize", ["flow/tdec_top/resize.tcl"]),
         ("9_detail_place", ["flow/detail_place.tcl"]),
+        ("10_cts", ["flow/cts.tcl"]),
+        ("11_global_route", ["flow/global_route.tcl"]),
+        ("12_detail_route", ["flow/detail_route.tcl"]),
+        ("13_final", ["flow/final.tcl", "flow/gds.py"]),
     ],
 }
 # Abstract and timing views, one corner a session
@@ -105,6 +115,7 @@ def main():
     parser.add_argument("level", choices=sorted(STAGES))
     parser.add_argument("--to", help="last stage to run, e.g. 8_global_place")
     parser.add_argument("--force", help="rerun from this stage on")
+    parser.add_argument("--dry", action="store_true", help="say which stages would run, and run nothing")
     args = parser.parse_args()
 
     build = ROOT / "build" / args.level
@@ -115,13 +126,19 @@ def main():
     previous, forced = None, False
     for name, scripts in STAGES[args.level]:
         forced = forced or name == args.force
+        if args.dry and forced:
+            print(f"{args.level} {name}: would run", flush=True)
+            if name == args.to:
+                break
+            continue
         if name == "1_synth":
             output = build / "1_synth.v"
             inputs = verilog_files(args.level) + [ROOT / f"flow/{args.level}/config.mk", ROOT / "flow/synth.mk"]
             key = digest(inputs, DONT_USE)
         else:
-            output = build / (f"views/{args.level}.lef" if name == "11_views" else f"{name}.odb")
-            inputs = [ROOT / script.format(level=args.level) for script in COMMON + scripts] + [previous]
+            output = build / (f"views/{args.level}.lef" if name.endswith("_views") else f"{name}.odb")
+            common = ROUTE_COMMON if name.split("_", 1)[1] in ROUTE_STAGES else COMMON
+            inputs = [ROOT / script.format(level=args.level) for script in common + scripts] + [previous]
             inputs += [ROOT / f"flow/{args.level}/settings.tcl", ROOT / f"constraints/{args.level}.sdc"]
             if args.level == "tdec_top":
                 inputs += sorted(ROOT.glob("build/tdec_*/views/*.l*"))
@@ -129,6 +146,11 @@ def main():
         stamp = build / f"{name}.hash"
         if not forced and output.exists() and stamp.exists() and stamp.read_text().strip() == key:
             print(f"{args.level} {name}: inputs unchanged, kept", flush=True)
+        elif args.dry:
+            print(f"{args.level} {name}: would run", flush=True)
+            forced = True
+            previous = output
+            continue
         else:
             print(f"{args.level} {name}: running", flush=True)
             started = time.time()
@@ -145,7 +167,7 @@ def main():
                 stage_env = dict(env, STAGE=name, STAGE_IN=str(previous), STAGE_OUT=str(output))
                 command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS,
                            str(ROOT / scripts[0].format(level=args.level))]
-                if name == "11_views":
+                if name.endswith("_views"):
                     code = 0
                     for corner in VIEW_CORNERS:
                         code = code or run_logged(command, build / "logs" / f"{name}_{corner}.log",
@@ -158,7 +180,7 @@ def main():
                 return 1
             stamp.write_text(key + "\n")
             print(f"{args.level} {name}: done in {minutes:.1f} min", flush=True)
-        previous = build / "10_detail_place.odb" if name == "11_views" else output
+        previous = output
         if name == args.to:
             break
     return 0

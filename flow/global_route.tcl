@@ -1,0 +1,37 @@
+# Global routing and repair on its parasitics
+
+source [file dirname [info script]]/load_corners.tcl
+set_propagated_clock [all_clocks]
+
+# Route with the resources that detailed routing will need kept free
+foreach {layer adjustment} $layer_adjustments {
+  if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners global_route_before_repair
+
+# Repair slew and capacitance, then timing, legalizing and rerouting what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# Report the routed estimate
+estimate_parasitics -global_routing
+report_corners global_route
+report_checks -path_delay max -format full_clock_expanded -digits 1 -scenes SS
+report_checks -path_delay min -format full_clock_expanded -digits 1 -scenes FF
+report_design_area
+
+write_db $::env(STAGE_OUT)

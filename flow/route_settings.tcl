@@ -1,0 +1,26 @@
+# Settings of the stages after placement
+
+# Threads of each level, pinned so that runs repeat
+array set route_threads {tdec_slice 8 tdec_front 6 tdec_top 8}
+
+# Clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# Repair margins, in ps; flat timing reads hold inside a block a few ps worse
+set setup_margin 10
+set hold_margin 15
+
+# Global routing resources taken off for detailed routing
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# Detailed routing
+set route_iterations 64
+# Fillers and decaps in each threshold flavour, since filler_placement fills a
+# row only with its own flavour
+set filler_masters {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
