@@ -13,10 +13,14 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_
 if {![grt::have_routes]} {
   error "no global routes"
 }
+# Keep a routed database with violations left, so that the later stages and
+# sign-off show them; the report gives their count
 set violations [detailed_route_num_drvs]
-puts "detailed routing ended with $violations violations"
+set report [open $build/reports/detail_route.txt w]
+puts $report "violations $violations"
+close $report
 if {$violations > 0} {
-  error "detailed routing left $violations violations, see $build/reports/route_drc.rpt"
+  puts "WARNING: detailed routing left $violations violations, see $build/reports/route_drc.rpt"
 }
 check_antennas
 

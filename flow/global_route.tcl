@@ -3,6 +3,25 @@
 source [file dirname [info script]]/load_corners.tcl
 set_propagated_clock [all_clocks]
 
+# Narrow each side-edge pin to one wire width across its track. A pin two
+# tracks wide joins its wire in an L shape, which M2 to M6 forbid
+# (LEF58_RECTONLY), and the router left such patches at the demapper pins.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] ne "HORIZONTAL" || [$box getDY] <= [$layer getWidth]} continue
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      set half [expr {[$layer getWidth] / 2}]
+      set left [$box xMin]
+      set right [$box xMax]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer $left [expr {$middle - $half}] $right [expr {$middle + $half}]
+    }
+  }
+}
+
 # Route with the resources that detailed routing will need kept free
 foreach {layer adjustment} $layer_adjustments {
   if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
