@@ -152,7 +152,7 @@ ld_out_valid    out   1     Load word valid
 ld_out_type     out   3     Load word type
 ld_out_slice    out   2     Destination slice
 ld_out_addr     out   8     Word address
-ld_out_data     out   128   Load word
+ld_out_data     out   128   Load word, undefined while ``ld_out_valid`` is low
 hd_in_valid     in    4     Lane valid, lane ``n`` from slice ``n``
 hd_in_edge      in    4     Lane carries an edge-metric half-word, not decisions
 hd_in_data      in    128   Lanes, lane ``n`` at bits ``32n+31:32n``
@@ -195,7 +195,7 @@ ld_out_valid    out   1     Load word valid, to the east neighbour
 ld_out_type     out   3     Load word type
 ld_out_slice    out   2     Destination slice
 ld_out_addr     out   8     Word address
-ld_out_data     out   128   Load word
+ld_out_data     out   128   Load word, undefined while ``ld_out_valid`` is low
 hd_in_valid     in    3     Lane valid, from the east neighbour
 hd_in_edge      in    3     Lane carries an edge-metric half-word
 hd_in_data      in    96    Lanes from the east neighbour

@@ -103,7 +103,7 @@ A block enters as a header beat, the region A beats (systematic and parity 1 LLR
 
 Iteration control in the top starts each half-iteration in all slices together. A slice reads its channel LLRs from ``u_chan``, runs its threads, and sends every extrinsic value through the crossbar to the slice that holds the same bit in the other order. A natural half-iteration also sends 32 hard decisions for each window on the slice's hard-decision lane to the front end, which keeps them in the decision buffer ``u_stage1``. Once every value of a half-iteration has been delivered, iteration control starts the next one. When the block ends, the front end reads the decision buffer in block order, checks the CRC of the result again for the status, and sends it on the ``dec_`` stream.
 
-The interleaved half-iteration reads only parity 2, because the systematic LLR reaches it with the a-priori value, and the natural half-iteration never reads parity 2. Region A of the next block is therefore loaded during the last interleaved half-iteration of a block, and region B during the first natural half-iteration of the next block. A new block starts its first half-iteration once its region A and tail are loaded, the previous block has ended, and the decision buffer has been emptied. The last condition stops the decisions of a new block from overwriting a block that is still held back by ``dec_ready``.
+The interleaved half-iteration reads only parity 2, because the systematic LLR reaches it with the a-priori value, and the natural half-iteration never reads parity 2. Region A of the next block is therefore loaded during the last interleaved half-iteration of a block, and region B during the first natural half-iteration of the next block. A new block starts its first half-iteration once its region A and tail are loaded, the previous block has ended, and the decision buffer has been emptied. If region B has not fully arrived when the first natural half-iteration ends, the interleaved half-iteration waits for it. The last condition stops the decisions of a new block from overwriting a block that is still held back by ``dec_ready``.
 
 When the block size or code changes, the front end first waits until no block runs or waits for output, and then writes the interleaver lists of the new size into every slice, one entry at a time. This happens only on a change of size or code, so back-to-back blocks of one size pay nothing. The 3G generator keeps its table of ``s(j)`` in ``u_stage1`` while it runs.
 

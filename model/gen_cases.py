@@ -40,12 +40,16 @@ class Spec(NamedTuple):
 CASES = {
     # the second block keeps errors, and zero tail metrics would change nine of its decisions.
     # At 56 bits f1 + f2 and 2 f2 both exceed K. At 848 bits (f1 + f2) mod K is above K / 4, and
-    # the 21 decisions of the last window end one output word and start the last one.
+    # the 21 decisions of the last window end one output word and start the last one. At 560
+    # bits 2 f2 mod K is K / 2, so splitting it into quarter and offset takes two steps, and one
+    # decision of the first sub-block changes if state 0 of the backward edge metrics from the
+    # second sub-block loses its lowest bit.
     "lte_40": [
         Spec(LTE, 40, CRC_NONE, 6, 3.0, 1),
         Spec(LTE, 40, CRC_NONE, 2, 0.0, 4, intent="residual"),
         Spec(LTE, 56, CRC_NONE, 2, 0.0, 2, intent="residual"),
         Spec(LTE, 848, CRC_NONE, 2, 0.3, 2, intent="residual"),
+        Spec(LTE, 560, CRC_NONE, 2, 0.5, 60, intent="residual"),
     ],
     # the workload decodes this size at six iterations; two are enough here, and the errors
     # that remain show a lost or misplaced exchange value
@@ -53,11 +57,13 @@ CASES = {
     # the long blocks keep errors, so that a lost or misplaced exchange value shows in the output;
     # two iterations keep the run short, because the 3G lists of the two long blocks alone take
     # about 82,000 cycles. At 53 bits the matrix has p columns, and 520 bits use the fixed
-    # prime 53 and give threads of one and of two windows.
+    # prime 53 and give threads of one and of two windows. At 180 bits ten rows of p + 1
+    # columns are full, so the last row swaps its first and last entries.
     "g3_sizes": [
         Spec(UMTS, 40, CRC_NONE, 2, 4.0, 1),
         Spec(UMTS, 53, CRC_NONE, 2, 0.0, 1, intent="residual"),
         Spec(UMTS, 160, CRC_NONE, 2, 3.0, 1),
+        Spec(UMTS, 180, CRC_NONE, 2, 1.0, 3, intent="residual"),
         Spec(UMTS, 520, CRC_NONE, 2, 0.3, 1, intent="residual"),
         Spec(UMTS, 4710, CRC_NONE, 2, 0.3, 1, intent="residual"),
         Spec(UMTS, 5114, CRC_NONE, 2, 0.3, 2, intent="residual"),

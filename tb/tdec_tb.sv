@@ -50,6 +50,11 @@ module tdec_tb;
   localparam real RESET_STEP_NS       = 2.9;
   localparam int REQUEST_CYCLES       = 2;
 
+  // Cycles from the last word of a block until the 40-bit block after it has finished its
+  // first natural half-iteration, with some margin. The last interleaved half-iteration of the
+  // first block and the natural one of the second take about 420 cycles each.
+  localparam int REGION_B_HOLD_CYCLES = 1100;
+
   // Output checks after an asynchronous reset assertion wait this long, so that the
   // reset has passed through the synchronizers' asynchronous clears
   localparam real SETTLE_NS           = 0.1;
@@ -215,6 +220,16 @@ module tdec_tb;
     return (header[20:17] == 4'd0) ? 1 : int'(header[20:17]);
   endfunction
 
+  // First region B beat of a turbo block
+  function automatic int region_b_beat(int first_beat, int k);
+    int beat;
+    beat = first_beat + 2;
+    for (int s = 0; s < 4; s++) begin
+      beat += ceil_div(slice_steps(k, s), 10);
+    end
+    return beat;
+  endfunction
+
   function automatic int header_beats(logic [127:0] header);
     int code;
     int k;
@@ -369,17 +384,29 @@ module tdec_tb;
   int     feed_end = 0;
   int     gap_percent = 0;
   int     beats_taken = 0;
+  int     hold_beat = -1;
+  int     hold_word = 0;
+  int     hold_left = 0;
+  bit     holding;
 
   always @(posedge clk) begin
     if (dm_valid && dm_ready) begin
       beats_taken++;
       feed_next++;
     end
+
+    // Keep one beat back until some time after a given output word. The input staging
+    // buffer takes beats long before their block starts, so the hold counts from the output.
+    holding = feed_enable && (feed_next == hold_beat) && (hold_left > 0);
+    if (holding && expect_next >= hold_word) begin
+      hold_left--;
+    end
+
     if (!feed_enable) begin
       dm_valid <= 1'b0;
     end else if (dm_valid && !dm_ready) begin
       dm_valid <= 1'b1;
-    end else if (feed_next < feed_end && $urandom_range(99) >= gap_percent) begin
+    end else if (feed_next < feed_end && $urandom_range(99) >= gap_percent && !holding) begin
       dm_valid <= 1'b1;
       dm_data <= beats[feed_next];
     end else begin
@@ -930,10 +957,20 @@ module tdec_tb;
 
   // Runs
 
-  // Decode a whole case and check every word and the status registers
-  task automatic run_case(string name, int gaps, int ready, bit map_check);
+  // Decode a whole case and check every word and the status registers. With held_block set,
+  // the region B beats of that block wait until its first natural half-iteration has ended,
+  // so that its interleaved half-iteration must wait for them. The block before it must be
+  // a short one that has sent its output before it ends.
+  task automatic run_case(string name, int gaps, int ready, bit map_check, int held_block);
     load_case(name);
     arm_watchdog(3 * case_cycles(0, block_count) + 20000);
+    if (held_block >= 0 && held_block < block_count && block_code[held_block] != 2) begin
+      hold_beat = region_b_beat(block_first_beat[held_block], block_k[held_block]);
+      hold_word = block_first_word[held_block];
+      hold_left = REGION_B_HOLD_CYCLES;
+      note($sformatf("region B of %s held back until %0d cycles after the last word of the block before",
+                     block_label(held_block), REGION_B_HOLD_CYCLES));
+    end
     power_up();
     if (map_check) begin
       check_register_map();
@@ -1472,7 +1509,8 @@ module tdec_tb;
           "lte_et":   begin gaps = 15; ready = 90; end
           default:    begin gaps = 20; ready = 85; end
         endcase
-        run_case((case_override != "") ? case_override : test_name, gaps, ready, test_name == "lte_40");
+        run_case((case_override != "") ? case_override : test_name, gaps, ready, test_name == "lte_40",
+                 (test_name == "lte_40") ? 1 : -1);
       end
       "backpressure": run_backpressure((case_override != "") ? case_override : "lte_mixed", HOLD_CYCLES);
       "core_reset":   run_core_reset((case_override != "") ? case_override : "lte_mixed");
