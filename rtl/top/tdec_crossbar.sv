@@ -5,7 +5,6 @@ module tdec_crossbar
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
   input  logic                     mode_3g,
   input  logic [1:0]               tag,
   input  logic [SLICES-1:0]        xo_valid,
@@ -68,7 +67,6 @@ module tdec_crossbar
       ) u_queue (
         .clk         (clk),
         .rst_n       (rst_n),
-        .test_enable (scan_en),
         .push        (queue_push[d][s]),
         .push_data   (in_message[s]),
         .pop         (queue_pop[d][s]),

@@ -6,7 +6,6 @@ module tdec_crossbar_queue #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_enable,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -46,20 +45,17 @@ module tdec_crossbar_queue #(
     end
   end
 
-  // Store entries on gated clocks
+  // Store entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic             entry_clk;
     logic [WIDTH-1:0] word;
 
-    tdec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push && (write_pointer == POINTER_BITS'(e))),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= push_data;
+    // Load an entry by enable, not by a clock gate, because the top's tree
+    // clocks gates with the partitions, far ahead of the registers that
+    // drive their enables
+    always_ff @(posedge clk) begin
+      if (push && (write_pointer == POINTER_BITS'(e))) begin
+        word <= push_data;
+      end
     end
 
     assign entry[e] = word;

@@ -307,7 +307,6 @@ module tdec_top
   tdec_crossbar u_crossbar (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
     .mode_3g  (mode_3g),
     .tag      (ctl_tag),
     .xo_valid (xo_valid),
