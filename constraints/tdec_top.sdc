@@ -113,4 +113,8 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+  # The same holds for the ring stations' enables, which the crossing bound
+  # above would otherwise limit to one core period
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -267,13 +267,13 @@ Each partition has its own width at a common core height ``c``, with 56% of its 
 ========================= ================ ================ ================
 Quantity                  ``tdec_slice``   ``tdec_front``   Engine
 ========================= ================ ================ ================
-Cells and buffers, um2    9,665            4,261
+Cells and buffers, um2    9,688            4,234
 SRAMs, um2                4,936            1,404
-Core at 56%, um2          26,081           10,117           114,441 (``A``)
-Core, um                  133.97 x 194.67  51.73 x 194.67
-Die, um                   136.13 x 196.83  53.89 x 196.83   630.91 x 210.43
+Core at 56%, um2          26,113           10,068           114,521 (``A``)
+Core, um                  134.19 x 194.67  51.73 x 194.67
+Die, um                   136.35 x 196.83  53.89 x 196.83   631.68 x 210.43
 ========================= ================ ================ ================
 
-The figures are those of the synthesized netlists with scan flops at commit ``da5384c``, and the die those of run P2. Channels are set to 11.8 um, so that a partition edge snapped up to the 0.192 um placement grid leaves each channel at 11.90 um. The outline is fixed from these figures at RTL freeze.
+The outline is fixed at RTL freeze, from the synthesized netlists with scan flops at commit ``88fb485``. The equation gives ``c`` = 194.82 um for that ``A``, and the partitions keep the core height of 194.67 um (721 rows) that the first netlists gave, 0.15 um less, which leaves the die 631.68 um wide and 210.43 um high (132,926 um2, 3.002:1). Channels are set to 11.8 um, so that a partition edge snapped up to the 0.192 um placement grid leaves each channel at 11.90 um. Later RTL changes keep this outline.
 
 In a slice ``u_chan`` stands over ``u_ext0`` in a column at the west edge, mirrored so that their pins face the logic, and ``u_addr`` over ``u_ext1`` at the east edge, 126 um tall. ``u_stk0`` and ``u_stk1`` stand back to back in the middle of the arrays with their pins facing outwards. Every SRAM has a strip beside its pin edge that placement may fill only to half density, wide enough for five hold buffers on each input pin. The bus ports at the west and east edges cross the SRAM columns on M6.

@@ -14,10 +14,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the partitions' clock pins off the net too, to be fed from taps
+if {$level eq "tdec_top"} {
+  source $project_root/flow/tdec_top/partition_clocks.tcl
+  set partition_pins [detach_partition_clocks]
+}
+
 # Build the tree
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -obstruction_aware \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Move any buffer that the tree builder left outside the core or over a block
+# to the nearest free column beside that block, because the legalizer only
+# looks a short way for a site
+set core [$block getCoreArea]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || ![string match clk* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  foreach box $blocks {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set west [expr {[$box xMin] - [[$inst getMaster] getWidth] - 1000}]
+      set east [expr {[$box xMax] + 1000}]
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x && $west > [$core xMin] ? $west : $east}]
+    }
+  }
+  $inst setLocation $x $y
+}
 
 # Hang each SRAM on the nearest leaf buffer of the ungated tree that clocks
 # registers directly
@@ -70,6 +100,9 @@ foreach entry $detached {
 
 # Time with the built tree and port budgets measured from it
 set_propagated_clock [all_clocks]
+if {$level eq "tdec_top"} {
+  attach_partition_clocks $partition_pins
+}
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -52,7 +52,7 @@ STAGES = {
         ("7_global_place", ["flow/tdec_top/global_place.tcl", "flow/tdec_top/scan_stitch.tcl"]),
         ("8_resize", ["flow/tdec_top/resize.tcl"]),
         ("9_detail_place", ["flow/detail_place.tcl"]),
-        ("10_cts", ["flow/cts.tcl"]),
+        ("10_cts", ["flow/cts.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("11_global_route", ["flow/global_route.tcl"]),
         ("12_detail_route", ["flow/detail_route.tcl"]),
         ("13_final", ["flow/final.tcl", "flow/gds.py"]),

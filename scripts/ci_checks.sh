@@ -35,7 +35,8 @@ top_job=$!
 # Check the model, the four-state simulation, the bench and its mutants
 step "model tests" python3 -m pytest -q tests/model
 step "four-state check" tb/run_xcheck.sh
-step "signoff top lock, design, bench and mutants" signoff run signoff/tdec_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
+step "write-mask equivalence" tests/equiv/run.sh
+step "signoff top lock, design, bench, coverage and mutants" signoff run signoff/tdec_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
 
 # Collect the flow runs: the slice stages stop on a constraint that matches
 # nothing, an untimed endpoint, an illegal placement or an unconnected supply

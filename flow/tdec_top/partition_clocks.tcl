@@ -1,0 +1,133 @@
+# Partition clock taps
+
+# Each partition gets its clock from a tap buffer in the channel at its clock
+# pin, delayed so that its own registers, which its view puts the mean of its
+# insertion delays behind the pin, are clocked with the top's registers. The
+# tree builder otherwise placed the partitions' branch buffers above the core
+# and missed that balance by 300 ps.
+
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_offset 1.5
+
+proc clock_pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at $pin_name"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Mean of the slow view's shortest and longest insertion delays
+proc partition_insertion {partition} {
+  global project_root
+  set text [read [open $project_root/build/$partition/views/${partition}_slow.lib]]
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> delay]} {
+      error "no $type in the $partition view"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Mean clock arrival of the top's own core-clock registers
+proc mean_register_arrival {} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [$inst isBlock]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock} [$path tag] -> clock] || $clock ne "clk"} continue
+    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of clk found"
+  }
+  return [expr {$total / $count}]
+}
+
+proc detach_partition_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] && [[$inst getMaster] getName] in {tdec_slice tdec_front}} {
+      set pin [$inst findITerm clk]
+      lappend detached $pin
+      $pin disconnect
+    }
+  }
+  return $detached
+}
+
+proc attach_partition_clocks {pins} {
+  global tap_buffer tap_offset
+  set block [ord::get_db_block]
+  set root [$block findNet clk]
+  set dbu [$block getDbUnitsPerMicron]
+  set tree_inputs [lmap term [$root getITerms] {expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}}]
+
+  # Put a tap in the channel beside each partition's clock pin
+  foreach pin $pins {
+    set name [[$pin getInst] getName]
+    lassign [$pin getAvgXY] found x y
+    set net [odb::dbNet_create $block clk_$name]
+    $net setSigType CLOCK
+    $pin connect $net
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clk_tap_$name]
+    $tap setLocation [expr {$x - round($tap_offset * $dbu)}] $y
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $root
+    [$tap findITerm Y] connect $net
+  }
+  global_connect
+  repair_clock_nets
+  estimate_parasitics -placement
+
+  # Delay the register tree until no partition's registers would be late,
+  # then delay each tap until its partition's registers meet the registers
+  set late 1
+  set steps 0
+  while {$late && $steps < 60} {
+    set mean [mean_register_arrival]
+    set late 0
+    foreach pin $pins {
+      set name [[$pin getInst] getName]
+      set insertion [partition_insertion [[[$pin getInst] getMaster] getName]]
+      if {[clock_pin_arrival $name/clk] + $insertion > $mean} {
+        set late 1
+      }
+    }
+    if {$late} {
+      insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $tree_inputs] -buffer_name clk_step_tree_$steps -net_name clk_step_tree_$steps
+      incr steps
+      estimate_parasitics -placement
+    }
+  }
+  puts "  register tree delayed by $steps buffers, mean arrival [format %.1f $mean] ps"
+  foreach pin $pins {
+    set name [[$pin getInst] getName]
+    set target [expr {$mean - [partition_insertion [[[$pin getInst] getMaster] getName]]}]
+    # Add buffers in batches sized from the delay that the last batch gave
+    set steps 0
+    set batch 1
+    set arrival [clock_pin_arrival $name/clk]
+    while {$arrival < $target - 8 && $steps < 80} {
+      for {set count 0} {$count < $batch} {incr count} {
+        insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins clk_tap_$name/A] -buffer_name clk_step_${name}_$steps -net_name clk_step_${name}_$steps
+        incr steps
+      }
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [clock_pin_arrival $name/clk]
+      set each [expr {max(($arrival - $previous) / $batch, 1.0)}]
+      set batch [expr {max(1, int(($target - $arrival) / $each) - 1)}]
+    }
+    puts "  $name/clk at [format %.1f [clock_pin_arrival $name/clk]] ps for [format %.1f $target] ps, $steps delay buffers"
+  }
+}
