@@ -100,3 +100,10 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# The front end has no clock gate or reset bypass, so test_mode only keeps
+# the port list the same as the slices'
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the front end holds no clock gate or reset synchronizer for test mode to control; the port keeps the partition's test interface uniform"

@@ -761,8 +761,12 @@ module tdec_tb;
     test_mode = bypass_resets;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+
+    // Judge the outputs only once the reset has reached every register, since
+    // a simulator can miss an asynchronous reset edge at time 0
+    repeat (2) @(posedge ring_clk);
     reset_seen = 1'b1;
-    repeat (4) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
     #3.1;
     ring_rst_n = 1'b1;
     waited = 0;
