@@ -26,7 +26,7 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - With stations under each neighbour the far-to-far exchange path had five registers, so padding every path to four was impossible and the drain closed one cycle early.
      - high
      - No exchange stations. Every path has three registers, the drain count resets to 3 and counts from the last message leaving its slice.
-     - ``FIGURE exchange_latency_cycles`` from the ``drain`` run (limit 6); ``STATUS.late`` checked after every run; flat extracted slack on each exchange path.
+     - ``FIGURE exchange_latency_cycles`` from the ``drain`` run (limit 6); ``STATUS.late`` checked after every run; flat extracted slack on each exchange path by ``scripts/flat_timing.py``, not yet run on routed levels (pending row ``exchange_flat_slack``).
    * - R4
      - ``u_chan`` could not hold two blocks, so the block load added about 880 cycles between blocks and the sustained rate was 222 to 236 Mb/s.
      - high
@@ -56,12 +56,12 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - The SRAM column fixed the slice height, which left the front end at about 36% utilization in a 3:1 die.
      - medium
      - The stacks leave the columns (126 um tall), and each partition's width follows from its own area at 56% at the common height.
-     - ``scripts/check_floorplan.py`` on each placed partition, and the outline computed at RTL freeze.
+     - ``scripts/check_floorplan.py`` on each placed partition, and the outline computed at RTL freeze (``88fb485``, 631.68 x 210.43 um).
    * - R10
      - With one source point for each bump the top's drop was estimated at 2.2% against a share of 2%.
      - medium (an estimate)
      - The limit is shared as 0.5% in a partition and 2.5% at the top, and each bump is given to sign-off as points across its pad.
-     - ``signoff`` ir at each level, with the sources in the top's configuration.
+     - ``signoff`` ir at each level, with the sources in the top's configuration. The front end's run gave 0.53% on VDD and 0.60% on VSS against its 0.5% share (pending row ``tdec_front:ir``); the slice and top have no run yet.
    * - D1
      - A decided block waits under ``dec_ready`` back-pressure while the next block's first natural half-iteration writes its decisions over it, because no store held the decided block.
      - high

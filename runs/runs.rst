@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run of one level. Setup slack is at the slow corner with the SDC's 5% derates and 40 ps of uncertainty, from placement parasitics and ideal clocks. Hold, global-route overflow and DRC need a clock tree and routing, which no run has reached yet. Area is the die.
+Each row is one flow run of one level, at the stage named. Setup slack is at the slow corner (SS) and hold at the fast corner (FF), with the SDC's 5% derates and 40 ps (setup) and 10 ps (hold) of uncertainty. Rows up to P2 use placement parasitics and ideal clocks; later rows are the flow's own figures with both corners loaded, from placement parasitics after the tree, routed estimates after global routing and OpenRCX after detailed routing, unless marked as sign-off. DRC is the router's marker count. Area is the die. The commit is that of the flow scripts and RTL the run used.
 
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 Run   Commit    Level          Stage reached    WNS (ps)   TNS (ps)   Hold   Overflow  DRC   Die (um)
@@ -12,6 +12,12 @@ P1    da5384c   ``tdec_top``   global place     -564.6     -434,753   --     -- 
 P2    8a4a215   ``tdec_slice`` detailed place   -4.7       -47.6      --     --        --    136.1 x 196.8
 P2    8a4a215   ``tdec_front`` detailed place   +72.9      0          --     --        --    53.9 x 196.8
 P2    43a2eb1   ``tdec_top``   detailed place   -5.1       -76.3      --     --        --    630.9 x 210.4
+R1    b5f118a   ``tdec_slice`` clock tree       -2.1       --         -22.8  --        --    136.4 x 196.8
+R1    b5f118a   ``tdec_front`` clock tree       +66.6      0          +13.8  --        --    53.9 x 196.8
+R2    50b875c   ``tdec_front`` global route     +30.2      0          +13.2  0         --    53.9 x 196.8
+R2    50b875c   ``tdec_front`` final            +62.9      0          +5.3   0         0     53.9 x 196.8
+R2    88fb485   ``tdec_front`` sign-off         +62.1      0          +3.5   0         0     53.9 x 196.8
+R1    50b875c   ``tdec_slice`` global route     +6.4       --         +14.0  0         --    136.4 x 196.8
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
 P1 ran on the working tree of about the commit named. The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
@@ -21,3 +27,6 @@ Records:
 - ``b1-bench-and-mutants.rst``: the bench and the first mutant runs.
 - ``p1-placement-plan-height.rst``: the first placement at the planned height, which gave a 5:1 die.
 - ``p2-placement-derived-height.rst``: placement at the height that the 3:1 outline gives.
+- ``r1-clock-trees.rst``: the partitions' first clock trees, the scan-enable constraint and the channel-fetch write mask.
+- ``r2-front-end-routing.rst``: routing of the front end, the narrowed edge pins, and its sign-off run (``signoff-front-end.txt``).
+- ``r3-top-trial.rst``: the top on the slices' clock-tree views, and its clock taps.

@@ -6,22 +6,24 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** Every level is synthesized and placed on its floorplan; the clock trees, routing, GDS and the full sign-off runs are not built yet, and RTL freeze is not declared. The bench passes on the RTL, and the mutant bars are met. Open items are in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is routed to GDS and has a full `signoff` run: every check passes except IR drop (0.53% and 0.60% against the partition's 0.5%) and the slew of its tie-cell nets, and its gate-level runs failed on a bench check that judged the ring outputs before an asynchronous reset could act at time 0 (the bench now waits two ring clock cycles; the rerun is listed below). The slice is through its clock tree and global routing, with detailed routing still running when this was written, so it has no GDS or sign-off run. The top was built on the slices' views from their clock-tree databases, which is a trial: it is rebuilt once the routed slice views exist. Flat timing across the hierarchy has not been run, because it needs the routed slice. Open items are in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `4ff80a2`, `signoff run signoff/tdec_top.toml --only lock,design,bench` (runs/b1) |
+| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 after routing | not routed yet; after placement with ideal clocks: slice -4.7 ps, front +72.9 ps, top -5.1 ps | `8a4a215` and `43a2eb1`, runs/p2 |
-| Hold at SS and FF | WNS >= 0 | not measured (no clock tree yet) | |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +62.1 ps (sign-off, routed); slice +6.4 ps at global route (flow's own); top: see runs/r3 | front end: `signoff run signoff/tdec_front.toml` on the R2 layout; slice: runs/r1 and runs.rst |
+| Hold at SS and FF | WNS >= 0 | front end +3.5 ps (sign-off, routed); slice +14.0 ps at FF at global route | same runs |
+| Power, front end | estimate | 15.25 mW (typical SRAM views, SRAMs at 1.5 mW: an estimate) | front end sign-off run |
 | SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | |
-| Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 630.91 x 210.43 um (3.00:1), partitions at 56.0%, channels 11.90 um (`scripts/check_floorplan.py`) | `43a2eb1`, runs/p2 |
-| Exchange buses, flat extracted slack | at least 0 | not measured (no routed level) | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `858547f`, `signoff run signoff/tdec_top.toml --only mutants` (runs/b1) |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.53% VDD, 0.60% VSS (miss) | front end sign-off run |
+| Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
+| Exchange buses, flat extracted slack | at least 0 | not measured (the slice is not routed yet) | |
+| Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level (runs/b1) |
 
 ## Sizes
 
@@ -52,10 +54,26 @@ The slice is 2.6 times its planned size. Most of it is the per-thread channel-LL
 ## Building
 
     make place-tdec_slice place-tdec_front    # synthesis through detailed placement
-    make views                                # abstracts and timing views of the partitions
-    make place-tdec_top                       # the top, with the partitions as blocks
+    make route-tdec_slice route-tdec_front    # clock tree, routing, GDS, abstract and one Liberty view a corner
+    make route-tdec_top                       # the top, with the partitions as blocks, to GDS
+    make signoff                              # all of the above, sign-off of each level, then the own checks
 
-Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes. `build/` is best a link to a folder outside the checkout.
+`make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for each partition `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib`, with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
+
+On this machine the slice takes about 30 minutes to placement and the front end 10; detailed routing takes 45 minutes for the front end on six threads and over two hours for the slice on twelve.
+
+## Own checks
+
+`scripts/own_checks.sh` runs, on the routed levels:
+
+| Check | Script | Fails on |
+|---|---|---|
+| Four-state simulation: no control output unknown after reset | `tb/run_xcheck.sh` | an unknown output |
+| Scan shift through every chain, the top's through the partitions | `scripts/scan_shift.py` | a chain that does not return its pattern, a chain that cannot be traced, an unknown cell |
+| Utilization, channels, SLVT share, skew and insertion delay | `scripts/level_report.py` | SLVT over 25%, utilization over 61%, a channel over 12 um |
+| Flat timing of the engine, each inter-partition bus apart | `scripts/flat_timing.py` | negative slack, a missing or partial SPEF, a bus with no path |
+
+Each was seen to fail on a bad input (a swapped or open chain, an SLVT-heavy netlist, a widened channel, a renamed port, a partial SPEF). `tests/equiv/run.sh` proves the restructured channel-fetch write mask equal to its first form.
 
 ## Tools
 
@@ -67,4 +85,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, `signoff` lock, design, bench and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. It takes about 40 minutes on 15 cores, most of it the mutant run and the slice flow side by side.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. It takes about 45 minutes on 15 cores, most of it the mutant run and the slice flow side by side.
+
+The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
