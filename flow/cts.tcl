@@ -3,6 +3,12 @@
 source [file dirname [info script]]/load_corners.tcl
 set block [ord::get_db_block]
 
+# Give the tied pins tie cells of their own nearby, because synthesis left one
+# tie cell a level, which drove a thousand unused set pins at an 18 ns slew
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $port
+}
+
 # Take the SRAM clock pins off the net, because the tree builder would give
 # them a macro tree of their own that arrives well ahead of the registers
 set detached {}
