@@ -36,3 +36,27 @@ final (extracted)   +62.9          +5.3           --         0 router markers
 =================== ============== ============== ========== ========================
 
 The final figures are the flow's own, from OpenRCX and both corners loaded in one session. The sign-off figures are in ``signoff-front-end.txt``. The cell area is 5,946 um2 (59% of the core, against 56% before the tree), and the routed wire is 183 mm long with 338,267 vias.
+
+Own checks on the routed front end
+----------------------------------
+
+``scripts/scan_shift.py`` and ``scripts/level_report.py`` ran on the R2 netlist and database (copies in ``build/own-front``):
+
+.. code-block:: text
+
+   pass chain 0: pattern back after 1137 cycles inverted, traced 1137 cycles inverted
+   pass chain 1: pattern back after 1138 cycles straight, traced 1138 cycles straight
+   pass chain 2: pattern back after 1137 cycles inverted, traced 1137 cycles inverted
+   pass chain 3: pattern back after 1138 cycles straight, traced 1138 cycles straight
+   scan shift tdec_front: PASS
+   pass  utilization: 58.5% (4483 um2 of cells and 1404 um2 of SRAMs in a 10071 um2 core; target 56%, at most 61%)
+   pass  slvt: 79352 cells, LVT 21092, RVT 51957, SLVT 6303 (7.9%, limit 25%)
+   info  clock/clk: 4550 register clock pins at SS with propagated clocks, late insertion min 211.0, mean 223.4, max 239.4 ps, skew 28.3 ps
+   info  clock/clk: 2 SRAM and partition clock pins, arrival 234.7 to 236.6 ps
+
+The SRAMs, hung on the nearest ungated leaf after the tree, are clocked 11 to 13 ps after the registers' mean.
+
+Sign-off misses and the rebuild
+-------------------------------
+
+The sign-off run left two misses of the front end's own. The grid dropped 0.53% on VDD and 0.60% on VSS against the partition's 0.5% share, worst at a clock buffer beside the SRAM column, so the partitions' M5 and M6 straps now stand every 2.7 um instead of 5.4. One TIEHI cell drove the unused set pins of 1,098 flops at an 18 ns slew, so the clock-tree stage now runs ``repair_tie_fanout`` first (1,098 TIEHI and 32 TIELO cells in the rebuild). The gate-level runs first failed at the first ring clock edge, where the bench judged ``ring_in_ready`` before an asynchronous reset that Verilator can miss at time 0 had acted; with the bench waiting two ring clock cycles, all 22 runs pass on the synthesized and routed netlists.
