@@ -42,3 +42,5 @@ taps, after repair          -111.1         -107.3         1,241 hold buffers
 =========================== ============== ============== ===========================
 
 Repair after the taps left setup at -111 ps, from ``u_slice3`` to the iteration control in the middle channel, across ``u_slice2`` on M7, and hold at -107 ps at the fast corner into ``u_slice3``'s exchange inputs, whose view asks for 164 ps of hold there. The taps are balanced at the slow corner only, and the fast view's insertion delay differs, so hold into the slices is the next thing to balance.
+
+Global routing of the trial started at -101.0 ps setup and -222.4 ps hold (FF) before repair, and was stopped after 50 minutes of repair on four threads, to leave memory for the slice's detailed routing (30 GB) and the front end's rebuild (11 GB) on the 47 GB machine. No detailed routing or GDS of the top exists yet.
