@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is routed to GDS and has a full `signoff` run: every check passes except IR drop (0.53% and 0.60% against the partition's 0.5%) and the slew of its tie-cell nets. Its gate-level runs first failed on a bench check that judged the ring outputs before an asynchronous reset could act at time 0; with the bench waiting two ring clock cycles, all 22 runs pass on the synthesized and the routed netlists (`signoff run signoff/tdec_front.toml --only structure,gatesim` at `8e20440`). A rebuild of the front end with a denser grid and a tie cell for each tied pin is running. The slice is through its clock tree and global routing (+6.4 ps setup, +14.0 ps hold, no overflow); its detailed routing, which needs about an hour an iteration at first, was still running when this was written, so it has no GDS or sign-off run. The top was built as a trial on the slices' views from their clock-tree databases, through a clock tree that feeds each partition from a delayed tap (runs/r3), and was stopped in its global-route repair to leave memory for the partitions' detailed routing (the slice's takes over 30 GB); it is rebuilt and signed off once the routed slice views exist. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. Flat timing across the hierarchy has not been run, because it needs the routed slice. Open items are in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is routed to GDS and has a full `signoff` run: every check passes except IR drop (0.53% and 0.60% against the partition's 0.5%) and the slew of its tie-cell nets. Its gate-level runs first failed on a bench check that judged the ring outputs before an asynchronous reset could act at time 0; with the bench waiting two ring clock cycles, all 22 runs pass on the synthesized and the routed netlists (`signoff run signoff/tdec_front.toml --only structure,gatesim` at `8e20440`). A rebuild of the front end with a denser grid and a tie cell for each tied pin is running. The slice is through its clock tree and global routing (+6.4 ps setup, +14.0 ps hold, no overflow); its detailed routing needed an hour for the first of its iterations and grew past 30 GB, and was stopped in its second iteration once it could not finish this session, so it has no GDS or sign-off run. The slice is being rebuilt from its power grid with the denser straps and the tie cells. The top was built as a trial on the slices' views from their clock-tree databases, through a clock tree that feeds each partition from a delayed tap (runs/r3), and was stopped in its global-route repair to leave memory for the partitions' detailed routing (the slice's takes over 30 GB); it is rebuilt and signed off once the routed slice views exist. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. Flat timing across the hierarchy has not been run, because it needs the routed slice. Open items are in `signoff/pending`.
 
 ## Targets and measured results
 
