@@ -44,3 +44,12 @@ taps, after repair          -111.1         -107.3         1,241 hold buffers
 Repair after the taps left setup at -111 ps, from ``u_slice3`` to the iteration control in the middle channel, across ``u_slice2`` on M7, and hold at -107 ps at the fast corner into ``u_slice3``'s exchange inputs, whose view asks for 164 ps of hold there. The taps are balanced at the slow corner only, and the fast view's insertion delay differs, so hold into the slices is the next thing to balance.
 
 Global routing of the trial started at -101.0 ps setup and -222.4 ps hold (FF) before repair, and was stopped after 50 minutes of repair on four threads, to leave memory for the slice's detailed routing (30 GB) and the front end's rebuild (11 GB) on the 47 GB machine. No detailed routing or GDS of the top exists yet.
+
+A second attempt, with the tie-cell step in the clock-tree stage, reached the same tree and started global routing at -333.0 ps setup and -321.3 ps hold (FF) with no overflow, but the incremental route after ``repair_design``, which inserted 68 buffers on 35 nets with slew misses, ended with congestion:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 68 buffers in 35 nets.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion map has not been read yet. The likely cause is repair buffers on the long nets that cross the partitions on M7, legalized into the 2.16 um gaps between them.

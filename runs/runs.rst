@@ -18,9 +18,12 @@ R2    50b875c   ``tdec_front`` global route     +30.2      0          +13.2  0  
 R2    50b875c   ``tdec_front`` final            +62.9      0          +5.3   0         0     53.9 x 196.8
 R2    88fb485   ``tdec_front`` sign-off         +62.1      0          +3.5   0         0     53.9 x 196.8
 R1    50b875c   ``tdec_slice`` global route     +6.4       --         +14.0  0         --    136.4 x 196.8
+R4    4abf931   ``tdec_front`` final            +25.7      0          +1.9   0         0     53.9 x 196.8
+R4    9ded812   ``tdec_front`` sign-off         +25.9      0          -0.7   0         0     53.9 x 196.8
+R3    9ded812   ``tdec_top``   global route     -333.0     --         -321.3 GRT-0116  --    631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
-P1 ran on the working tree of about the commit named. The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
+P1 ran on the working tree of about the commit named. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
 
 Records:
 
@@ -30,3 +33,4 @@ Records:
 - ``r1-clock-trees.rst``: the partitions' first clock trees, the scan-enable constraint and the channel-fetch write mask.
 - ``r2-front-end-routing.rst``: routing of the front end, the narrowed edge pins, and its sign-off run (``signoff-front-end.txt``).
 - ``r3-top-trial.rst``: the top on the slices' clock-tree views, and its clock taps.
+- ``r4-front-end-rebuild.rst``: the front end on the denser grid with a tie cell for each tied pin, and its sign-off run (``signoff-front-end-r4.txt``).
