@@ -23,13 +23,13 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
 | Exchange buses, flat extracted slack | at least 0 | not measured (the slice is not routed yet) | |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level (runs/b1) |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
 
 ## Sizes
 
 | Level | Cells after synthesis | Planned | SRAMs |
 |---|---|---|---|
-| `tdec_slice` (each of four) | 63,560 | 24,000 | 6 |
+| `tdec_slice` (each of four) | 63,653 at RTL freeze | 24,000 | 6 |
 | `tdec_front` | 29,478 | 18,000 | 2 |
 | `tdec_top` (own cells) | 8,186 | 10,000 | 0 |
 | Engine | 291,900 | 124,000 | 26 |
