@@ -33,7 +33,7 @@ $(addprefix place-,$(PARTITIONS)): place-%:
 
 # Clock tree, routing, GDS, then abstract and timing views, one corner a session
 $(addprefix route-,$(PARTITIONS)): route-%:
-	$(PYTHON) flow/run.py $* --to 15_views
+	$(PYTHON) flow/run.py $* --to 16_views
 $(addprefix views-,$(PARTITIONS)): views-%: route-%
 
 # The top needs the partitions' routed views
@@ -44,7 +44,7 @@ place-tdec_top: views
 	$(PYTHON) flow/run.py tdec_top --to 9_detail_place
 
 route-tdec_top: views
-	$(PYTHON) flow/run.py tdec_top --to 13_final
+	$(PYTHON) flow/run.py tdec_top --to 14_final
 
 check-floorplan: place-tdec_slice place-tdec_front place-tdec_top
 	openroad -python -exit -no_splash scripts/check_floorplan.py tdec_slice build/tdec_slice/10_detail_place.odb

@@ -21,7 +21,7 @@ DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 COMMON = ["flow/load.tcl", "flow/settings.tcl"]
 ROUTE_COMMON = ["flow/load_corners.tcl", "flow/settings.tcl", "flow/route_settings.tcl"]
-ROUTE_STAGES = ["cts", "global_route", "detail_route", "final"]
+ROUTE_STAGES = ["cts", "global_route", "detail_route", "eco", "final"]
 PARTITION_STAGES = [
     ("1_synth", None),
     ("2_scan", ["flow/scan.tcl"]),
@@ -36,8 +36,9 @@ PARTITION_STAGES = [
     ("11_cts", ["flow/cts.tcl"]),
     ("12_global_route", ["flow/global_route.tcl"]),
     ("13_detail_route", ["flow/detail_route.tcl"]),
-    ("14_final", ["flow/final.tcl", "flow/gds.py"]),
-    ("15_views", ["flow/views.tcl"]),
+    ("14_eco", ["flow/eco.tcl"]),
+    ("15_final", ["flow/final.tcl", "flow/gds.py"]),
+    ("16_views", ["flow/views.tcl"]),
 ]
 STAGES = {
     "tdec_slice": PARTITION_STAGES,
@@ -53,9 +54,10 @@ STAGES = {
         ("8_resize", ["flow/tdec_top/resize.tcl"]),
         ("9_detail_place", ["flow/detail_place.tcl"]),
         ("10_cts", ["flow/cts.tcl", "flow/tdec_top/partition_clocks.tcl"]),
-        ("11_global_route", ["flow/global_route.tcl"]),
+        ("11_global_route", ["flow/tdec_top/global_route.tcl"]),
         ("12_detail_route", ["flow/detail_route.tcl"]),
-        ("13_final", ["flow/final.tcl", "flow/gds.py"]),
+        ("13_eco", ["flow/eco.tcl"]),
+        ("14_final", ["flow/final.tcl", "flow/gds.py"]),
     ],
 }
 # Abstract and timing views, one corner a session
@@ -116,6 +118,11 @@ def main():
     parser.add_argument("--to", help="last stage to run, e.g. 8_global_place")
     parser.add_argument("--force", help="rerun from this stage on")
     parser.add_argument("--dry", action="store_true", help="say which stages would run, and run nothing")
+    parser.add_argument("--keep", help="keep this stage and every earlier one whose database exists, even where "
+                        "their inputs changed (for a top built on a partition's early views), and say so")
+    parser.add_argument("--early-views", action="store_true",
+                        help="write a partition's views from its global route, with estimated parasitics, so that "
+                        "the top can start before the partition's detailed routing ends")
     args = parser.parse_args()
 
     build = ROOT / "build" / args.level
@@ -123,7 +130,11 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, LEVEL=args.level, BUILD=str(build), FLOW_HOME=str(FLOW_HOME))
 
+    if args.early_views:
+        return early_views(args.level, build, env)
+
     previous, forced = None, False
+    keeping = args.keep is not None
     for name, scripts in STAGES[args.level]:
         forced = forced or name == args.force
         if args.dry and forced:
@@ -146,6 +157,9 @@ def main():
         stamp = build / f"{name}.hash"
         if not forced and output.exists() and stamp.exists() and stamp.read_text().strip() == key:
             print(f"{args.level} {name}: inputs unchanged, kept", flush=True)
+        elif keeping and not forced and output.exists() and stamp.exists():
+            print(f"{args.level} {name}: inputs changed, kept on request (--keep {args.keep}); "
+                  f"its stamp still names the inputs it was built from", flush=True)
         elif args.dry:
             print(f"{args.level} {name}: would run", flush=True)
             forced = True
@@ -172,6 +186,8 @@ def main():
                     for corner in VIEW_CORNERS:
                         code = code or run_logged(command, build / "logs" / f"{name}_{corner}.log",
                                                   dict(stage_env, CORNER=corner, TDEC_IDEAL_DRIVE="1"))
+                    if code == 0:
+                        (build / "views" / "EARLY").unlink(missing_ok=True)
                 else:
                     code = run_logged(command, build / "logs" / f"{name}.log", stage_env)
             minutes = (time.time() - started) / 60
@@ -181,8 +197,36 @@ def main():
             stamp.write_text(key + "\n")
             print(f"{args.level} {name}: done in {minutes:.1f} min", flush=True)
         previous = output
+        if name == args.keep:
+            keeping = False
         if name == args.to:
             break
+    return 0
+
+
+def early_views(level, build, env):
+    """Views from the global route stage, one corner a session, in the folder
+    of the final views; the final views stage loses its stamp, so that it runs
+    again and replaces them"""
+    if level == "tdec_top":
+        print("early views are written for partitions only", flush=True)
+        return 1
+    source = build / "12_global_route.odb"
+    if not source.exists():
+        print(f"{level}: no {source.name} to write early views from", flush=True)
+        return 1
+    views = [stage for stage, _ in STAGES[level] if stage.endswith("_views")][0]
+    (build / f"{views}.hash").unlink(missing_ok=True)
+    started = time.time()
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / "flow/early_views.tcl")]
+    for corner in VIEW_CORNERS:
+        stage_env = dict(env, STAGE="early_views", STAGE_IN=str(source), CORNER=corner, TDEC_IDEAL_DRIVE="1")
+        code = run_logged(command, build / "logs" / f"early_views_{corner}.log", stage_env)
+        if code != 0:
+            print(f"{level} early views: FAILED at {corner}", flush=True)
+            return 1
+    (build / "views" / "EARLY").write_text(f"views written from {source.name} with parasitics estimated from its global routes\n")
+    print(f"{level} early views: done in {(time.time() - started) / 60:.1f} min", flush=True)
     return 0
 
 

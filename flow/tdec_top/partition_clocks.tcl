@@ -8,6 +8,7 @@
 
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_offset 1.5
+set feed_repeat_distance 60
 
 proc clock_pin_arrival {pin_name} {
   sta::worst_slack_cmd max
@@ -66,7 +67,7 @@ proc detach_partition_clocks {} {
 }
 
 proc attach_partition_clocks {pins} {
-  global tap_buffer tap_offset
+  global tap_buffer tap_offset feed_repeat_distance
   set block [ord::get_db_block]
   set root [$block findNet clk]
   set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +87,15 @@ proc attach_partition_clocks {pins} {
     [$tap findITerm Y] connect $net
   }
   global_connect
-  repair_clock_nets
+  # Repeat the feeds every 60 um, so that their delay is mostly cells and
+  # follows the corners as the registers' tree and the partitions' own trees
+  # do: a feed of long wires, slow at both corners alike, left the slow
+  # corner's balance 107 ps off at the fast one. Then repair the slews on the
+  # clock nets before the balance, so that the repair after the tree has
+  # nothing left to insert on them.
+  repair_clock_nets -max_wire_length $feed_repeat_distance
+  estimate_parasitics -placement
+  repair_design
   estimate_parasitics -placement
 
   # Delay the register tree until no partition's registers would be late,

@@ -1,0 +1,221 @@
+# Engineering change on the routed database: the last hold, setup and slew
+# misses at the extracted parasitics are repaired in place, only the new and
+# resized cells are legalized, and only the nets whose pins changed are
+# routed again
+
+source [file dirname [info script]]/load_corners.tcl
+set_propagated_clock [all_clocks]
+
+# Hold is repaired to this margin at the extracted parasitics (ps), since flat
+# timing reads hold inside a block a few ps worse than the block alone
+set eco_hold_margin 5
+
+# Extract the routed wires as the final stage does, in a session of its own
+# on the database as written (extraction drops the router's patch wires from
+# the database in memory), and time with them
+proc read_routed_parasitics {odb spef} {
+  global corners project_root
+  set stage_in $::env(STAGE_IN)
+  set ::env(STAGE_IN) $odb
+  set ::env(SPEF_OUT) $spef
+  exec openroad -no_init -no_splash -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
+  set ::env(STAGE_IN) $stage_in
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Pins over their slew limit at one scene, parsed from the checker's report;
+# a line that is not understood stops the stage
+proc slew_violators {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene -digits 6
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin\s+Limit|-+$)} $line]} continue
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "eco: cannot read the slew report line '$line'"
+  }
+  return [lsort -unique $pins]
+}
+
+# Worst slacks in ps and the count of pins over their slew limit
+proc eco_figures {} {
+  set figures [dict create]
+  foreach scene {SS FF} {
+    foreach {key kind} {setup max hold min} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]]
+      dict set figures ${scene}_${key}_ps [format %.2f $slack]
+    }
+    dict set figures ${scene}_slew_pins [llength [slew_violators $scene]]
+  }
+  return $figures
+}
+
+read_routed_parasitics $::env(STAGE_IN) $build/eco_before.spef
+set before [eco_figures]
+puts "eco: before $before"
+
+set report [open $build/reports/eco.txt w]
+puts $report "before $before"
+
+set block [ord::get_db_block]
+set slew_pins [lsort -unique [concat [slew_violators SS] [slew_violators FF]]]
+set need_hold [expr {[dict get $before FF_hold_ps] < $eco_hold_margin || [dict get $before SS_hold_ps] < $eco_hold_margin}]
+set need_setup [expr {[dict get $before SS_setup_ps] < 0 || [dict get $before FF_setup_ps] < 0}]
+
+if {[llength $slew_pins] == 0 && !$need_hold && !$need_setup} {
+  puts $report "nothing to repair"
+  close $report
+  write_db $::env(STAGE_OUT)
+  return
+}
+
+# Remember every instance's master, so that only changed cells are legalized
+# and only their nets lose their wires
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew: the fast libraries bound every input pin at 320 ps, the slow ones only
+# their output pins, so the flow's repair, which the slow corner's larger
+# slews lead, leaves the far ends of long wires over the fast corner's limit.
+# On each such net, the loads at least as far from the driver as the nearest
+# pin over the limit move behind a new buffer at their centre.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+proc split_far_loads {net_iterms} {
+  global report
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach {net violating} $net_iterms {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: net [$net getName] has no driving cell pin"
+    }
+    lassign [pin_location $driver] dx dy
+    set reach {}
+    foreach iterm $violating {
+      lassign [pin_location $iterm] x y
+      lappend reach [expr {abs($x - $dx) + abs($y - $dy)}]
+    }
+    set nearest [tcl::mathfunc::min {*}$reach]
+    set loads {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [pin_location $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) >= $nearest} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend loads $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set n [llength $loads]
+    set cell [expr {$n <= 16 ? "BUFx4_ASAP7_75t_R" : ($n <= 48 ? "BUFx8_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R")}]
+    set x [expr {double($sx) / $n / $dbu}]
+    set y [expr {double($sy) / $n / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts $report "slew net [$net getName]: $n loads behind $cell at [format {%.2f %.2f} $x $y]"
+    incr count
+  }
+}
+if {[llength $slew_pins] > 0} {
+  puts $report "slew pins [llength $slew_pins]: [lrange $slew_pins 0 19]"
+  set net_iterms [dict create]
+  foreach name $slew_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $name has no net in the database"
+    }
+    dict lappend net_iterms [$iterm getNet] $iterm
+  }
+  split_far_loads $net_iterms
+}
+if {$need_setup} {
+  repair_timing -setup -setup_margin 0
+}
+if {$need_hold} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+}
+
+# Legalize only what is new or resized: every unchanged cell is locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts $report "changed or new cells [llength $changed]"
+
+# Take the wires off every signal net that touches a changed cell
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "nets rerouted [dict size $nets]"
+global_route -end_incremental
+
+# Fill again and route what lost its wires
+filler_placement $filler_masters
+check_placement -verbose
+global_connect
+detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations [detailed_route_num_drvs]
+puts $report "violations $violations"
+if {$violations > 0} {
+  puts "WARNING: the ECO's routing left $violations violations, see $build/reports/eco_route_drc.rpt"
+}
+
+# Write the result, then time it with its new wires
+write_db $::env(STAGE_OUT)
+read_routed_parasitics $::env(STAGE_OUT) $build/eco_after.spef
+set after [eco_figures]
+puts "eco: after $after"
+puts $report "after $after"
+close $report
+report_corners eco
