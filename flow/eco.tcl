@@ -61,7 +61,7 @@ read_routed_parasitics $::env(STAGE_IN) $build/eco_before.spef
 set before [eco_figures]
 puts "eco: before $before"
 
-set report [open $build/reports/eco.txt w]
+set report [open $build/reports/eco_changes.txt w]
 puts $report "before $before"
 
 set block [ord::get_db_block]
@@ -72,6 +72,7 @@ set need_setup [expr {[dict get $before SS_setup_ps] < 0 || [dict get $before FF
 if {[llength $slew_pins] == 0 && !$need_hold && !$need_setup} {
   puts $report "nothing to repair"
   close $report
+  report_corners eco
   write_db $::env(STAGE_OUT)
   return
 }

@@ -66,6 +66,41 @@ proc detach_partition_clocks {} {
   return $detached
 }
 
+# Move every cell that stands over a partition to the nearest column beside
+# it, and legalize, so that the clock feeds are timed where they stay. The
+# feeds' repeaters are put along the straight line from the clock port, over
+# the slices, and the legalizer took them off later: in the first run with
+# repeated feeds that added 190 ps to slice 3's clock after the balance.
+proc legalize_off_blocks {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    foreach box $blocks {
+      if {$x + [$master getWidth] > [$box xMin] && $x < [$box xMax] && $y + [$master getHeight] > [$box yMin] && $y < [$box yMax]} {
+        set west [expr {[$box xMin] - [$master getWidth] - 1000}]
+        set east [expr {[$box xMax] + 1000}]
+        set x [expr {$x - [$box xMin] < [$box xMax] - $x && $west > [$core xMin] ? $west : $east}]
+        incr moved
+      }
+    }
+    $inst setLocation $x $y
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $moved
+}
+
 proc attach_partition_clocks {pins} {
   global tap_buffer tap_offset feed_repeat_distance
   set block [ord::get_db_block]
@@ -96,7 +131,7 @@ proc attach_partition_clocks {pins} {
   repair_clock_nets -max_wire_length $feed_repeat_distance
   estimate_parasitics -placement
   repair_design
-  estimate_parasitics -placement
+  puts "  [legalize_off_blocks] cells moved off the partitions before the balance"
 
   # Delay the register tree until no partition's registers would be late,
   # then delay each tap until its partition's registers meet the registers
@@ -115,7 +150,7 @@ proc attach_partition_clocks {pins} {
     if {$late} {
       insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $tree_inputs] -buffer_name clk_step_tree_$steps -net_name clk_step_tree_$steps
       incr steps
-      estimate_parasitics -placement
+      legalize_off_blocks
     }
   }
   puts "  register tree delayed by $steps buffers, mean arrival [format %.1f $mean] ps"
@@ -131,7 +166,7 @@ proc attach_partition_clocks {pins} {
         insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins clk_tap_$name/A] -buffer_name clk_step_${name}_$steps -net_name clk_step_${name}_$steps
         incr steps
       }
-      estimate_parasitics -placement
+      legalize_off_blocks
       set previous $arrival
       set arrival [clock_pin_arrival $name/clk]
       set each [expr {max(($arrival - $previous) / $batch, 1.0)}]
