@@ -21,6 +21,8 @@ R1    50b875c   ``tdec_slice`` global route     +6.4       --         +14.0  0  
 R4    4abf931   ``tdec_front`` final            +25.7      0          +1.9   0         0     53.9 x 196.8
 R4    9ded812   ``tdec_front`` sign-off         +25.9      0          -0.7   0         0     53.9 x 196.8
 R3    9ded812   ``tdec_top``   global route     -333.0     --         -321.3 GRT-0116  --    631.7 x 210.4
+R5    c903b70   ``tdec_front`` ECO (extracted)  +6.8       0          +7.2   --        0     53.9 x 196.8
+R5    73c713c   ``tdec_front`` sign-off         +6.5       0          +4.7   0         0     53.9 x 196.8
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
 P1 ran on the working tree of about the commit named. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
@@ -34,3 +36,4 @@ Records:
 - ``r2-front-end-routing.rst``: routing of the front end, the narrowed edge pins, and its sign-off run (``signoff-front-end.txt``).
 - ``r3-top-trial.rst``: the top on the slices' clock-tree views, and its clock taps.
 - ``r4-front-end-rebuild.rst``: the front end on the denser grid with a tie cell for each tied pin, and its sign-off run (``signoff-front-end-r4.txt``).
+- ``r5-front-end-eco.rst``: the ECO stage on the routed front end, and its passing sign-off run (``signoff-front-end-r5.txt``).
