@@ -107,16 +107,31 @@ proc attach_partition_clocks {pins} {
   set root [$block findNet clk]
   set dbu [$block getDbUnitsPerMicron]
   set tree_inputs [lmap term [$root getITerms] {expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}}]
+  # The register tree's delay stands at its root buffer, so that the feed up
+  # to there is common to the top's registers and the partitions beyond it
+  set first [lindex [$root getITerms] 0]
+  foreach term [$root getITerms] {
+    if {[$term isInputSignal]} {
+      set first $term
+      break
+    }
+  }
+  lassign [[$first getInst] getLocation] root_x root_y
+  set tree_root [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-  # Put a tap in the channel beside each partition's clock pin
+  # Put a tap in the south channel under the west edge of each partition,
+  # below its clock pin on that edge, where the feed along the channel
+  # passes; the tap's own wire climbs to the pin over the edge
+  set core [$block getCoreArea]
+  set tap_master [[ord::get_db] findMaster $tap_buffer]
   foreach pin $pins {
     set name [[$pin getInst] getName]
-    lassign [$pin getAvgXY] found x y
+    set edge [[[$pin getInst] getBBox] xMin]
     set net [odb::dbNet_create $block clk_$name]
     $net setSigType CLOCK
     $pin connect $net
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clk_tap_$name]
-    $tap setLocation [expr {$x - round($tap_offset * $dbu)}] $y
+    set tap [odb::dbInst_create $block $tap_master clk_tap_$name]
+    $tap setLocation [expr {$edge - [$tap_master getWidth] - round($tap_offset * $dbu)}] [expr {[$core yMin] + round(2 * $dbu)}]
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $root
     [$tap findITerm Y] connect $net
@@ -148,7 +163,8 @@ proc attach_partition_clocks {pins} {
       }
     }
     if {$late} {
-      insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $tree_inputs] -buffer_name clk_step_tree_$steps -net_name clk_step_tree_$steps
+      insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $tree_inputs] -buffer_name clk_step_tree_$steps -net_name clk_step_tree_$steps \
+        -location $tree_root
       incr steps
       legalize_off_blocks
     }

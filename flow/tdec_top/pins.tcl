@@ -13,8 +13,15 @@ proc names {patterns} {
   return $found
 }
 
-# Demapper, decoded stream, core clock, reset and test on the west edge
-set_io_pin_constraint -pin_names [names {dm_* dec_* clk rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] -region left:*
+# Demapper, decoded stream, reset and test on the west edge
+set_io_pin_constraint -pin_names [names {dm_* dec_* rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] -region left:*
+
+# The core clock at the south end of the west edge, level with the south
+# channel, so that its feeds to the partitions and to the top's tree run
+# straight along that channel. From the middle of the edge they had to turn
+# down around the partitions, which placement's estimate ignores, and the
+# partitions' clocks came 80 ps later at global route than at the tree.
+set_io_pin_constraint -pin_names clk -region [format "left:%.3f-%.3f" 1.0 [expr {$channel_width - 2.0}]]
 
 # The core chains leave from the east slice
 set_io_pin_constraint -pin_names [names {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] -region right:*
