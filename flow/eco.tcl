@@ -87,6 +87,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A level may retune its clock first (the top balances its partition clock
+# taps again, flow/tdec_top/eco.tcl)
+if {[info procs eco_clock_retune] ne ""} {
+  eco_clock_retune $report
+}
+
 # Slew: the fast libraries bound every input pin at 320 ps, the slow ones only
 # their output pins, so the flow's repair, which the slow corner's larger
 # slews lead, leaves the far ends of long wires over the fast corner's limit.

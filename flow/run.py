@@ -56,7 +56,7 @@ STAGES = {
         ("10_cts", ["flow/cts.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("11_global_route", ["flow/tdec_top/global_route.tcl"]),
         ("12_detail_route", ["flow/detail_route.tcl"]),
-        ("13_eco", ["flow/eco.tcl"]),
+        ("13_eco", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("14_final", ["flow/final.tcl", "flow/gds.py"]),
     ],
 }
