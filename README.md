@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is routed to GDS and has a full `signoff` run on its rebuild (run R4): 24 checks pass, including DRC, LVS, equivalence, crossings, gate-level runs, IR drop (0.22%), coverage and mutants, and two misses are left, hold at FF by 0.7 ps at one input and 12 pins 6 ps over the 0.32 ns slew limit at FF, both for an ECO on the routed database. The slice is through its clock tree and global routing (+6.4 ps setup, +14.0 ps hold, no overflow), but its detailed routing needed an hour for the first of its iterations, grew past 30 GB and was stopped once it could not finish this session, so it has no GDS or sign-off run; it is being rebuilt on the denser grid. The top was built as a trial on the slices' views from their clock-tree databases, through a clock tree that feeds each partition from a delayed tap (runs/r3), and its global route ended with congestion after repair (GRT-0116); it is rebuilt and signed off once the routed slice views exist. Flat timing across the hierarchy and the port rebudget need the routed slice and have not been run. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. Open items are in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice was rebuilt on the denser power grid (run R6) and its detailed routing is the long pole of the flow (about four hours on twelve threads, 31 GB); the top was rebuilt on the slice's global-route views with its clock pin moved to the south end of the west edge (run R7). Where each level stands at this commit, and what is still open, is in the table below, in `runs/runs.rst` and in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -15,11 +15,11 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +25.9 ps (sign-off, routed, R4; +62.1 ps in R2); slice +6.4 ps at global route (flow's own); top: trial only (runs/r3) | front end: `9ded812`, `signoff run signoff/tdec_front.toml --record` on the R4 layout (runs/signoff-front-end-r4.txt); slice: runs.rst |
-| Hold at SS and FF | WNS >= 0 | front end -0.7 ps at FF, one endpoint (R4; +3.5 ps in R2); slice +14.0 ps at FF at global route | same runs |
-| Power, front end | estimate | 15.27 mW (typical SRAM views, SRAMs at 1.5 mW: an estimate) | R4 sign-off run |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +6.5 ps (sign-off, R5); slice +1.7 ps at global route (flow's own, R6); top -50.0 ps at global route (flow's own, R7b), for its ECO stage | front end: `73c713c`, `signoff run signoff/tdec_front.toml --record` on the R5 layout (runs/signoff-front-end-r5.txt); slice and top: runs/runs.rst |
+| Hold at SS and FF | WNS >= 0 | front end +4.7 ps (sign-off, R5); slice +14.0 ps at FF at global route (R6); top +3.7 ps at FF at global route (R7b) | same runs |
+| Power, front end | estimate | 15.27 mW (typical SRAM views, SRAMs at 1.5 mW: an estimate) | R5 sign-off run |
 | SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.22% (R4, 2.7 um straps; 0.60% at 5.4 um in R2); slice and top not measured | R4 sign-off run |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV, R5 sign-off); slice and top not measured yet | R5 sign-off run |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
 | Exchange buses, flat extracted slack | at least 0 | not measured (the slice is not routed yet) | |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
