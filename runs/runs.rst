@@ -23,9 +23,15 @@ R4    9ded812   ``tdec_front`` sign-off         +25.9      0          -0.7   0  
 R3    9ded812   ``tdec_top``   global route     -333.0     --         -321.3 GRT-0116  --    631.7 x 210.4
 R5    c903b70   ``tdec_front`` ECO (extracted)  +6.8       0          +7.2   --        0     53.9 x 196.8
 R5    73c713c   ``tdec_front`` sign-off         +6.5       0          +4.7   0         0     53.9 x 196.8
+R6    4abf931   ``tdec_slice`` clock tree       -4.0       --         -22.7  --        --    136.4 x 196.8
+R6    4abf931   ``tdec_slice`` global route     +1.7       0          +14.0  0         --    136.4 x 196.8
+R7a   c903b70   ``tdec_top``   clock tree       -17.0      --         +14.7  --        --    631.7 x 210.4
+R7a   c903b70   ``tdec_top``   global route     -91.1      --         -160.2 0         --    631.7 x 210.4
+R7b   96de43f   ``tdec_top``   clock tree       +2.0       --         +15.0  --        --    631.7 x 210.4
+R7b   96de43f   ``tdec_top``   global route     -50.0      --         +3.7   0         --    631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
-P1 ran on the working tree of about the commit named. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
+P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
 
 Records:
 
@@ -37,3 +43,5 @@ Records:
 - ``r3-top-trial.rst``: the top on the slices' clock-tree views, and its clock taps.
 - ``r4-front-end-rebuild.rst``: the front end on the denser grid with a tie cell for each tied pin, and its sign-off run (``signoff-front-end-r4.txt``).
 - ``r5-front-end-eco.rst``: the ECO stage on the routed front end, and its passing sign-off run (``signoff-front-end-r5.txt``).
+- ``r6-slice-rebuild.rst``: the slice on the denser grid, and the length of its detailed routing.
+- ``r7-top-rebuild.rst``: the top on the slice's global-route views, and the clock pin moved level with the south channel.

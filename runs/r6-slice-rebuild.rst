@@ -1,0 +1,26 @@
+R6: the slice on the denser grid
+================================
+
+R6 rebuilt ``tdec_slice`` from its power grid with the fixes that R4 brought the front end: M5 and M6 straps every 2.7 um instead of 5.4, and a tie cell for each tied pin ahead of the clock tree. Every stage from the power grid on ran with the stage scripts of commit ``4abf931``, which the later commits up to this record leave unchanged for these stages; the routing stages ran on twelve threads.
+
+=================== ============== ============== ========== ==========================================
+Stage               Setup SS (ps)  Hold FF (ps)   Overflow   Notes
+=================== ============== ============== ========== ==========================================
+clock tree          -4.0           -22.7          --         11,504 hold buffers, RSZ-0064 at the end
+global route        -77.2 / +1.7   -34.0 / +14.0  0          before / after repair; 1,301 hold buffers
+=================== ============== ============== ========== ==========================================
+
+Global routing used 56% of M2, 54% of M3, 35% of M4 and 24% of M5 and M6, and took 62 minutes, most of it in repair. The cell area is 16,894 um2 (65% of the core).
+
+Detailed routing
+----------------
+
+The router's first pass over the slice took 45 minutes and left 21,718 violations, and each later pass about as long until the count fell:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21718.
+   [INFO DRT-0199]   Number of violations = 2828.
+   [INFO DRT-0199]   Number of violations = 1783.
+
+Its memory grew to 31 GB. The hold buffers of the clock tree (11,504, most of them on scan shift paths between clock-gated groups whose branches differ by up to 80 ps, as in R1) are a quarter of the slice's cells and much of the router's work.
