@@ -61,7 +61,7 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - With one source point for each bump the top's drop was estimated at 2.2% against a share of 2%.
      - medium (an estimate)
      - The limit is shared as 0.5% in a partition and 2.5% at the top, and each bump is given to sign-off as points across its pad.
-     - ``signoff`` ir at each level, with the sources in the top's configuration. The front end's run gave 0.53% on VDD and 0.60% on VSS against its 0.5% share (pending row ``tdec_front:ir``); the slice and top have no run yet.
+     - ``signoff`` ir at each level, with the sources in the top's configuration. The front end's first run gave 0.53% on VDD and 0.60% on VSS against its 0.5% share; with M5 and M6 straps every 2.7 um it gives 0.219% (runs R4 and R5). The slice and top have no run yet.
    * - D1
      - A decided block waits under ``dec_ready`` back-pressure while the next block's first natural half-iteration writes its decisions over it, because no store held the decided block.
      - high
