@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--dry", action="store_true", help="say which stages would run, and run nothing")
     parser.add_argument("--keep", help="keep this stage and every earlier one whose database exists, even where "
                         "their inputs changed (for a top built on a partition's early views), and say so")
+    parser.add_argument("--skip", help="pass this ECO stage's input database on unchanged, and say so; its stamp "
+                        "is marked as skipped, so that a later run without --skip runs the stage")
     parser.add_argument("--early-views", action="store_true",
                         help="write a partition's views from its global route, with estimated parasitics, so that "
                         "the top can start before the partition's detailed routing ends")
@@ -155,6 +157,25 @@ def main():
                 inputs += sorted(ROOT.glob("build/tdec_*/views/*.l*"))
             key = digest(inputs)
         stamp = build / f"{name}.hash"
+        if name == args.skip:
+            if not name.endswith("_eco"):
+                print(f"{args.level} {name}: only an ECO stage can be skipped", flush=True)
+                return 1
+            if args.dry:
+                print(f"{args.level} {name}: would be skipped", flush=True)
+                forced = True
+                previous = output
+                continue
+            later = [stage for stage, _ in STAGES[args.level]]
+            for stage in later[later.index(name):]:
+                (build / f"{stage}.hash").unlink(missing_ok=True)
+            shutil.copyfile(previous, output)
+            stamp.write_text(f"skipped {key}\n")
+            print(f"{args.level} {name}: SKIPPED on request (--skip): {previous.name} passed on unchanged", flush=True)
+            previous = output
+            if name == args.to:
+                break
+            continue
         if not forced and output.exists() and stamp.exists() and stamp.read_text().strip() == key:
             print(f"{args.level} {name}: inputs unchanged, kept", flush=True)
         elif keeping and not forced and output.exists() and stamp.exists():
