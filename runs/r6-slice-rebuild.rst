@@ -15,12 +15,19 @@ Global routing used 56% of M2, 54% of M3, 35% of M4 and 24% of M5 and M6, and to
 Detailed routing
 ----------------
 
-The router's first pass over the slice took 45 minutes and left 21,718 violations, and each later pass about as long until the count fell:
+The router's first pass over the slice took about 45 minutes and left 21,718 violations; the next passes took about as long until the count fell, and it reached two violations in its sixth pass, about three hours and forty-five minutes after the stage began:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 21718.
    [INFO DRT-0199]   Number of violations = 2828.
    [INFO DRT-0199]   Number of violations = 1783.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   [INFO DRT-0267] cpu time = 02:35:43, elapsed time = 00:15:00, memory = 27678.01 (MB), peak = 32421.84 (MB)
 
-Its memory grew to 31 GB. The hold buffers of the clock tree (11,504, most of them on scan shift paths between clock-gated groups whose branches differ by up to 80 ps, as in R1) are a quarter of the slice's cells and much of the router's work.
+The last two violations stayed through the stubborn-tile passes that followed, some of which took 15 minutes each. The router stops only at zero violations or at its 64th pass, and it writes nothing before it stops, so the slice had no routed database at the end of this record. Its memory peaked at 32 GB.
+
+The hold buffers of the clock tree (11,504, most of them on scan shift paths between clock-gated groups whose branches differ by up to 80 ps, as in R1) are a quarter of the slice's cells and much of the router's work. Balancing the gated branches better in the tree, so that those buffers are not needed, is the first step to a shorter slice route.
