@@ -86,3 +86,60 @@ The ``-min`` budgets stay at 0. The hold columns add the shortest delays of both
 The first budget took the sending partition's register as sitting at its pin (82 ps to the next slice's pin). The routed partitions need far more on the chains. In a slice ``ld_in_valid`` steers all 142 station registers of the load bus (567 ps), and the station registers lie away from the east edge (441 ps to ``ld_out``). The load chain still closes with 193 ps to spare, so it keeps one station in each slice. The resets are the tightest buses, because ``rst_n`` reaches every register of a partition through a buffer tree (702 ps in a slice and 712 ps in the front end), which leaves 132 ps on the front end's 430 um from the top's synchronizer. The demapper stream leaves 62 ps, because ``dm_valid`` steers the front end's input registers through five gates and a fanout tree (493 ps).
 
 The figures come from the run in ``build/h-budget/interim/`` (``python3 scripts/port_delays.py --run interim --estimate tdec_slice``). The front end is ``build/tdec_front/final.odb`` with its ``final.spef``. The slice is ``build/tdec_slice/12_global_route.odb`` with parasitics estimated from its global routes, because its detailed route had not finished, so its figures are estimates until the run is repeated on ``build/tdec_slice/final.odb``. Not measured: the top's registers and wires, which stay estimates until the top is routed, the clock skew between the partitions' pins at the top, ``shift`` and the scan ports, whose budgets keep their rule, and setup at the fast corner.
+
+
+Port delays of the routed partitions
+------------------------------------
+
+The second budget is set from the real port delays of the routed partitions. ``scripts/port_delays.py`` times each partition alone with ``scripts/port_delays.tcl`` (its database and extracted SPEF, its own constraints in ``func``, propagated clocks and the 5% derates, at SS for setup and at SS and FF for hold). Every delay counts from the mean clock arrival that the constraints use. The need of an input is what the partition spends after its pin, setup included; the need of an output is its clock-to-pin delay. On each bus the sending side's need, the top's part and the receiving side's need are taken off the period less the uncertainty, and the split shares the slack that is left equally between the two sides; a group on several buses takes the largest of its budgets. The top's part keeps the first budget's estimate until the top is routed.
+
+The run below (``python3 scripts/port_delays.py --run interim --estimate tdec_slice``) took the front end from its signed-off layout (R5) and the slice from its global route (R6), with parasitics estimated from the global routes, because the slice's detailed routing had not ended. Its figures are therefore not the rebudget: the budgets in force are still the first ones, and the split column shows what the slice's estimate would give. Delays are in ps at SS unless marked; Budget is the first budget's ``-max``.
+
+================ ================ ======= ====== ========= ====== ======== ======= =======
+Level            Port group       Dir     Need   Shortest  At FF  Budget   Split   Slack
+================ ================ ======= ====== ========= ====== ======== ======= =======
+``tdec_front``   ``dm_in``        input      548        48     15      655     658       4
+``tdec_front``   ``dm_ready``     output     271       226    121      655     797     142
+``tdec_front``   ``dec_ready``    input      458        61     29      530     641     110
+``tdec_front``   ``dec_out``      output     240       111     60      530     750     220
+``tdec_front``   ``hd_in``        input      209        62     27       95     674     327
+``tdec_front``   ``ld_out``       output     291       104     54       60     749     170
+``tdec_front``   ``ctl_in``       input      201        57     30      275     688     321
+``tdec_front``   ``rst_n``        input      730        90     36      275     423      57
+``tdec_front``   ``ctl_out``      output     240       115     62      240     651     319
+``tdec_slice``   ``ld_in``        input      569        39     20       95     556      85
+``tdec_slice``   ``hd_in``        input      325        50     21       95     616     269
+``tdec_slice``   ``ld_out``       output     462       183    100       60     663      85
+``tdec_slice``   ``hd_out``       output     337       147     81       60     603     270
+``tdec_slice``   ``xi``           input      291        73     26      275     596     323
+``tdec_slice``   ``xo_ready``     input      551        59     23      275     466     193
+``tdec_slice``   ``ctl_in``       input      270        76     26      275     606     334
+``tdec_slice``   ``ctl_slice_id`` input      248        42     23      275     606     356
+``tdec_slice``   ``rst_n``        input      734        64     30      275     375     101
+``tdec_slice``   ``xo``           output     219       133     70      240     615     376
+``tdec_slice``   ``ctl_out``      output     162       140     72      240     644     404
+================ ================ ======= ====== ========= ====== ======== ======= =======
+
+=================================== ====== ===== ======== ====== ===== =====
+Bus                                 Sender Top   Receiver Slack  Hold  At FF
+=================================== ====== ===== ======== ====== ===== =====
+load, front end to slice               291     9      569    341   134    64
+load, slice to slice                   462     9      569    169   212   110
+hard decisions, slice to slice         337     9      325    538   187    92
+hard decisions, slice to front end     337     9      209    655   199    98
+exchange in                             --   273      291    646    63    16
+exchange ready                          --   273      551    386    49    13
+control to slice                        --   273      270    667    66    16
+reset to slice                          --   273      734    203    54    20
+exchange out                           219   239       --    752   123    60
+status from slice                      162   239       --    809   130    62
+control to front end                    --   367      201    642    47    20
+reset to front end                      --   367      730    113    80    26
+status from front end                  240   333       --    637   105    52
+demapper stream                         --    30      548      6    38     5
+demapper ready                         271    30       --    284   216   111
+decoded ready                           --    30      458    222    51    19
+decoded stream                         240    30       --    440   101    50
+=================================== ====== ===== ======== ====== ===== =====
+
+The demapper stream is the tightest bus: ``dm_valid`` needs 549 ps inside the front end, 55 ps more than before the ECO of R5, whose buffer for the far loads of the write-enable net lies on that path. With the die's 625 ps input budget and 30 ps through the port channel, 7 ps are left for the whole bus. The resets are next (113 ps to the front end over about 430 um), and every bus keeps a positive hold margin at both corners with the top's part taken as no delay.
