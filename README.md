@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice was rebuilt on the denser power grid (run R6) and its detailed routing is the long pole of the flow (about four hours on twelve threads, 31 GB); the top was rebuilt on the slice's global-route views with its clock pin moved to the south end of the west edge (run R7). Where each level stands at this commit, and what is still open, is in the table below, in `runs/runs.rst` and in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice was rebuilt on the denser power grid (run R6); its detailed routing reached two violations after about four hours and then spent its remaining passes on them, so at this commit it has no routed database, GDS or sign-off run. The top was rebuilt on the slice's global-route views (run R7) with its clock pin moved level with the south channel, which took global routing from -91 ps setup and -160 ps hold at FF before repair to -34 and -50 ps; after repair it stands at -50 ps setup (the demapper input `dm_valid`) and +3.7 ps hold, and it was in detailed routing at this commit. Flat timing across the hierarchy, the own checks on the routed slice and top, and the port rebudget need the routed slice; the port delays are measured on the routed front end and on the slice's global route (`doc/budgets.rst`). Open items are in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
