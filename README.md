@@ -25,6 +25,17 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
 
+## Known weaknesses
+
+Found by runs or by reasoning, and not yet fixed:
+
+- The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells and much of the four hours of its detailed routing (runs/r1, runs/r6).
+- The slice's detailed routing ended its productive passes with two violations that the stubborn-tile passes did not clear (runs/r6).
+- The front end's ECO put the far loads of the `dm_valid` write-enable net behind a buffer, which added 55 ps to that path: the demapper stream keeps 7 ps across the whole bus (doc/budgets.rst), and the top read it 50 ps short at global route (runs/r7).
+- The top's clock reaches the partitions through taps and the top's own registers through a delay chain of 21 buffers, so that they meet the partitions' 370 to 610 ps insertion delays; the taps are balanced at the slow corner on placement's estimate and again, in the top's ECO stage, on the routed parasitics (runs/r3, runs/r7).
+- Two core resets within about three `ring_clk` cycles could let a ring request through on a stale view of the core (design review row S3); found by analysis, not tested.
+- Surviving mutants without a port-level test are listed in the sign-off runs; the slice's mutant 95 is a timing-dependent effect with no short test.
+
 ## Sizes
 
 | Level | Cells after synthesis | Planned | SRAMs |
