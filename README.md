@@ -32,7 +32,7 @@ Found by runs or by reasoning, and not yet fixed:
 - The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells and much of the four hours of its detailed routing (runs/r1, runs/r6).
 - The slice's detailed routing ended its productive passes with two violations that the stubborn-tile passes did not clear (runs/r6).
 - The front end's ECO put the far loads of the `dm_valid` write-enable net behind a buffer, which added 55 ps to that path: the demapper stream keeps 7 ps across the whole bus (doc/budgets.rst), and the top read it 50 ps short at global route (runs/r7).
-- The top's clock reaches its own registers through a delay chain of 21 buffers (mean arrival 792 ps) and each partition through a tap with its own chain, so that the partitions' registers, about 180 ps (front end) and 370 ps (slice) behind their clock pins, meet the top's; 64 buffers do nothing but delay. The taps are balanced at the slow corner on placement's estimate, and again on the routed parasitics in the top's ECO stage, which has not run yet (runs/r3, runs/r7).
+- The top's clock reaches its own registers through a delay chain of 21 buffers (mean arrival 792 ps) and each partition through a tap with its own chain, so that the partitions' registers, about 180 ps (front end) and 370 ps (slice) behind their clock pins, meet the top's; 82 buffers do nothing but delay. The taps are balanced at the slow corner on placement's estimate, and again on the routed parasitics in the top's ECO stage, which has not run yet (runs/r3, runs/r7).
 - Two core resets within about three `ring_clk` cycles could let a ring request through on a stale view of the core (design review row S3); found by analysis, not tested.
 - Surviving mutants without a port-level test are listed in the sign-off runs; the slice's mutant 95 is a timing-dependent effect with no short test.
 
