@@ -113,11 +113,17 @@ proc split_far_loads {net_iterms} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach {net violating} $net_iterms {
+    # The driver is a cell's output pin or, on an input port's net, the port
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "eco: net [$net getName] has no driving cell pin"
+    if {$driver ne "NULL"} {
+      lassign [pin_location $driver] dx dy
+    } elseif {[llength [$net getBTerms]] > 0} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      error "eco: net [$net getName] has no driver"
     }
-    lassign [pin_location $driver] dx dy
     set reach {}
     foreach iterm $violating {
       lassign [pin_location $iterm] x y
