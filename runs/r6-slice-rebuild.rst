@@ -28,6 +28,24 @@ The router's first pass over the slice took about 45 minutes and left 21,718 vio
    [INFO DRT-0195] Start 6th stubborn tiles iteration.
    [INFO DRT-0267] cpu time = 02:35:43, elapsed time = 00:15:00, memory = 27678.01 (MB), peak = 32421.84 (MB)
 
-The last two violations stayed through the stubborn-tile passes that followed, some of which took 15 minutes each. The router stops only at zero violations or at its 64th pass, and it writes nothing before it stops, so the slice had no routed database at the end of this record. Its memory peaked at 32 GB.
+The last two violations stayed through the stubborn-tile passes to the router's 64th and last pass; the stage took 302 minutes and its memory peaked at 32 GB. Both are M4 spacing at the first read-data pin of an SRAM, at the same place on each side of the slice:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:chan_rdata\[0\] inst:u_ext0.u_ram
+   	bbox = (17.7760, 77.4240) - (17.8000, 77.4720) on Layer M4
+   violation type: Metal Spacing
+   	srcs: net:addr_rdata\[0\] inst:u_ext1.u_ram
+   	bbox = (118.5500, 77.4240) - (118.5740, 77.4720) on Layer M4
+
+The ECO stage was skipped (``flow/run.py tdec_slice --skip 14_eco``) so that sign-off could start within the session, and the final stage wrote the GDS (``tdec_slice_routed.png``). Its extracted timing, the flow's own with both corners loaded:
+
+.. code-block:: text
+
+   SS_setup_ps -10.8
+   FF_hold_ps -4.0
+
+The routed slice has 524 mm of wire and 886,906 vias.
 
 The hold buffers of the clock tree (11,504, most of them on scan shift paths between clock-gated groups whose branches differ by up to 80 ps, as in R1) are a quarter of the slice's cells and much of the router's work. Balancing the gated branches better in the tree, so that those buffers are not needed, is the first step to a shorter slice route.

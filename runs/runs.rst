@@ -25,6 +25,7 @@ R5    c903b70   ``tdec_front`` ECO (extracted)  +6.8       0          +7.2   -- 
 R5    73c713c   ``tdec_front`` sign-off         +6.5       0          +4.7   0         0     53.9 x 196.8
 R6    4abf931   ``tdec_slice`` clock tree       -4.0       --         -22.7  --        --    136.4 x 196.8
 R6    4abf931   ``tdec_slice`` global route     +1.7       0          +14.0  0         --    136.4 x 196.8
+R6    4abf931   ``tdec_slice`` final            -10.8      0          -4.0   0         2     136.4 x 196.8
 R7a   c903b70   ``tdec_top``   clock tree       -17.0      --         +14.7  --        --    631.7 x 210.4
 R7a   c903b70   ``tdec_top``   global route     -91.1      --         -160.2 0         --    631.7 x 210.4
 R7b   96de43f   ``tdec_top``   clock tree       +2.0       --         +15.0  --        --    631.7 x 210.4
