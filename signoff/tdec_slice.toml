@@ -24,6 +24,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
 
+# The slice holds no clock gate or reset synchronizer for test mode to
+# control (its clock gates take scan_en), so test_mode only keeps the port
+# list the same as the front end's
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer and its clock gates take scan_en, so test mode has nothing to control; the port keeps the partitions' test interface uniform"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tdec_slice.sdc"]
