@@ -56,3 +56,22 @@ R7b ran in a second checkout of the same commit, with its own top build folder a
 The worst setup path is the demapper input ``dm_valid`` into ``u_front``: the top's registers came 48 ps later on average than placement's estimate had them, so the front end, balanced to that estimate, is clocked early, and the 625 ps that the die's input budget leaves the engine run out. The top's ECO stage (``flow/tdec_top/eco.tcl``) balances the taps again on the routed parasitics and the final views.
 
 The runner of R7b's global-route stage was stopped by mistake, by a process match meant for R7a's, after its database had been written (the log's last line at 09:14:26.9, the database at 09:14:27.4). Its stamp was then written with ``flow/run.py``'s own digest of the same inputs, a computation that reproduced the clock-tree stage's stamp, and the run went on to detailed routing.
+
+Detailed routing and final stage
+--------------------------------
+
+R7b's detailed routing ended with no violation after 25 passes and 104 minutes on four threads. Its ECO stage started on the extracted layout with the slice's final views:
+
+.. code-block:: text
+
+   eco: before SS_setup_ps -8.16 SS_hold_ps 27.44 SS_slew_pins 40 FF_setup_ps 200.64 FF_hold_ps 9.28 FF_slew_pins 8
+
+After the taps' new balance and the slew buffers, setup repair found no violation left (``RSZ-0098 No setup violations found``); the ECO's router pass then stood at about 700 violations after 15 minutes on four threads and was stopped, to leave the session time for sign-off, so its result is not kept. The final stage ran on the detailed route with the ECO skipped (``flow/run.py tdec_top --keep 12_detail_route --skip 13_eco``) and wrote the engine's GDS with the partitions merged (``tdec_top_routed.png``). Its extracted timing, the flow's own on the final views:
+
+.. code-block:: text
+
+   SS_setup_ps -8.2
+   SS_hold_ps 27.4
+   FF_hold_ps 9.3
+
+The top's build folder of R7b was copied into the main checkout's for sign-off; its stamps name the second checkout's paths, so the next run of the top needs ``--keep``.
