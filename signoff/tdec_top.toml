@@ -71,9 +71,11 @@ scheme = "synchroniser"
 from = ["u_crossing.acknowledge", "u_crossing.core_alive"]
 reason = "core-side acknowledge and alive flag, each into a two-stage synchronizer in the ring domain"
 
+# The RTL's held_index, held_write and held_data: synthesis names the flops
+# after the crossing's output ports that they drive
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.held_index", "u_crossing.held_write", "u_crossing.held_data"]
+from = ["u_crossing.register_index", "u_crossing.register_write", "u_crossing.register_write_data"]
 reason = "held steady while the request is high; the core reads them only once it has synchronized the request"
 
 [[crossing]]
