@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice was rebuilt on the denser power grid (run R6); its detailed routing reached two violations after about four hours and then spent its remaining passes on them, so at this commit it has no routed database, GDS or sign-off run. The top was rebuilt on the slice's global-route views (run R7) with its clock pin moved level with the south channel, which took global routing from -91 ps setup and -160 ps hold at FF before repair to -34 and -50 ps; after repair it stands at -50 ps setup (the demapper input `dm_valid`) and +3.7 ps hold, and it was in detailed routing at this commit. Flat timing across the hierarchy, the own checks on the routed slice and top, and the port rebudget need the routed slice; the port delays are measured on the routed front end and on the slice's global route (`doc/budgets.rst`). Open items are in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins that the sign-off deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, and the slew limit at 45 pins; the top misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, and gate-level runs at one seed, where a slice assertion fires before reset. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS except the demapper stream (-31.3 ps). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -15,13 +15,13 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +6.5 ps (sign-off, R5); slice +1.7 ps at global route (flow's own, R6); top -50.0 ps at global route (flow's own, R7b), for its ECO stage | front end: `73c713c`, `signoff run signoff/tdec_front.toml --record` on the R5 layout (runs/signoff-front-end-r5.txt); slice and top: runs/runs.rst |
-| Hold at SS and FF | WNS >= 0 | front end +4.7 ps (sign-off, R5); slice +14.0 ps at FF at global route (R6); top +3.7 ps at FF at global route (R7b) | same runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +6.5 ps (R5); slice -10.8 ps, 3 endpoints (R6, ECO skipped); top passes on the partitions' views (R7b); flat, whole engine: -31.3 ps on the demapper stream, all other buses >= +5.9 ps | sign-off runs: front end `73c713c` (runs/signoff-front-end-r5.txt), slice `68b9534` and top `d12c3b2` (runs/r8); flat: runs/flat-timing-r8.txt |
+| Hold at SS and FF | WNS >= 0 | front end +4.7 ps (R5); slice -4.0 ps at FF, 5 endpoints (R6); top passes on the views (R7b); flat at SS >= +9.0 ps | same runs |
 | Power, front end | estimate | 15.27 mW (typical SRAM views, SRAMs at 1.5 mW: an estimate) | R5 sign-off run |
 | SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV, R5 sign-off); slice and top not measured yet | R5 sign-off run |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV, R5); slice and top pass their shares (R8 runs) | sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | not measured (the slice is not routed yet) | |
+| Exchange buses, flat extracted slack | at least 0 | func at SS: exchange out >= +86.2 ps, exchange in >= +181.1 ps, hold >= +39.6 ps (every slice) | `scripts/flat_timing.py` on R5, R6, R7b (runs/flat-timing-r8.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
 
@@ -30,7 +30,10 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 Found by runs or by reasoning, and not yet fixed:
 
 - The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells and much of the four hours of its detailed routing (runs/r1, runs/r6).
-- The slice's detailed routing ended its productive passes with two violations that the stubborn-tile passes did not clear (runs/r6).
+- The slice's detailed routing takes five hours and ends with two M4 spacing markers at two SRAM read-data pins that none of its passes clears (runs/r6); the sign-off deck passes them.
+- Both the slice and the top were signed off with their ECO stage skipped for time; the slice's setup, hold and slew misses and the top's slew misses are what that stage repairs (runs/r8).
+- `test_mode` reaches the top's reset-bypass gates unbuffered, because `buffer_ports` skips inputs that the flow holds by case analysis (runs/r8).
+- The slice's RTL assertion `3G arrival blocked` is not gated by reset, so gate-level runs that start from random register values fail in the first cycle (runs/r8).
 - The front end's ECO put the far loads of the `dm_valid` write-enable net behind a buffer, which added 55 ps to that path: the demapper stream keeps 7 ps across the whole bus (doc/budgets.rst), and the top read it 50 ps short at global route (runs/r7).
 - The top's clock reaches its own registers through a delay chain of 21 buffers (mean arrival 792 ps) and each partition through a tap with its own chain, so that the partitions' registers, about 180 ps (front end) and 370 ps (slice) behind their clock pins, meet the top's; 82 buffers do nothing but delay. The taps are balanced at the slow corner on placement's estimate, and again on the routed parasitics in the top's ECO stage, which has not run yet (runs/r3, runs/r7).
 - Two core resets within about three `ring_clk` cycles could let a ring request through on a stale view of the core (design review row S3); found by analysis, not tested.
