@@ -26,7 +26,7 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - With stations under each neighbour the far-to-far exchange path had five registers, so padding every path to four was impossible and the drain closed one cycle early.
      - high
      - No exchange stations. Every path has three registers, the drain count resets to 3 and counts from the last message leaving its slice.
-     - ``FIGURE exchange_latency_cycles`` from the ``drain`` run (limit 6); ``STATUS.late`` checked after every run; flat extracted slack on each exchange path by ``scripts/flat_timing.py``, not yet run on routed levels (pending row ``exchange_flat_slack``).
+     - ``FIGURE exchange_latency_cycles`` from the ``drain`` run (limit 6); ``STATUS.late`` checked after every run; flat extracted slack on each exchange path by ``scripts/flat_timing.py`` on the routed levels (run R8: in ``func`` at SS every exchange path passes, the least +86.2 ps setup and +39.6 ps hold; the fast corner and ``shift`` are in pending row ``exchange_flat_slack``).
    * - R4
      - ``u_chan`` could not hold two blocks, so the block load added about 880 cycles between blocks and the sustained rate was 222 to 236 Mb/s.
      - high
