@@ -6,11 +6,12 @@ The routed slice (R6, ECO skipped) and the routed top (R7b, ECO skipped) had the
 Slice
 -----
 
-DRC, LVS, equivalence, crossings, all 22 gate-level runs, coverage, IR drop, clocks and the bench pass; the signoff deck does not see the router's two M4 markers at the SRAM pins. The misses:
+DRC, LVS, equivalence, crossings, all 22 gate-level runs, coverage, mutants, IR drop (0.203%), clocks and the bench pass; the power is 44.98 mW (an estimate: typical SRAM views, SRAMs at 1.5 mW). The kit's DRC deck passes the GDS, but the routing check counts the router's two M4 markers at the SRAM pins. The misses (``SIGNOFF FAIL``, 23 checks passed):
 
 .. code-block:: text
 
    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: addr_rdata[0] and inst:u_ext1.u_ram at 118.562 77.448 um, chan_rdata[0] and inst:u_ext0.u_ram at 17.788 77.448 um
    fail slew/func/SS: 45 pins over; worst hd_out_data[92]$_DFF_PN0__scan_mux/A2 0.4664 ns (at most 0.32)
    fail setup/func/SS: -0.010796 ns (at least 0), forward_at3[2]$_DFF_PN0_/QN to u_ext0.u_ram/wd_in[24]; 3 of 18921 endpoints miss
    fail hold/func/FF: -0.00403 ns (at least 0), u_forward_array.stage_decisions[14]$_DFFE_PN0P_/QN to stack_line[52]$_SDFF_PN1_/SI; 5 of 18921 endpoints miss

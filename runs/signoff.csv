@@ -14,3 +14,18 @@ tdec_front,setup_slack_ns,0.006491
 tdec_front,synth_cells,29476
 tdec_front,timed_endpoints,18896
 tdec_front,wire_length_um,182341
+tdec_slice,bench_decode_mbps,241
+tdec_slice,bench_exchange_latency_cycles,3
+tdec_slice,bench_half_iteration_cycles,1697
+tdec_slice,cell_area_um2,11873.6
+tdec_slice,core_area_um2,26122.8
+tdec_slice,die_area_um2,26837.8
+tdec_slice,excepted_endpoints,0
+tdec_slice,exceptions,2
+tdec_slice,hold_slack_ns,-0.00403
+tdec_slice,period_ns,1.25
+tdec_slice,power_mw,44.9808
+tdec_slice,setup_slack_ns,-0.010796
+tdec_slice,synth_cells,63653
+tdec_slice,timed_endpoints,45939
+tdec_slice,wire_length_um,523712

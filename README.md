@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins that the sign-off deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, and the slew limit at 45 pins; the top misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, and gate-level runs at one seed, where a slice assertion fires before reset. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS except the demapper stream (-31.3 ps). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins, which sign-off's routing check counts and its DRC deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, the slew limit at 45 pins and the routing check at its two markers, and passes DRC, LVS, equivalence, gate-level runs, mutants and IR drop (0.203%); the top misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, and gate-level runs at one seed, where a slice assertion fires before reset. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS except the demapper stream (-31.3 ps). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -19,7 +19,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Hold at SS and FF | WNS >= 0 | front end +4.7 ps (R5); slice -4.0 ps at FF, 5 endpoints (R6); top passes on the views (R7b); flat at SS >= +9.0 ps | same runs |
 | Power, front end | estimate | 15.27 mW (typical SRAM views, SRAMs at 1.5 mW: an estimate) | R5 sign-off run |
 | SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV, R5); slice and top pass their shares (R8 runs) | sign-off runs |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV, R5); slice 0.203% (1.42 mV, R8); top passes its share (R8) | sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
 | Exchange buses, flat extracted slack | at least 0 | func at SS: exchange out >= +86.2 ps, exchange in >= +181.1 ps, hold >= +39.6 ps (every slice) | `scripts/flat_timing.py` on R5, R6, R7b (runs/flat-timing-r8.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
