@@ -31,6 +31,7 @@ R7a   c903b70   ``tdec_top``   global route     -91.1      --         -160.2 0  
 R7b   96de43f   ``tdec_top``   clock tree       +2.0       --         +15.0  --        --    631.7 x 210.4
 R7b   96de43f   ``tdec_top``   global route     -50.0      --         +3.7   0         --    631.7 x 210.4
 R7b   96de43f   ``tdec_top``   final            -8.2       --         +9.3   0         0     631.7 x 210.4
+R8    68b9534   ``tdec_slice`` sign-off         -10.8      -20.6      -4.0   0         2     136.4 x 196.8
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
 P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
@@ -47,3 +48,4 @@ Records:
 - ``r5-front-end-eco.rst``: the ECO stage on the routed front end, and its passing sign-off run (``signoff-front-end-r5.txt``).
 - ``r6-slice-rebuild.rst``: the slice on the denser grid, and the length of its detailed routing.
 - ``r7-top-rebuild.rst``: the top on the slice's global-route views, and the clock pin moved level with the south channel.
+- ``r8-slice-and-top-sign-off.rst``: the first sign-off runs of the routed slice and top (``signoff-slice-r6.txt``, ``signoff-top-r7b.txt``), and flat timing of the whole engine (``flat-timing-r8.txt``).
