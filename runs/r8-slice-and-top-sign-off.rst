@@ -41,3 +41,8 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.py`` timed the whole engine flat, the top's and both partitions' routed netlists with each copy's SPEF, in ``func`` at SS and FF (``flat-timing-r8.txt``). At SS every inter-partition bus passes except the demapper stream, the die's ``dm_`` inputs into ``u_front``, at -31.3 ps; the top's sign-off, which times the partitions by their views, passed it. The least setup on the other buses is +5.9 ps (reset into ``u_slice3``) and the least hold +9.0 ps. At FF (``func_FF``) every bus passes hold, the least being +9.7 ps (demapper) and +10.0 ps (exchange out of ``u_slice1``); the engine's worst hold, -7.1 ps, lies on no inter-partition bus (the slice alone reads -4.0 ps at sign-off, and the ECO stage repairs hold to 5 ps for that reason).
+
+Own checks
+----------
+
+``scripts/scan_shift.py`` shifted a pattern through every chain of the routed slice (four chains of 2,707 or 2,708 flops) and of the routed top through the partitions (chains 0 to 3 of 12,420 to 12,426 flops, chain 4 of 328); both pass. ``scripts/level_report.py`` on the three routed levels (``level-report-r8.txt``) fails the slice's utilization, 64.3% against at most 61%, because of its 11,504 hold buffers; the front end is at 59.0%. The SLVT shares are 7.4% (slice), 7.7% (front end) and 3.1% (top), the channels 11.87 to 11.90 um, and the clock skew at SS 110.5 ps in the slice, 28.3 ps in the front end and 104.0 ps at the top, whose registers sit 738 to 842 ps behind the clock pin.
