@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins, which sign-off's routing check counts and its DRC deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, the slew limit at 45 pins and the routing check at its two markers, and passes DRC, LVS, equivalence, gate-level runs, mutants and IR drop (0.203%); the top misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, and gate-level runs at one seed, where a slice assertion fires before reset. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS except the demapper stream (-31.3 ps). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins, which sign-off's routing check counts and its DRC deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, the slew limit at 45 pins and the routing check at its two markers, and passes DRC, LVS, equivalence, gate-level runs, mutants and IR drop (0.203%); the top misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, and gate-level runs at one seed, where a slice assertion fires before reset. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS and FF except the demapper stream (-31.3 ps at SS). Scan shift passes on the routed slice and on the routed top through the partitions; the level report fails the slice's utilization (64.3% against 61%, from its hold buffers). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -29,7 +29,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 Found by runs or by reasoning, and not yet fixed:
 
-- The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells and much of the four hours of its detailed routing (runs/r1, runs/r6).
+- The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells, much of the five hours of its detailed routing, and what takes its utilization to 64.3% against the 61% bound (runs/r1, runs/r6, runs/r8).
 - The slice's detailed routing takes five hours and ends with two M4 spacing markers at two SRAM read-data pins that none of its passes clears (runs/r6); the sign-off deck passes them.
 - Both the slice and the top were signed off with their ECO stage skipped for time; the slice's setup, hold and slew misses and the top's slew misses are what that stage repairs (runs/r8).
 - `test_mode` reaches the top's reset-bypass gates unbuffered, because `buffer_ports` skips inputs that the flow holds by case analysis (runs/r8).
