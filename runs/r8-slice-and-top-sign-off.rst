@@ -40,7 +40,7 @@ Timed by the partitions' Liberty views, setup and hold pass at every corner (sla
 Flat timing
 -----------
 
-``scripts/flat_timing.py`` timed the whole engine flat, the top's and both partitions' routed netlists with each copy's SPEF, in ``func`` at SS and FF (``flat-timing-r8.txt``). At SS every inter-partition bus passes except the demapper stream, the die's ``dm_`` inputs into ``u_front``, at -31.3 ps; the top's sign-off, which times the partitions by their views, passed it. The least setup on the other buses is +5.9 ps (reset into ``u_slice3``) and the least hold +9.0 ps. At FF (``func_FF``) every bus passes hold, the least being +9.7 ps (demapper) and +10.0 ps (exchange out of ``u_slice1``); the engine's worst hold, -7.1 ps, lies on no inter-partition bus (the slice alone reads -4.0 ps at sign-off, and the ECO stage repairs hold to 5 ps for that reason).
+``scripts/flat_timing.py`` timed the whole engine flat, the top's and both partitions' routed netlists with each copy's SPEF, in ``func`` and ``shift`` at SS and FF (``flat-timing-r8.txt``); the script's verdict is ``FLAT FAIL``. At SS every inter-partition bus passes except the demapper stream, the die's ``dm_`` inputs into ``u_front``, at -31.3 ps; the top's sign-off, which times the partitions by their views, passed it. The least setup on the other buses is +5.9 ps (reset into ``u_slice3``) and the least hold +9.0 ps. At FF (``func_FF``) every bus passes hold, the least being +9.7 ps (demapper) and +10.0 ps (exchange out of ``u_slice1``); the engine's worst hold, -7.1 ps, lies on no inter-partition bus (the slice alone reads -4.0 ps at sign-off, and the ECO stage repairs hold to 5 ps for that reason). In ``shift`` every bus passes at both corners (least hold +9.0 ps at SS and +9.7 ps at FF).
 
 Own checks
 ----------
