@@ -21,7 +21,7 @@ The slice reads nothing from ``test_mode``, and its configuration lacked the ``[
 Top
 ---
 
-Timed by the partitions' Liberty views, setup and hold pass at every corner (slack 42 of 42), and so do the clocks, the bench, coverage, power and IR drop. The misses:
+Timed by the partitions' Liberty views, setup and hold pass at every corner (slack 42 of 42), and so do the clocks, the bench, coverage, mutants, power and IR drop. The RTL comparison left ``u_crossbar.xo_ready``'s next state undecided. The run was still in its DRC check when this record was written, at the session's end, so it has no verdict and wrote no figures. The misses so far:
 
 .. code-block:: text
 
@@ -29,12 +29,14 @@ Timed by the partitions' Liberty views, setup and hold pass at every corner (sla
    fail unlisted/func: 644 crossings with no [[crossing]] entry: u_crossing.register_index[3] (ring_clk) to u_registers.longest_half[9] (clk), ...
    fail macros: 4 of 1424 macro inputs differ from the synthesised netlist: u_slice2/scan_in[0], u_slice2/scan_in[1], u_slice2/scan_in[2], u_slice2/scan_in[3]
    fail lef/tdec_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+   fail shorts: 1 shorts: net2500 to net2501 to the inside of u_slice3
    fail synth/test=lte_40: fails from seed3: %Error: tdec_slice.sv:2025: Assertion failed in tdec_tb.dut.u_u_slice1: 3G arrival blocked
 
 - Slew: ``test_mode`` reaches the reset-bypass gates unbuffered (1.857 ns), because ``buffer_ports`` skips an input that the flow holds by case analysis. The ECO stage splits such nets; it was stopped for time (R7).
 - Crossings: synthesis names the flops of the RTL's ``held_index``, ``held_write`` and ``held_data`` after the ports they drive, so the qualified entry matched nothing. The entry now names ``register_index``, ``register_write`` and ``register_write_data``, and ``signoff run --only crossings`` then passed 8 of 8.
 - Equivalence: the flow stitches the top's own flops into chains 0 to 3 between ``u_slice1`` and ``u_slice2``, as the specification places them, so ``u_slice2``'s scan inputs differ from the synthesized netlist. ``[[inserted]]`` takes the top's own ports only, so these cannot be listed; this stays open as a ``tool:`` row, and ``scripts/scan_shift.py`` on the routed top stands in.
 - Abstract: the top was built on the slice's global-route abstract, which differs from the final one in its threshold-implant obstructions and seven more items; the top needs a rebuild on the final views.
+- LVS: one short, ``net2500`` to ``net2501`` to the inside of ``u_slice3``; the top was routed on the slice's early abstract, so this is one more reason to rebuild it on the final views.
 - Gate-level runs: at seed 3, which starts the gate netlist's registers at random values, the slice's RTL assertion ``3G arrival blocked`` fires in the first cycle, before reset has cleared them: the assertion is not gated by reset.
 
 Flat timing

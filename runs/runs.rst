@@ -32,9 +32,10 @@ R7b   96de43f   ``tdec_top``   clock tree       +2.0       --         +15.0  -- 
 R7b   96de43f   ``tdec_top``   global route     -50.0      --         +3.7   0         --    631.7 x 210.4
 R7b   96de43f   ``tdec_top``   final            -8.2       --         +9.3   0         0     631.7 x 210.4
 R8    68b9534   ``tdec_slice`` sign-off         -10.8      -20.6      -4.0   0         2     136.4 x 196.8
+R8    d12c3b2   ``tdec_top``   sign-off (views) passes     --         passes 0         --    631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
-P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
+P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
 
 Records:
 

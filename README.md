@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins, which sign-off's routing check counts and its DRC deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, the slew limit at 45 pins and the routing check at its two markers, and passes DRC, LVS, equivalence, gate-level runs, mutants and IR drop (0.203%); the top misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, and gate-level runs at one seed, where a slice assertion fires before reset. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS and FF except the demapper stream (-31.3 ps at SS). Scan shift passes on the routed slice and on the routed top through the partitions; the level report fails the slice's utilization (64.3% against 61%, from its hold buffers). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Every level now has a GDS. The front end is signed off: `SIGNOFF PASS` on its full run after the ECO stage (run R5, `runs/signoff-front-end-r5.txt`), with setup +6.5 ps and hold +4.7 ps. The slice is routed (run R6, 302 minutes of detailed routing, two router markers at SRAM pins, which sign-off's routing check counts and its DRC deck passes) and the top is routed on the slice's global-route views (run R7b, no router marker); both had their first full sign-off run with their ECO stage skipped for time (run R8). The slice misses setup by 10.8 ps at 3 endpoints, hold by 4.0 ps at 5, the slew limit at 45 pins and the routing check at its two markers, and passes DRC, LVS, equivalence, gate-level runs, mutants and IR drop (0.203%); the top's timing on the partitions' views passes, and it misses the slew limit on the unbuffered `test_mode` net, equivalence at four partition scan inputs (a `tool:` row), the abstract it was built on, one LVS short into `u_slice3`, and gate-level runs at one seed, where a slice assertion fires before reset; its run was still in DRC at the session's end. Flat timing of the whole engine passes on every inter-partition bus in `func` at SS and FF except the demapper stream (-31.3 ps at SS). Scan shift passes on the routed slice and on the routed top through the partitions; the level report fails the slice's utilization (64.3% against 61%, from its hold buffers). The port rebudget has interim port delays only (`doc/budgets.rst`). Every open item is in `signoff/pending`, with runs R5 to R8 in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -15,7 +15,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +6.5 ps (R5); slice -10.8 ps, 3 endpoints (R6, ECO skipped); top passes on the partitions' views (R7b); flat, whole engine: -31.3 ps on the demapper stream, all other buses >= +5.9 ps | sign-off runs: front end `73c713c` (runs/signoff-front-end-r5.txt), slice `68b9534` and top `d12c3b2` (runs/r8); flat: runs/flat-timing-r8.txt |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +6.5 ps (R5); slice -10.8 ps, 3 endpoints (R6, ECO skipped); top passes on the partitions' views (R7b); flat, whole engine: -31.3 ps on the demapper stream, all other buses >= +5.9 ps | sign-off runs: front end `73c713c` (runs/signoff-front-end-r5.txt), slice `68b9534` (runs/signoff-slice-r6.txt) and top `d12c3b2` (runs/signoff-top-r7b.txt, unfinished); flat: runs/flat-timing-r8.txt |
 | Hold at SS and FF | WNS >= 0 | front end +4.7 ps (R5); slice -4.0 ps at FF, 5 endpoints (R6); top passes on the views (R7b); flat at SS >= +9.0 ps | same runs |
 | Power, front end | estimate | 15.27 mW (typical SRAM views, SRAMs at 1.5 mW: an estimate) | R5 sign-off run |
 | SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
