@@ -72,8 +72,16 @@ if {$mode eq "shift"} {
 } else {
   # Core reset, asserted asynchronously and released through its synchronizer
   set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-  # The reset release has no fixed phase to the clock, so only its bound is kept
-  set_false_path -hold -from [get_ports rst_n]
+  if {$mode eq "func"} {
+    # The reset release has no fixed phase to the clock, so only its bound is kept
+    set_false_path -hold -from [get_ports rst_n]
+  } else {
+    # The flow times the release as shift mode does, at no earlier than the
+    # clock's mean arrival, so that hold repair delays it into the
+    # synchronizer's own flops (removal missed by 38 ps in shift, run R9)
+    set_input_delay {*}$core -max 0 [get_ports rst_n]
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+  }
 
   # Demapper stream
   set_input_delay {*}$core -max 625 [get_ports {dm_valid dm_data*}]

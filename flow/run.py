@@ -38,7 +38,7 @@ PARTITION_STAGES = [
     ("13_detail_route", ["flow/detail_route.tcl"]),
     ("14_eco", ["flow/eco.tcl", "flow/vt_swap.tcl"]),
     ("15_final", ["flow/final.tcl", "flow/gds.py"]),
-    ("16_views", ["flow/views.tcl"]),
+    ("16_views", ["flow/views.tcl", "scripts/view_ocv.py"]),
 ]
 # The slice's incremental detailed route stopped at an untouched pin with
 # DRT-1231 (run R9), so its ECO stage swaps threshold-voltage variants only

@@ -17,7 +17,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack's V6 arrays under the M7 straps stood 34 nm apart where the
+# deck wants 45 (V6.S.1-2-3 at 13,146 places in run R9): space its cuts
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts to the deck's rule, which the default array breaks
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
