@@ -100,8 +100,8 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - S3
      - A ring write whose data flit is taken less than about two ``ring_clk`` cycles before ``rst_n`` falls is answered with status 1 (core in reset), yet the core carries it out after the release.
      - medium
-     - The ring side's alive flag now follows its synchronized view of the core's, and after a core reset the core side takes no request until the ring side has lowered its flag, so it has seen both the reset and the release. A request that the reset overtakes is answered with status 1 and never carried out. Two core resets within about three ``ring_clk`` cycles of each other are not covered by this argument and are not tested.
-     - ``core_reset`` run, phase ``core_reset_in_write``: a write answered with status 1 must leave ``DRAIN`` at its reset value at every phase of the pulse. The check failed on the RTL before the fix (five trials) and passes after it.
+     - The ring side's alive flag now follows its synchronized view of the core's, and after a core reset the core side takes no request until the ring side has lowered its flag, so it has seen both the reset and the release. A request that the reset overtakes is answered with status 1 and never carried out. A second core reset while the ring side's flag was still low from the first let the core side echo that stale flag: the crossing then either deadlocked (the core disarmed with a request already high) or carried out a write that it answered with status 1. The core reset now also clears the ring side's copy of the core's alive flag, so the ring side sees every core reset at once.
+     - ``core_reset`` run, phase ``core_reset_in_write``: a write answered with status 1 must leave ``DRAIN`` at its reset value at every phase of the pulse. The check failed on the RTL before the first fix (five trials) and passes after it. Phase ``core_double_reset_in_write``: two pulses 0.5 to 4 ``ring_clk`` cycles apart, 16 trials across the handshake, judged the same way. It failed on the RTL before the second fix (the ring deadlocked in trial 0, at seeds 1 to 3) and passes after it.
    * - S4
      - Yosys read the variable-offset write of the tail-metric unit as a write of the state 0 metric alone, so the synthesized front end sent zero tail metrics while the RTL simulated correctly.
      - high

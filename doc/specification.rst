@@ -167,6 +167,8 @@ Event                        Effect
 ``ring_rst_n`` released      ``ring_in_ready`` rises within 4 ``ring_clk`` cycles. An access in the first cycle that ``ring_in_ready`` is high is carried out normally.
 ============================ =====================================================================================
 
+A ring request that a core reset overtakes is either answered with status 1 and never carried out, or carried out and answered with status 0. This holds however close together core resets follow each other, because the core reset also clears the ring side's copy of the core's alive flag at once. The ring side then sees every core reset, and the core side takes no request until the ring side has lowered its own flag after the last one. The 4-cycle window after a release counts from the last release.
+
 Memories
 --------
 

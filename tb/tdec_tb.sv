@@ -47,8 +47,18 @@ module tdec_tb;
   localparam int HOLD_CYCLES          = 3000;
   localparam int WORKLOAD_BLOCKS      = 2;
   localparam int RESET_TRIALS         = 16;
-  localparam real RESET_STEP_NS       = 2.9;
+  localparam real RESET_STEP_NS       = 4.1;
   localparam int REQUEST_CYCLES       = 2;
+
+  // Two core resets around a ring write. The values keep every reset edge at least 0.125 ns
+  // from a clk or ring_clk edge, because an edge that coincides with one races the bench's checks.
+  localparam int DOUBLE_TRIALS        = 16;
+  localparam real DOUBLE_FIRST_NS     = -51.7;
+  localparam real DOUBLE_STEP_NS      = 3.5;
+  localparam real DOUBLE_GAP_NS       = 38.875;
+  localparam real DOUBLE_GAP_STEP_NS  = -2.25;
+  localparam int DOUBLE_WRITE_CYCLES  = 3;
+  localparam real DOUBLE_LEAD_NS      = (DOUBLE_WRITE_CYCLES + 3) * RING_PERIOD_NS - 1.0;
 
   // Cycles from the last word of a block until the 40-bit block after it has finished its
   // first natural half-iteration, with some margin. The last interleaved half-iteration of the
@@ -626,14 +636,14 @@ module tdec_tb;
         ring_wait_sent(data_number, 2000, taken, data_time);
       end
       if (!taken) begin
-        abort_run($sformatf("ring packet %h was not taken", header));
+        abort_run($sformatf("ring packet %h was not taken, phase: %s", header, phase));
       end
       ring_get(2000, packet_out_header[packets_done % MAX_PACKETS], received);
       if (received) begin
         ring_get(20, packet_out_data[packets_done % MAX_PACKETS], received);
       end
       if (!received) begin
-        abort_run($sformatf("nothing left the ring in place of packet %h", header));
+        abort_run($sformatf("nothing left the ring in place of packet %h, phase: %s", header, phase));
       end
       ring_locked = 1'b0;
       packets_done++;
@@ -1136,11 +1146,8 @@ module tdec_tb;
           end
           taken_time = ring_sent_times[flits + 1];
           #(trial * RESET_STEP_NS);
-          rst_n = 1'b0;
           assert_time = $realtime;
-          repeat (3) @(posedge clk);
-          #(period_ns * 0.2);
-          rst_n = 1'b1;
+          core_reset_pulse();
         end
       join
       repeat (RING_RELEASE_CYCLES + 2) @(posedge ring_clk);
@@ -1168,6 +1175,92 @@ module tdec_tb;
                     refused, RESET_TRIALS, judged));
   endtask
 
+  // Pulse the core reset for two to three core cycles
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+  endtask
+
+  // Pulse the core reset twice around a ring write to DRAIN. From trial to trial the first pulse
+  // moves from five ring_clk cycles before the write's data flit to the flit, and the gap shrinks
+  // from about four ring_clk cycles to 0.5, so the second pulse meets the write while it falls on
+  // each step of the crossing's recovery from the first. The outcome is judged as for one pulse,
+  // and a write whose data flit follows both pulses must land if it is answered done.
+  task automatic core_double_reset_in_write();
+    logic [1:0] status;
+    logic [1:0] read_status;
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime start_time;
+    realtime taken_time;
+    realtime first_time;
+    realtime second_time;
+    realtime gap;
+    realtime delay;
+    int flits;
+    int refused = 0;
+    int done = 0;
+    for (int trial = 0; trial < DOUBLE_TRIALS; trial++) begin
+      phase = $sformatf("two core resets around a ring write, trial %0d", trial);
+      check_registers();
+      value = 32'(4 + trial % 12);
+      gap = DOUBLE_GAP_NS + trial * DOUBLE_GAP_STEP_NS;
+      delay = DOUBLE_LEAD_NS + DOUBLE_FIRST_NS + trial * DOUBLE_STEP_NS;
+
+      // Start from a ring_clk edge, so that the idle station takes the data flit DOUBLE_LEAD_NS later
+      @(posedge ring_clk);
+      #1.0;
+      flits = ring_sent;
+      fork
+        begin
+          repeat (DOUBLE_WRITE_CYCLES) @(posedge ring_clk);
+          #1.0;
+          ring_access(KIND_WRITE, STATION_CONTROL, REG_DRAIN, value, status, data, start_time);
+        end
+        begin
+          #(delay);
+          first_time = $realtime;
+          core_reset_pulse();
+          #(gap);
+          second_time = $realtime;
+          core_reset_pulse();
+        end
+      join
+      taken_time = ring_sent_times[flits + 1];
+
+      // Read DRAIN after the release window
+      repeat (RING_RELEASE_CYCLES + 2) @(posedge ring_clk);
+      ring_access(KIND_READ, STATION_CONTROL, REG_DRAIN, 32'd0, read_status, data, start_time);
+      note($sformatf("trial %0d: pulses at %0.2f and %0.2f ns from the data flit, gap %0.3f ns, write status %0d, DRAIN %0d",
+                     trial, first_time - taken_time, second_time - taken_time, gap, status, data[3:0]));
+
+      // Judge the write
+      if (status == CORE_IN_RESET) begin
+        refused++;
+      end
+      if (status == DONE) begin
+        done++;
+      end
+      if (read_status != DONE) begin
+        report_error($sformatf("trial %0d: read of DRAIN after the release window has status %0d", trial, read_status));
+      end else if (status == CORE_IN_RESET && data[3:0] != 4'd3) begin
+        report_error($sformatf("trial %0d: write of DRAIN %0d answered with status 1, but DRAIN reads %0d",
+                               trial, value, data[3:0]));
+      end else if (status == DONE && second_time < taken_time && data[3:0] != value[3:0]) begin
+        report_error($sformatf("trial %0d: write of DRAIN %0d done after both pulses, but DRAIN reads %0d",
+                               trial, value, data[3:0]));
+      end else if (status == DONE && data[3:0] != 4'd3 && data[3:0] != value[3:0]) begin
+        report_error($sformatf("trial %0d: write of DRAIN %0d done, but DRAIN reads %0d", trial, value, data[3:0]));
+      end else if (status != DONE && status != CORE_IN_RESET) begin
+        report_error($sformatf("trial %0d: write of DRAIN answered with status %0d", trial, status));
+      end
+    end
+    check(refused > 0, $sformatf("%0d of %0d writes around two core resets answered with status 1, %0d done",
+                                 refused, DOUBLE_TRIALS, done));
+  endtask
+
   // Reset the core alone while a block decodes, the next one streams in and the ring is busy
   task automatic run_core_reset(string name);
     realtime assert_time;
@@ -1179,9 +1272,10 @@ module tdec_tb;
       abort_run($sformatf("case %s needs at least three blocks", name));
     end
     resume_block = 2;
-    arm_watchdog(3 * case_cycles(0, block_count) + RESET_TRIALS * 1000 + 20000);
+    arm_watchdog(3 * case_cycles(0, block_count) + (RESET_TRIALS + DOUBLE_TRIALS) * 1000 + 20000);
     power_up();
     core_reset_in_write();
+    core_double_reset_in_write();
     expect_write("write DRAIN", STATION_CONTROL, REG_DRAIN, 32'h4);
     check_register("DRAIN before core reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h4);
     gap_percent = 10;

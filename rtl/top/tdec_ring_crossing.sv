@@ -50,12 +50,15 @@ module tdec_ring_crossing (
   logic ring_alive_core;
   logic request_core;
 
+  // The core reset clears the ring side's copy as well, so that the ring side
+  // sees every core reset, however soon another follows it; its release needs
+  // no synchronizing, since core_alive is low on both sides of it
   tdec_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_core_alive_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (ring_rst_n && rst_n),
     .d     (core_alive),
     .q     (core_alive_ring)
   );

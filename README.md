@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); one later RTL change gates the slice's assertions by reset (a failing gate-level run, runs/r8). The partitions carry the second port budgets, set from the port delays of the routed levels (`doc/budgets.rst`, Second budgets). The front end is signed off: `SIGNOFF PASS` on its full run under the second budgets (run R9, `runs/signoff-front-end-r9.txt`), setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (run R9, `runs/signoff-slice-r9.txt`): 25 checks pass, setup +2.3 ps and hold +0.05 ps among them, after an ECO stage of threshold-voltage swaps, because its incremental detailed route stops with DRT-1231 (runs/r9); open are 37 pins over the slew limit and the router's two markers at SRAM pins. The top was rebuilt from global placement on the partitions' final views (run R9): `test_mode` is buffered, the partition taps are balanced again on the routed estimate, detailed routing ends with no marker, and its ECO stage ran as threshold-voltage swaps only, for time. Its full sign-off run (R9, `runs/signoff-top-r9.txt`) misses hold by 8.8 ps at FF on the die's `dm_data` inputs into `u_front` and removal by 38 ps in `shift`, the slew limit at 34 pins (among them the inverted `test_mode`'s last hop), static IR drop (5.48% against 2.5%, at `u_slice3`), the abstract (the database kept the slice's R7 abstract from its floorplan), and gate-level runs at seed 3 (a slice assertion fires 2 ns after reset); equivalence stays open on a `tool:` row, LVS finds one short into `u_slice3` from the same kept abstract, and DRC finds 13,146 V6 spacing markers in the top's grid via arrays (its power grid, kept from R7, needs a wider via pitch between M6 and M7). The verdict is `SIGNOFF FAIL`. Flat timing of the engine (R9, `runs/flat-timing-r9.txt`) now passes the demapper stream (+20.8 ps at SS in `func`); it misses recovery on the reset into `u_slice3` by 9.6 ps at SS, and hold at FF on the exchange inputs of three slices (worst -19.7 ps) and on the load bus into `u_slice0` (-2.1 ps). Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); two later RTL changes: the slice's assertions are gated by reset (a failing gate-level run, runs/r8), and the core reset also clears the ring side's copy of the core's alive flag (the bench's two-reset phase of `core_reset` deadlocked the ring, runs/r10). The partitions carry the second port budgets, set from the port delays of the routed levels (`doc/budgets.rst`, Second budgets). The front end is signed off: `SIGNOFF PASS` on its full run under the second budgets (run R9, `runs/signoff-front-end-r9.txt`), setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (run R9, `runs/signoff-slice-r9.txt`): 25 checks pass, setup +2.3 ps and hold +0.05 ps among them, after an ECO stage of threshold-voltage swaps, because its incremental detailed route stops with DRT-1231 (runs/r9); open are 37 pins over the slew limit and the router's two markers at SRAM pins. The top was rebuilt from global placement on the partitions' final views (run R9): `test_mode` is buffered, the partition taps are balanced again on the routed estimate, detailed routing ends with no marker, and its ECO stage ran as threshold-voltage swaps only, for time. Its full sign-off run (R9, `runs/signoff-top-r9.txt`) misses hold by 8.8 ps at FF on the die's `dm_data` inputs into `u_front` and removal by 38 ps in `shift`, the slew limit at 34 pins (among them the inverted `test_mode`'s last hop), static IR drop (5.48% against 2.5%, at `u_slice3`), the abstract (the database kept the slice's R7 abstract from its floorplan), and gate-level runs at seed 3 (a slice assertion fires 2 ns after reset); equivalence stays open on a `tool:` row, LVS finds one short into `u_slice3` from the same kept abstract, and DRC finds 13,146 V6 spacing markers in the top's grid via arrays (its power grid, kept from R7, needs a wider via pitch between M6 and M7). The verdict is `SIGNOFF FAIL`. Flat timing of the engine (R9, `runs/flat-timing-r9.txt`) now passes the demapper stream (+20.8 ps at SS in `func`); it misses recovery on the reset into `u_slice3` by 9.6 ps at SS, and hold at FF on the exchange inputs of three slices (worst -19.7 ps) and on the load bus into `u_slice0` (-2.1 ps). Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -35,7 +35,6 @@ Found by runs or by reasoning, and not yet fixed:
 - The front end's ECO split the far loads of the `dm_valid` write-enable net behind a new buffer, whose routed delay the repairs before routing cannot see; a threshold-voltage touch-up after routing now mends such paths (runs/r9), and the demapper stream rests on it.
 - The partitions' stages before their ECO stage were built with the first port budgets and kept by `--keep` (runs/r9); a rebuild from a clean checkout uses the second budgets in every stage and has not been run.
 - The top's clock reaches its own registers through a delay chain of 21 buffers (mean arrival 792 ps) and each partition through a tap with its own chain, so that the partitions' registers, about 180 ps (front end) and 370 ps (slice) behind their clock pins, meet the top's; 82 buffers do nothing but delay. The taps are balanced at the slow corner on placement's estimate after the tree, and again on the routed estimate at global route (runs/r3, runs/r7, runs/r9).
-- Two core resets within about three `ring_clk` cycles could let a ring request through on a stale view of the core (design review row S3); found by analysis, not tested.
 - Surviving mutants without a port-level test are listed in the sign-off runs; the slice's mutant 95 is a timing-dependent effect with no short test.
 
 ## Sizes
