@@ -27,14 +27,14 @@ proc read_routed_parasitics {odb spef} {
 
 # Pins over their slew limit at one scene, parsed from the checker's report;
 # a line that is not understood stops the stage
-proc slew_violators {scene} {
+proc slew_violators {scene {check slew}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes $scene -digits 6
+  report_check_types -max_$check -violators -scenes $scene -digits 6
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^(max slew|Pin\s+Limit|-+$)} $line]} continue
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+$)} $line]} continue
     if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin]} {
       lappend pins $pin
       continue
@@ -53,6 +53,7 @@ proc eco_figures {} {
       dict set figures ${scene}_${key}_ps [format %.2f $slack]
     }
     dict set figures ${scene}_slew_pins [llength [slew_violators $scene]]
+    dict set figures ${scene}_cap_pins [llength [slew_violators $scene capacitance]]
   }
   return $figures
 }
@@ -66,10 +67,11 @@ puts $report "before $before"
 
 set block [ord::get_db_block]
 set slew_pins [lsort -unique [concat [slew_violators SS] [slew_violators FF]]]
+set cap_pins [lsort -unique [concat [slew_violators SS capacitance] [slew_violators FF capacitance]]]
 set need_hold [expr {[dict get $before FF_hold_ps] < $eco_hold_margin || [dict get $before SS_hold_ps] < $eco_hold_margin}]
 set need_setup [expr {[dict get $before SS_setup_ps] < 0 || [dict get $before FF_setup_ps] < 0}]
 
-if {[llength $slew_pins] == 0 && !$need_hold && !$need_setup} {
+if {[llength $slew_pins] == 0 && [llength $cap_pins] == 0 && !$need_hold && !$need_setup} {
   puts $report "nothing to repair"
   close $report
   report_corners eco
@@ -167,9 +169,9 @@ proc split_far_loads {net_iterms} {
     incr count
   }
 }
+set net_iterms [dict create]
 if {[llength $slew_pins] > 0} {
   puts $report "slew pins [llength $slew_pins]: [lrange $slew_pins 0 19]"
-  set net_iterms [dict create]
   foreach name $slew_pins {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -177,6 +179,32 @@ if {[llength $slew_pins] > 0} {
     }
     dict lappend net_iterms [$iterm getNet] $iterm
   }
+}
+
+# Capacitance: a driver over its limit keeps its nearer half of the loads,
+# and the farther half moves behind a new buffer
+if {[llength $cap_pins] > 0} {
+  puts $report "capacitance pins [llength $cap_pins]: [lrange $cap_pins 0 19]"
+  foreach name $cap_pins {
+    set driver [sta::sta_to_db_pin [get_pins $name]]
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+      error "eco: pin $name has no net in the database"
+    }
+    lassign [pin_location $driver] dx dy
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [pin_location $iterm] x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    if {[llength $loads] == 0} {
+      error "eco: capacitance pin $name drives no cell"
+    }
+    set loads [lsort -integer -index 0 $loads]
+    dict lappend net_iterms [$driver getNet] [lindex $loads [expr {[llength $loads] / 2}] 1]
+  }
+}
+if {[dict size $net_iterms] > 0} {
   split_far_loads $net_iterms
 }
 if {$need_setup} {
