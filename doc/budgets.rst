@@ -89,3 +89,31 @@ Two buses had no slack left on these databases:
 The resets are the next tightest (37 and 46 ps kept), because ``rst_n`` reaches every register of a partition through a buffer tree (720 ps in a slice, 730 ps in the front end).
 
 What was rerun: the budgets changed the partitions' constraints, which every stage reads, so every stage of both partitions is stale by its inputs. Their ECO stage, final stage and views were rerun with the new budgets on the routed databases (``flow/run.py LEVEL --keep 13_detail_route``, which says so); the stages before it were built with the first budgets, and a rebuild from a clean checkout runs every stage with the second. Under the new budgets the front end's ECO stage brought ``dm_valid`` from -37.3 ps to +25.2 ps at SS (a stronger split buffer and six threshold-voltage swaps on the path, runs/r9), and the slice's from -10.8 ps to +2.3 ps; both partitions' sign-off runs pass every port at every corner (runs/signoff-slice-r9.txt, runs/signoff-front-end-r9.txt). The top's constraints hold no partition budget; it was rebuilt on the new views, and flat timing of the whole engine judges the buses again (runs/r9).
+
+Timing views
+------------
+
+The top times each partition through its timing views, written from the routed partition one corner a session (``flow/views.tcl``). Two effects that the model writer leaves out are put back:
+
+* The clock and data inputs take the slews that the routed top gives them, not an ideal edge. The top drives each partition's ``clk`` pin from the south channel up a 2.16 um gap between partitions, and the slew at the pin was 56 to 105 ps at the slices and 33 to 35 ps at the front end in run R9, alike at every corner. The views take 105 ps and 35 ps, and every data input takes the median routed slew at the partitions' pins (45 ps at SS, 30 ps at TT, 20 ps at FF).
+* OpenSTA's ``write_timing_model`` sets the design's derates aside while it builds a view, so the input constraints carry none of the partition's own on-chip variation. ``flow/views.tcl`` times every input from the clock edge with and without the derates, and ``scripts/view_ocv.py`` shifts the input's setup and hold constraints by the difference.
+
+================ ======== =================== ===================
+View             Corner   Setup shift (ps)    Hold shift (ps)
+================ ======== =================== ===================
+``tdec_slice``   SS       up to 58            28.6 median, 31.8 largest
+``tdec_slice``   FF       up to 36            16.4 median, 18.6 largest
+``tdec_front``   SS       up to 49            15.3 median, 19.2 largest
+``tdec_front``   FF       up to 32            8.8 median, 11.5 largest
+================ ======== =================== ===================
+
+Without these, the top read the slices' exchange-input hold at FF well above flat timing of the whole engine: the worst flat path into ``u_slice1`` (-19.7 ps) read +5.9 ps at the top on the old views. On the R9 top database, the worst hold at FF on ``xi_data``:
+
+============ ================ ============
+Slice        New views (ps)   Flat (ps)
+============ ================ ============
+``u_slice0`` -4.2             -4.9
+``u_slice1`` -17.3            -19.7
+``u_slice2`` -18.4            -16.5
+``u_slice3`` +30.6            +33.5
+============ ================ ============
