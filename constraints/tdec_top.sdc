@@ -66,6 +66,12 @@ if {$mode eq "shift"} {
   set ring_inputs [get_ports {ring_rst_n scan_in[4] ring_in_valid ring_in_data* ring_out_ready}]
   set_input_delay {*}$ring -max 2500 $ring_inputs
   set_input_delay {*}$ring -min 0 $ring_inputs
+
+  # With test_mode high, rst_n also clears the ring side's core-alive
+  # synchronizer directly. Its flops hold 0 on both sides of the release, since
+  # core_alive is low whenever the core reset is, so the release is bounded
+  # by one shift period rather than the functional crossing's core period.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
   set ring_outputs [get_ports {scan_out[4] ring_in_ready ring_out_valid ring_out_data*}]
   set_output_delay {*}$ring -max 2500 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs

@@ -60,6 +60,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so scan drives every reset pin directly"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset also clears the ring side's two-stage core-alive synchronizer, whose input is low on both sides of the release"
+
 # Ring-to-core crossing: request and acknowledge with held data both ways
 [[crossing]]
 scheme = "synchroniser"
