@@ -250,6 +250,25 @@ foreach {name net} $nets {
   }
 }
 puts $report "nets rerouted [dict size $nets]"
+
+# Take the wires off every scan-enable net too. With their old wires in
+# place, the incremental route stopped with DRT-1231 at an untouched SE pin
+# on the slice (R9) and on the top (R10); on the top with them off, the
+# first pass finished (R10 experiment)
+set enable_nets 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[dict exists $nets [$net getName]]} continue
+  dict set nets [$net getName] $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr enable_nets
+  }
+}
+puts $report "scan-enable nets rerouted $enable_nets"
 global_route -end_incremental
 
 # Fill again and route what lost its wires

@@ -41,9 +41,15 @@ R9    9982f04   ``tdec_front`` sign-off         +25.2      0          +4.6   0  
 R9    e61b925   ``tdec_top``   global route     +7.8       0          -10.3  0         --    631.7 x 210.4
 R9    db4022f   ``tdec_top``   final (swaps)    +53.7      0          -7.5   0         0     631.7 x 210.4
 R9    037a44f   ``tdec_top``   sign-off         +53.7      --         -38.2  0         13,146 631.7 x 210.4
+R10   85449bf   ``tdec_top``   clock tree       +17.7      --         +13.8  --        --    631.7 x 210.4
+R10   85449bf   ``tdec_top``   global route     +17.0      0          -1.5   0         --    631.7 x 210.4
+R10   85449bf   ``tdec_top``   detailed route   --         --         --     --        0     631.7 x 210.4
+R10   53ed84e   ``tdec_top``   ECO, buffers     +58.6      0          +2.8   --        --    631.7 x 210.4
+R10   53ed84e   ``tdec_top``   final (swaps)    +58.6      0          +2.8   0         0     631.7 x 210.4
+R10   b805718   ``tdec_top``   sign-off         +66.3      0          -1.6   0         --    631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
-P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
+P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
 
 Records:
 
@@ -58,4 +64,5 @@ Records:
 - ``r6-slice-rebuild.rst``: the slice on the denser grid, and the length of its detailed routing.
 - ``r7-top-rebuild.rst``: the top on the slice's global-route views, and the clock pin moved level with the south channel.
 - ``r9-rebudget-and-eco.rst``: the second port budgets, the slice's ECO stage (DRT-1231, then threshold-voltage swaps) and its sign-off (``signoff-slice-r9.txt``), the front end's ECO on the new budget, and the top on the final views.
+- ``r10-views-and-top-rebuild.rst``: the partition views with the top's clock slew and their own on-chip variation, the ring crossing's double core reset, the top rebuilt from its floorplan and its sign-off (``signoff-top-r10.txt``), and flat timing (``flat-timing-r10.txt``).
 - ``r8-slice-and-top-sign-off.rst``: the first sign-off runs of the routed slice and top (``signoff-slice-r6.txt``, ``signoff-top-r7b.txt``), and flat timing of the whole engine (``flat-timing-r8.txt``).

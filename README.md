@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); two later RTL changes: the slice's assertions are gated by reset (a failing gate-level run, runs/r8), and the core reset also clears the ring side's copy of the core's alive flag (the bench's two-reset phase of `core_reset` deadlocked the ring, runs/r10). The partitions carry the second port budgets, set from the port delays of the routed levels (`doc/budgets.rst`, Second budgets). The front end is signed off: `SIGNOFF PASS` on its full run under the second budgets (run R9, `runs/signoff-front-end-r9.txt`), setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (run R9, `runs/signoff-slice-r9.txt`): 25 checks pass, setup +2.3 ps and hold +0.05 ps among them, after an ECO stage of threshold-voltage swaps, because its incremental detailed route stops with DRT-1231 (runs/r9); open are 37 pins over the slew limit and the router's two markers at SRAM pins. The top was rebuilt from global placement on the partitions' final views (run R9): `test_mode` is buffered, the partition taps are balanced again on the routed estimate, detailed routing ends with no marker, and its ECO stage ran as threshold-voltage swaps only, for time. Its full sign-off run (R9, `runs/signoff-top-r9.txt`) misses hold by 8.8 ps at FF on the die's `dm_data` inputs into `u_front` and removal by 38 ps in `shift`, the slew limit at 34 pins (among them the inverted `test_mode`'s last hop), static IR drop (5.48% against 2.5%, at `u_slice3`), the abstract (the database kept the slice's R7 abstract from its floorplan), and gate-level runs at seed 3 (a slice assertion fires 2 ns after reset); equivalence stays open on a `tool:` row, LVS finds one short into `u_slice3` from the same kept abstract, and DRC finds 13,146 V6 spacing markers in the top's grid via arrays (its power grid, kept from R7, needs a wider via pitch between M6 and M7). The verdict is `SIGNOFF FAIL`. Flat timing of the engine (R9, `runs/flat-timing-r9.txt`) now passes the demapper stream (+20.8 ps at SS in `func`); it misses recovery on the reset into `u_slice3` by 9.6 ps at SS, and hold at FF on the exchange inputs of three slices (worst -19.7 ps) and on the load bus into `u_slice0` (-2.1 ps). Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); two later RTL changes: the slice's assertions are gated by reset (a failing gate-level run, runs/r8), and the core reset also clears the ring side's copy of the core's alive flag (the bench's two-reset phase of `core_reset` deadlocked the ring, runs/r10). The partitions carry the second port budgets (`doc/budgets.rst`, Second budgets), and their timing views now carry the clock slew that the top gives them and their own on-chip variation, which the model writer leaves out (`doc/budgets.rst`, Timing views). The front end is signed off: `SIGNOFF PASS` on its full run (run R9, `runs/signoff-front-end-r9.txt`), setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (run R9, `runs/signoff-slice-r9.txt`): 25 checks pass, setup +2.3 ps and hold +0.05 ps among them; open are 37 pins over the slew limit and the router's two markers at SRAM pins, because its ECO stage can only swap threshold-voltage variants (its incremental detailed route stops with DRT-1231). The top was rebuilt from synthesis on the final views (run R10): detailed routing ends with no marker, and its ECO stage with buffers stopped with DRT-1231 as the slice's did, so it ran as threshold-voltage swaps. Its full sign-off run (R10, commit `b805718`, `runs/signoff-top-r10.txt`) is `not yet complete (DRC running)`: setup +66.3 ps at SS, crossings, gate-level runs (22 of 22), bench, coverage, mutants, LVS and the abstract pass, and DRC was still running when this was written; open are hold -1.6 ps at FF on 22 of the die's `dm_data` inputs into `u_front`, 9 pins over the slew limit (worst 0.341 ns), static IR drop (5.48% at the centre node of `u_slice3`, where the analysis puts the whole partition's current; 0.95% with the partitions' power left out), the RTL comparison's undecided `xo_ready`, equivalence on a `tool:` row, and the slice's own open run. Flat timing of the engine (R10, `runs/flat-timing-r10.txt`) passes every inter-partition bus in both modes at SS and FF; it fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin), where the slice's own thin margins do not cover what the hierarchy's clock takes. Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -15,13 +15,13 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +25.2 ps (R9); slice +2.3 ps (R9); top +53.7 ps on the partitions' views (flow's own, R9); flat, whole engine: -9.6 ps (recovery, reset into `u_slice3`), the demapper stream +20.8 ps | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `037a44f` (runs/signoff-top-r9.txt); flat: runs/flat-timing-r9.txt |
-| Hold at SS and FF | WNS >= 0 | front end +4.6 ps (R9); slice +0.05 ps (R9); top -8.8 ps at FF on the die's `dm_data` inputs (R9); flat at FF -19.7 ps (exchange into `u_slice1`) | same runs |
-| Power | estimate | front end 15.27 mW, slice 44.99 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | R9 sign-off runs |
-| SLVT share of cells | at most 25% | 7.4% slice, 8.4% front, 5.1% top (placed netlists, `scripts/check_vt_share.py`) | runs/p2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV), slice 0.203% (1.42 mV) (R9); top passed its share in R8 | sign-off runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +25.2 ps (R9); slice +2.3 ps (R9); top +66.3 ps on the partitions' views (R10); flat, whole engine: every bus passes (demapper stream +33.1 ps), -8.6 ps inside `u_slice3` | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `b805718` (runs/signoff-top-r10.txt); flat: runs/flat-timing-r10.txt |
+| Hold at SS and FF | WNS >= 0 | front end +4.6 ps (R9); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
+| Power | estimate | front end 15.27 mW, slice 44.99 mW, engine 199.7 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | R9 partition runs, R10 top run |
+| SLVT share of cells | at most 25% | 7.4% slice, 7.7% front end, 3.2% top (routed, `scripts/level_report.py`) | runs/level-report-r10.txt |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV), slice 0.203% (1.42 mV) (R9); top 5.48% at the centre node of `u_slice3`, 0.95% with the partitions' power left out (R10) | sign-off runs; runs/r10 |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | func at SS: exchange out >= +29.5 ps, exchange in >= +293.8 ps; hold at FF: exchange in -19.7 ps (`u_slice1`), -16.5 ps (`u_slice2`), -4.9 ps (`u_slice0`) | `scripts/flat_timing.py` on R9 (runs/flat-timing-r9.txt) |
+| Exchange buses, flat extracted slack | at least 0 | setup at SS: exchange out >= +118.5 ps, exchange in >= +241.8 ps; hold at FF: exchange out >= +5.5 ps, exchange in >= +11.9 ps | `scripts/flat_timing.py` on R10 (runs/flat-timing-r10.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
 
@@ -31,11 +31,15 @@ Found by runs or by reasoning, and not yet fixed:
 
 - The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells, much of the five hours of its detailed routing, and what takes its utilization to 64.3% against the 61% bound (runs/r1, runs/r6, runs/r8).
 - The slice's detailed routing takes five hours and ends with two M4 spacing markers at two SRAM read-data pins that none of its passes clears (runs/r6); the sign-off deck passes them.
-- The slice's incremental detailed route stops with DRT-1231 at an untouched scan-enable pin, twice at the same pin (runs/r9), so its ECO stage swaps threshold-voltage variants only; that mends setup and hold but leaves 37 pins over the slew limit, which need buffers, and its hold margin is 0.05 ps.
+- The incremental detailed route of an ECO stops with DRT-1231 at an untouched scan-enable pin, on the slice twice at the same pin (runs/r9) and on the top (runs/r10), so both levels' ECO stages ran as threshold-voltage swaps: the slice keeps 37 pins over the slew limit and a hold margin of 0.05 ps, the top 9 slew pins and -1.6 ps of hold at FF on its `dm_data` inputs. `flow/eco.tcl` now takes the wires off every scan-enable net as well; on the top that let the first pass finish (an experiment in R10), and no level has yet been signed off with it.
+- Flat timing fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin) where the slice alone passes by 2.3 ps and 0.05 ps: its own sign-off drives `clk` with a BUFx4, while the top gives that pin 56 to 105 ps of slew, and the slice needs margin for it (runs/r10).
+- The top's IR analysis puts each partition's whole current on one node, fed through the 32 nm M6 pin shapes of the slice's abstract (its straps are 0.288 um wide); it reads 5.48% at the centre of `u_slice3` and 0.95% without the partitions (runs/r10). Wider supply pins in the abstract, or denser M7 straps over the partitions, need a rebuild.
+- In a two-state gate-level run whose top reset synchronizer starts at 0, the slices' `rst_n` never falls, and the five register blocks on the gated `pipe_clk` keep random values through reset (silicon's clear is level-sensitive). It failed R9's top runs at seed 3 and passes on R10's netlist by chance of the start values; a slice RTL change that runs `pipe_clk` during reset would remove it (runs/r10).
 - The front end's ECO split the far loads of the `dm_valid` write-enable net behind a new buffer, whose routed delay the repairs before routing cannot see; a threshold-voltage touch-up after routing now mends such paths (runs/r9), and the demapper stream rests on it.
 - The partitions' stages before their ECO stage were built with the first port budgets and kept by `--keep` (runs/r9); a rebuild from a clean checkout uses the second budgets in every stage and has not been run.
 - The top's clock reaches its own registers through a delay chain of 21 buffers (mean arrival 792 ps) and each partition through a tap with its own chain, so that the partitions' registers, about 180 ps (front end) and 370 ps (slice) behind their clock pins, meet the top's; 82 buffers do nothing but delay. The taps are balanced at the slow corner on placement's estimate after the tree, and again on the routed estimate at global route (runs/r3, runs/r7, runs/r9).
 - Surviving mutants without a port-level test are listed in the sign-off runs; the slice's mutant 95 is a timing-dependent effect with no short test.
+- CI took about 30 minutes on its last landing, against the aim of 20; most of it is the top's mutant run and the slice's flow through placement side by side.
 
 ## Sizes
 
@@ -99,6 +103,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. It takes about 45 minutes on 15 cores, most of it the mutant run and the slice flow side by side.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. It took 30 minutes (1,796 s) on the last landing's CI, most of it the mutant run and the slice flow side by side.
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
