@@ -82,7 +82,7 @@ Each partition's power enters at one node, and reaches the top's M7 straps throu
 Top sign-off
 ------------
 
-The full run (``signoff-top-r10.txt``, repository at ``b805718``) passes placement, the grid, size, structure, parasitics, corners, crossings (9 of 9), design, the abstract comparison, clocks, constraints, exceptions, SDC, routing, the bench (15 of 15), gate-level runs (22 of 22), power (199.7 mW, an estimate on typical SRAM views), coverage, mutants and LVS. Setup passes at every corner and mode, +66.3 ps at SS. Open, each with its row in ``signoff/pending``:
+The full run (``signoff-top-r10.txt``, repository at ``b805718``) is ``SIGNOFF OPEN`` with 23 checks passed. It passes placement, the grid, size, structure, parasitics, corners, crossings (9 of 9), design, the abstract comparison, clocks, constraints, exceptions, SDC, routing, the bench (15 of 15), gate-level runs (22 of 22), power (199.7 mW, an estimate on typical SRAM views), coverage, mutants, LVS and DRC (0 judged markers on the 282 of the die's 1,408 windows that the tool drew; the V6 spacing class of R9 is gone). Setup passes at every corner and mode, +66.3 ps at SS. Open, each with its row in ``signoff/pending``:
 
 ================== ============================================================================================
 Check              Miss
@@ -112,4 +112,4 @@ The four-state check and scan shift on the slice, the front end and the top thro
 ECO route experiment
 --------------------
 
-To test the access-point explanation of DRT-1231, the top's ECO stage was run again from the routed database with the wires taken off every scan-enable net as well (59 nets beyond those of the changed cells), on 4 threads. The first pass of the incremental route finished, with 1,252 violations at 100%, where the stage had stopped at 60 to 70% before. ``flow/eco.tcl`` now does the same. The experiment's later passes were still running when this record was written, and its result was not signed off.
+To test the access-point explanation of DRT-1231, the top's ECO stage was run again from the routed database with the wires taken off every scan-enable net as well (59 nets beyond those of the changed cells), on 4 threads. The first pass of the incremental route finished, with 1,252 violations at 100%, where the stage had stopped at 60 to 70% before. ``flow/eco.tcl`` now does the same. The later passes brought the markers to 1,642, 239 and then 0 in the fourth guide-tiles pass, so the ECO with its 27 hold buffers and slew splits routed clean. That database was not carried through the final stage or signed off in this run.

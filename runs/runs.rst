@@ -46,7 +46,7 @@ R10   85449bf   ``tdec_top``   global route     +17.0      0          -1.5   0  
 R10   85449bf   ``tdec_top``   detailed route   --         --         --     --        0     631.7 x 210.4
 R10   53ed84e   ``tdec_top``   ECO, buffers     +58.6      0          +2.8   --        --    631.7 x 210.4
 R10   53ed84e   ``tdec_top``   final (swaps)    +58.6      0          +2.8   0         0     631.7 x 210.4
-R10   b805718   ``tdec_top``   sign-off         +66.3      0          -1.6   0         --    631.7 x 210.4
+R10   b805718   ``tdec_top``   sign-off         +66.3      0          -1.6   0         0     631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
 P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
