@@ -112,4 +112,11 @@ The four-state check and scan shift on the slice, the front end and the top thro
 ECO route experiment
 --------------------
 
-To test the access-point explanation of DRT-1231, the top's ECO stage was run again from the routed database with the wires taken off every scan-enable net as well (59 nets beyond those of the changed cells), on 4 threads. The first pass of the incremental route finished, with 1,252 violations at 100%, where the stage had stopped at 60 to 70% before. ``flow/eco.tcl`` now does the same. The later passes brought the markers to 1,642, 239 and then 0 in the fourth guide-tiles pass, so the ECO with its 27 hold buffers and slew splits routed clean. That database was not carried through the final stage or signed off in this run.
+To test the access-point explanation of DRT-1231, the top's ECO stage was run again from the routed database with the wires taken off every scan-enable net as well (59 nets beyond those of the changed cells), on 4 threads. The first pass of the incremental route finished, with 1,252 violations at 100%, where the stage had stopped at 60 to 70% before. ``flow/eco.tcl`` now does the same. The later passes brought the markers to 1,642, 239 and then 0 in the fourth guide-tiles pass, so the ECO with its 27 hold buffers and slew splits routed clean. Its figures after extraction (the flow's own, both corners loaded):
+
+.. code-block:: text
+
+   eco: before SS_setup_ps 58.61 SS_hold_ps 5.65 SS_slew_pins 15 FF_setup_ps 245.83 FF_hold_ps 2.80 FF_slew_pins 0
+   eco: after  SS_setup_ps 57.45 SS_hold_ps 8.20 SS_slew_pins 0  FF_setup_ps 244.68 FF_hold_ps 4.92 FF_slew_pins 0
+
+That database, made by a scratch copy of the stage on 4 threads, was not carried further; the flow's own ECO stage, now with the same change, is the next run of the top.

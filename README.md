@@ -31,7 +31,7 @@ Found by runs or by reasoning, and not yet fixed:
 
 - The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells, much of the five hours of its detailed routing, and what takes its utilization to 64.3% against the 61% bound (runs/r1, runs/r6, runs/r8).
 - The slice's detailed routing takes five hours and ends with two M4 spacing markers at two SRAM read-data pins that none of its passes clears (runs/r6); the sign-off deck passes them.
-- The incremental detailed route of an ECO stops with DRT-1231 at an untouched scan-enable pin, on the slice twice at the same pin (runs/r9) and on the top (runs/r10), so both levels' ECO stages ran as threshold-voltage swaps: the slice keeps 37 pins over the slew limit and a hold margin of 0.05 ps, the top 9 slew pins and -1.6 ps of hold at FF on its `dm_data` inputs. `flow/eco.tcl` now takes the wires off every scan-enable net as well; on the top that let the first pass finish (an experiment in R10), and no level has yet been signed off with it.
+- The incremental detailed route of an ECO stops with DRT-1231 at an untouched scan-enable pin, on the slice twice at the same pin (runs/r9) and on the top (runs/r10), so both levels' ECO stages ran as threshold-voltage swaps: the slice keeps 37 pins over the slew limit and a hold margin of 0.05 ps, the top 9 slew pins and -1.6 ps of hold at FF on its `dm_data` inputs. `flow/eco.tcl` now takes the wires off every scan-enable net as well; on the top that ECO then routed to 0 markers, with hold at +4.9 ps at FF, setup +57.5 ps at SS and no slew pin (the flow's own figures, an experiment in R10 on 4 threads); no level has yet been signed off with it.
 - Flat timing fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin) where the slice alone passes by 2.3 ps and 0.05 ps: its own sign-off drives `clk` with a BUFx4, while the top gives that pin 56 to 105 ps of slew, and the slice needs margin for it (runs/r10).
 - The top's IR analysis puts each partition's whole current on one node, fed through the 32 nm M6 pin shapes of the slice's abstract (its straps are 0.288 um wide); it reads 5.48% at the centre of `u_slice3` and 0.95% without the partitions (runs/r10). Wider supply pins in the abstract, or denser M7 straps over the partitions, need a rebuild.
 - In a two-state gate-level run whose top reset synchronizer starts at 0, the slices' `rst_n` never falls, and the five register blocks on the gated `pipe_clk` keep random values through reset (silicon's clear is level-sensitive). It failed R9's top runs at seed 3 and passes on R10's netlist by chance of the start values; a slice RTL change that runs `pipe_clk` during reset would remove it (runs/r10).
