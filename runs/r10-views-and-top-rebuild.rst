@@ -120,3 +120,8 @@ To test the access-point explanation of DRT-1231, the top's ECO stage was run ag
    eco: after  SS_setup_ps 57.45 SS_hold_ps 8.20 SS_slew_pins 0  FF_setup_ps 244.68 FF_hold_ps 4.92 FF_slew_pins 0
 
 That database, made by a scratch copy of the stage on 4 threads, was not carried further; the flow's own ECO stage, now with the same change, is the next run of the top.
+
+R11: the flow's own ECO stage on the R10 top
+--------------------------------------------
+
+With the change in ``flow/eco.tcl``, the top's ECO stage was run through the flow on 8 threads (``flow/run.py tdec_top --keep 12_detail_route``, commit ``666ceb7``): 27 hold buffers on the ``dm_data`` inputs, 9 slew splits, one tap buffer, 74 nets and the 59 scan-enable nets routed again, 0 markers after the fourth guide-tiles pass. The flow's figures after extraction are those of the experiment (setup +57.4 ps at SS, hold +4.9 ps at FF, no slew pin). A partial sign-off run (``signoff-top-r11-partial.txt``) passes slack at every corner and mode (setup +65.2 ps at SS, hold +1.4 ps at FF) and the electrical, routing, structure and placement checks; the only failures it prints are the R10 rows for slack and electrical, under which nothing fails any more, and they were removed. The full sign-off of this layout was not run in this session.

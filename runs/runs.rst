@@ -48,9 +48,11 @@ R10   85449bf   ``tdec_top``   detailed route   --         --         --     -- 
 R10   53ed84e   ``tdec_top``   ECO, buffers     +58.6      0          +2.8   --        --    631.7 x 210.4
 R10   53ed84e   ``tdec_top``   final (swaps)    +58.6      0          +2.8   0         0     631.7 x 210.4
 R10   b805718   ``tdec_top``   sign-off         +66.3      0          -1.6   0         0     631.7 x 210.4
+R11   666ceb7   ``tdec_top``   ECO (extracted)  +57.4      0          +4.9   --        0     631.7 x 210.4
+R11   666ceb7   ``tdec_top``   sign-off, part   +65.2      0          +1.4   0         --    631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ===== ================
 
-P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
+P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R11 is the R10 top's routing with the flow's own ECO stage (the scan-enable wires taken off); its sign-off row is a partial run of slack, electrical, routing, structure and placement (``signoff-top-r11-partial.txt``). R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period.
 
 Records:
 
