@@ -16,7 +16,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 | same run |
 | Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +25.2 ps (R9); slice +2.3 ps (R9); top +66.3 ps on the partitions' views (R10); flat, whole engine: every bus passes (demapper stream +33.1 ps), -8.6 ps inside `u_slice3` | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `b805718` (runs/signoff-top-r10.txt); flat: runs/flat-timing-r10.txt |
-| Hold at SS and FF | WNS >= 0 | front end +4.6 ps (R9); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
+| Hold at SS and FF | WNS >= 0 | front end +4.6 ps (R9); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10), +1.4 ps after the ECO with buffers (R11, partial run `075eff8`, runs/signoff-top-r11-partial.txt); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
 | Power | estimate | front end 15.27 mW, slice 44.99 mW, engine 199.7 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | R9 partition runs, R10 top run |
 | SLVT share of cells | at most 25% | 7.4% slice, 7.7% front end, 3.2% top (routed, `scripts/level_report.py`) | runs/level-report-r10.txt |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV), slice 0.203% (1.42 mV) (R9); top 5.48% at the centre node of `u_slice3`, 0.95% with the partitions' power left out (R10) | sign-off runs; runs/r10 |
@@ -31,7 +31,7 @@ Found by runs or by reasoning, and not yet fixed:
 
 - The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells, much of the five hours of its detailed routing, and what takes its utilization to 64.3% against the 61% bound (runs/r1, runs/r6, runs/r8).
 - The slice's detailed routing takes five hours and ends with two M4 spacing markers at two SRAM read-data pins that none of its passes clears (runs/r6); the sign-off deck passes them.
-- The incremental detailed route of an ECO stops with DRT-1231 at an untouched scan-enable pin, on the slice twice at the same pin (runs/r9) and on the top (runs/r10), so both levels' ECO stages ran as threshold-voltage swaps: the slice keeps 37 pins over the slew limit and a hold margin of 0.05 ps, the top 9 slew pins and -1.6 ps of hold at FF on its `dm_data` inputs. `flow/eco.tcl` now takes the wires off every scan-enable net as well; on the top that ECO then routed to 0 markers, with hold at +4.9 ps at FF, setup +57.5 ps at SS and no slew pin (the flow's own figures, an experiment in R10 on 4 threads); no level has yet been signed off with it.
+- The incremental detailed route of an ECO stops with DRT-1231 at an untouched scan-enable pin, on the slice twice at the same pin (runs/r9) and on the top (runs/r10), so both levels' ECO stages ran as threshold-voltage swaps: the slice keeps 37 pins over the slew limit and a hold margin of 0.05 ps, the top 9 slew pins and -1.6 ps of hold at FF on its `dm_data` inputs. `flow/eco.tcl` now takes the wires off every scan-enable net as well; on the top that ECO then routed to 0 markers, and a partial sign-off run passes slack and the slew limit (R11); the slice has not yet been run with it, and the top's full sign-off on it is still to be made.
 - Flat timing fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin) where the slice alone passes by 2.3 ps and 0.05 ps: its own sign-off drives `clk` with a BUFx4, while the top gives that pin 56 to 105 ps of slew, and the slice needs margin for it (runs/r10).
 - The top's IR analysis puts each partition's whole current on one node, fed through the 32 nm M6 pin shapes of the slice's abstract (its straps are 0.288 um wide); it reads 5.48% at the centre of `u_slice3` and 0.95% without the partitions (runs/r10). Wider supply pins in the abstract, or denser M7 straps over the partitions, need a rebuild.
 - In a two-state gate-level run whose top reset synchronizer starts at 0, the slices' `rst_n` never falls, and the five register blocks on the gated `pipe_clk` keep random values through reset (silicon's clear is level-sensitive). It failed R9's top runs at seed 3 and passes on R10's netlist by chance of the start values; a slice RTL change that runs `pipe_clk` during reset would remove it (runs/r10).
