@@ -41,6 +41,7 @@ R9    9982f04   ``tdec_front`` sign-off         +25.2      0          +4.6   0  
 R9    e61b925   ``tdec_top``   global route     +7.8       0          -10.3  0         --    631.7 x 210.4
 R9    db4022f   ``tdec_top``   final (swaps)    +53.7      0          -7.5   0         0     631.7 x 210.4
 R9    037a44f   ``tdec_top``   sign-off         +53.7      --         -38.2  0         13,146 631.7 x 210.4
+R10   666ceb7   ``tdec_slice`` sign-off         +2.3       0          +0.05  0         2     136.4 x 196.8
 R10   aebf094   ``tdec_front`` sign-off         +25.2      0          +4.6   0         0     53.9 x 196.8
 R10   85449bf   ``tdec_top``   clock tree       +17.7      --         +13.8  --        --    631.7 x 210.4
 R10   85449bf   ``tdec_top``   global route     +17.0      0          -1.5   0         --    631.7 x 210.4
