@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); two later RTL changes: the slice's assertions are gated by reset (a failing gate-level run, runs/r8), and the core reset also clears the ring side's copy of the core's alive flag (the bench's two-reset phase of `core_reset` deadlocked the ring, runs/r10). The partitions carry the second port budgets (`doc/budgets.rst`, Second budgets), and their timing views now carry the clock slew that the top gives them and their own on-chip variation, which the model writer leaves out (`doc/budgets.rst`, Timing views). The front end is signed off: `SIGNOFF PASS` on its full run (layout of run R9, run again at commit `aebf094` after the change in the top's RTL, `runs/signoff-front-end-r10.txt`), 28 checks, setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (layout of run R9, run again at commit `666ceb7`, `runs/signoff-slice-r10.txt`): 26 checks pass, setup +2.3 ps and hold +0.05 ps among them; open are 37 pins over the slew limit and the router's two markers at SRAM pins, because its ECO stage can only swap threshold-voltage variants (its incremental detailed route stops with DRT-1231). The top was rebuilt from synthesis on the final views (run R10): detailed routing ends with no marker, and its ECO stage with buffers stopped with DRT-1231 as the slice's did, so it ran as threshold-voltage swaps. Its full sign-off run (R10, commit `b805718`, `runs/signoff-top-r10.txt`) is `SIGNOFF OPEN` with 23 checks passed: setup +66.3 ps at SS, crossings, gate-level runs (22 of 22), bench, coverage, mutants, LVS and the abstract pass, and DRC passes (on 282 of the die's 1,408 windows, which the tool draws); open are hold -1.6 ps at FF on 22 of the die's `dm_data` inputs into `u_front`, 9 pins over the slew limit (worst 0.341 ns), static IR drop (5.48% at the centre node of `u_slice3`, where the analysis puts the whole partition's current; 0.95% with the partitions' power left out), the RTL comparison's undecided `xo_ready`, equivalence on a `tool:` row, and the slice's own open run. The flow's own ECO stage then ran on the R10 routing with the scan-enable wires taken off (R11): 0 markers, and a partial sign-off run passes slack at every corner and mode (setup +65.2 ps, hold +1.4 ps at FF) and the slew, capacitance, routing, structure and placement checks (`runs/signoff-top-r11-partial.txt`); its full run is still to be made. Flat timing of the engine (R10, `runs/flat-timing-r10.txt`) passes every inter-partition bus in both modes at SS and FF; it fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin), where the slice's own thin margins do not cover what the hierarchy's clock takes. Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); two later RTL changes: the slice's assertions are gated by reset (a failing gate-level run, runs/r8), and the core reset also clears the ring side's copy of the core's alive flag (the bench's two-reset phase of `core_reset` deadlocked the ring, runs/r10). The partitions carry the second port budgets (`doc/budgets.rst`, Second budgets), and their timing views now carry the clock slew that the top gives them and their own on-chip variation, which the model writer leaves out (`doc/budgets.rst`, Timing views). The front end is signed off: `SIGNOFF PASS` on its full run (layout of run R9, run again at commit `aebf094` after the change in the top's RTL, `runs/signoff-front-end-r10.txt`), 28 checks, setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (layout of run R9, run again at commit `666ceb7`, `runs/signoff-slice-r10.txt`): 26 checks pass, setup +2.3 ps and hold +0.05 ps among them; open are 37 pins over the slew limit and the router's two markers at SRAM pins, because its ECO stage can only swap threshold-voltage variants (its incremental detailed route stops with DRT-1231). The top was rebuilt from synthesis on the final views (run R10): detailed routing ends with no marker, and its ECO stage with buffers stopped with DRT-1231 as the slice's did, so it ran as threshold-voltage swaps. Its full sign-off run (R10, commit `b805718`, `runs/signoff-top-r10.txt`) is `SIGNOFF OPEN` with 23 checks passed: setup +66.3 ps at SS, crossings, gate-level runs (22 of 22), bench, coverage, mutants, LVS and the abstract pass, and DRC passes (on 282 of the die's 1,408 windows, which the tool draws); open are hold -1.6 ps at FF on 22 of the die's `dm_data` inputs into `u_front`, 9 pins over the slew limit (worst 0.341 ns), static IR drop (5.48% at the centre node of `u_slice3`, where the analysis puts the whole partition's current; 0.95% with the partitions' power left out), the RTL comparison's undecided `xo_ready`, equivalence on a `tool:` row, and the slice's own open run. The flow's own ECO stage then ran on the R10 routing with the scan-enable wires taken off (R11): 0 markers, and a partial sign-off run passes slack at every corner and mode (setup +65.2 ps, hold +1.4 ps at FF) and the slew, capacitance, routing, structure and placement checks (`runs/signoff-top-r11-partial.txt`); its full run is still to be made. Flat timing of the engine (R10, `runs/flat-timing-r10.txt`, and again on R11, `runs/flat-timing-r11.txt`) passes every inter-partition bus in both modes at SS and FF; it fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin), where the slice's own thin margins do not cover what the hierarchy's clock takes. Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
