@@ -126,4 +126,4 @@ R11: the flow's own ECO stage on the R10 top
 
 With the change in ``flow/eco.tcl``, the top's ECO stage was run through the flow on 8 threads (``flow/run.py tdec_top --keep 12_detail_route``, commit ``666ceb7``): 27 hold buffers on the ``dm_data`` inputs, 9 slew splits, one tap buffer, 74 nets and the 59 scan-enable nets routed again, 0 markers after the fourth guide-tiles pass. The flow's figures after extraction are those of the experiment (setup +57.4 ps at SS, hold +4.9 ps at FF, no slew pin). A partial sign-off run (``signoff-top-r11-partial.txt``) passes slack at every corner and mode (setup +65.2 ps at SS, hold +1.4 ps at FF) and the electrical, routing, structure and placement checks; the only failures it prints are the R10 rows for slack and electrical, under which nothing fails any more, and they were removed. The full sign-off of this layout was not run in this session.
 
-Flat timing of the R11 layouts (``flat-timing-r11.txt``, all four sessions in one run) matches R10's: every inter-partition bus passes (worst setup +28.5 ps at SS, worst hold +6.1 ps at FF), and the same two paths inside ``u_slice3`` fail (setup -8.6 ps, hold -5.7 ps). The partitions' sign-off runs were made again on their R9 layouts, since their configurations read the top's RTL: the front end passes with 28 checks (``signoff-front-end-r10.txt``) and the slice is open with 26 (``signoff-slice-r10.txt``), as before.
+Flat timing of the R11 layouts (``flat-timing-r11.txt``, all four sessions in one run) matches R10's: every inter-partition bus passes (worst setup +28.5 ps at SS, worst hold +6.1 ps at FF), and the same two paths inside ``u_slice3`` fail (setup -8.6 ps, hold -5.7 ps). The partitions' sign-off runs were made again on their R9 layouts, since their configurations read the top's RTL: the front end passes with 28 checks (``signoff-front-end-r10.txt``) and the slice is open with 26 (``signoff-slice-r10.txt``), as before. Scan shift through every chain of the R11 top, through the partitions, passes (``scripts/scan_shift.py``, chains of 12,426 to 328 cycles).
