@@ -80,3 +80,9 @@ min = 240
 [[goal]]
 figure = "bench_max_exchange_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 631.68 x 210.43 um, one 3:1 rectangle from 56%
+# utilization in each partition
+[[goal]]
+figure = "die_area_um2"
+max = 132930
