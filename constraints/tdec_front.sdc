@@ -38,9 +38,15 @@ if {$mode eq "func"} {
 # Drivers and loads. Timing views are written without the driver, because
 # write_timing_model would count its delay into every arc.
 if {![info exists ::env(TDEC_IDEAL_DRIVE)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
 set_load 4 [all_outputs]
+
+# The top drives clk from a buffer beside the pin, and must keep the routed
+# slew there within this budget (doc/budgets.rst, Clock pins). A partition
+# timed with a BUFx4 at clk passed alone and failed flat where the top gave
+# the pin 56 to 105 ps (run R10).
+set_input_transition 40 [get_ports clk]
 
 set outside [at_mean_arrival clk]
 

@@ -95,7 +95,7 @@ Timing views
 
 The top times each partition through its timing views, written from the routed partition one corner a session (``flow/views.tcl``). Two effects that the model writer leaves out are put back:
 
-* The clock and data inputs take the slews that the routed top gives them, not an ideal edge. The top drives each partition's ``clk`` pin from the south channel up a 2.16 um gap between partitions, and the slew at the pin was 56 to 105 ps at the slices and 33 to 35 ps at the front end in run R9, alike at every corner. The views take 105 ps and 35 ps, and every data input takes the median routed slew at the partitions' pins (45 ps at SS, 30 ps at TT, 20 ps at FF).
+* The clock and data inputs take slews, not an ideal edge. ``clk`` takes the budget of the partition's constraints (see Clock pins below), and every data input takes the median routed slew at the partitions' pins in run R9 (45 ps at SS, 30 ps at TT, 20 ps at FF).
 * OpenSTA's ``write_timing_model`` sets the design's derates aside while it builds a view, so the input constraints carry none of the partition's own on-chip variation. ``flow/views.tcl`` times every input from the clock edge with and without the derates, and ``scripts/view_ocv.py`` shifts the input's setup and hold constraints by the difference.
 
 ================ ======== =================== ===================
@@ -117,3 +117,11 @@ Slice        New views (ps)   Flat (ps)
 ``u_slice2`` -18.4            -16.5
 ``u_slice3`` +30.6            +33.5
 ============ ================ ============
+
+Clock pins
+----------
+
+Each partition is timed, in its own flow and sign-off, with a slew of 40 ps at its ``clk`` pin (``set_input_transition`` in its constraints), and with the clock's arrival at its registers measured from that pin by its own tree. The top must deliver the pin within that slew, and it balances the pin's arrival so that the partition's registers, at the mean insertion delay that the partition's slow view gives, are clocked with the top's own registers.
+
+Until run R10 the partitions were timed with a BUFx4 driving ``clk``, while the top drove each pin from a tap in the south channel over 40 to 75 um of wire: the slices' pins saw 56 to 105 ps and the front end's 33 to 35 ps. Flat timing of the engine then failed inside ``u_slice3`` (setup -8.6 ps at SS, hold -5.7 ps at FF) where the slice alone passed. The top now places each partition's tap in the gap beside the pin, on the pin's row (``flow/tdec_top/partition_clocks.tcl``), so that the tap drives a wire of a few microns. The 40 ps budget leaves room for that wire and the pin's own load at every corner.
+

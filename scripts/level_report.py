@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import statistics
 import subprocess
 import sys
@@ -30,7 +31,14 @@ write_verilog {netlist}
 set out [open {arrivals} w]
 if {{[llength [get_nets -quiet clknet_*]] > 0}} {{
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {{[file exists {spef}]}} {{
+    read_spef {spef}
+  }} else {{
+    estimate_parasitics -placement
+  }}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ tdec_*"] -filter "lib_pin_name == clk"] {{
+    puts $out "slew [get_full_name $pin] [get_property $pin slew_max]"
+  }}
   foreach clock [all_clocks] {{
     foreach pin [all_registers -clock [get_name $clock] -clock_pins] {{
       set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -101,7 +109,10 @@ def report_level(level, odb, work):
     for path in (netlist, arrivals):
         path.unlink(missing_ok=True)
     script = work / f"{level}.tcl"
-    script.write_text(TIMING_SCRIPT.format(root=ROOT, threads=THREADS, netlist=netlist, arrivals=arrivals))
+    # Routed databases are timed with their extracted parasitics
+    spef = Path(odb).with_suffix(".spef") if Path(odb).name == "final.odb" else Path("/nonexistent")
+    progress(f"  info  parasitics: {spef if spef.is_file() else 'estimated from placement'}")
+    script.write_text(TIMING_SCRIPT.format(root=ROOT, threads=THREADS, netlist=netlist, arrivals=arrivals, spef=spef))
     environment = dict(os.environ, LEVEL=level, BUILD=str(ROOT / "build" / level), STAGE_IN=odb)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     log = work / f"{level}.log"
@@ -128,7 +139,10 @@ def report_level(level, odb, work):
     if not rows:
         progress("  info  no clock tree yet (no clknet_ nets): skew and insertion delay not reported")
     clocks = {}
-    for clock, kind, pin, arrival in rows:
+    for row in rows:
+        if row[0] == "slew":
+            continue
+        clock, kind, pin, arrival = row
         clocks.setdefault((clock, kind), []).append(float(arrival))
     for (clock, kind), values in sorted(clocks.items(), key=lambda item: (item[0][0], item[0][1] != "register")):
         if kind == "register":
@@ -138,7 +152,31 @@ def report_level(level, odb, work):
         else:
             progress(f"  info  clock/{clock}: {len(values)} SRAM and partition clock pins, "
                      f"arrival {min(values):.1f} to {max(values):.1f} ps")
+
+    # Hold each partition's clock pin to the slew that its constraints assume
+    slews = [row for row in rows if row[0] == "slew"]
+    if level == "tdec_top" and any(clock == "clk" and kind == "macro" for clock, kind in clocks):
+        if not slews:
+            progress("  FAIL  clock_pin_slew: no partition clock pin found")
+            failed.append("clock_pin_slew")
+        for _, pin, slew in slews:
+            partition = "tdec_front" if pin.startswith("u_front/") else "tdec_slice"
+            budget = clock_pin_budget(partition)
+            passed = float(slew) <= budget
+            progress(f"  {'pass' if passed else 'FAIL'}  clock_pin_slew/{pin}: {float(slew):.1f} ps at SS, "
+                     f"budget {budget:.0f} ps (constraints/{partition}.sdc)")
+            if not passed:
+                failed.append(f"clock_pin_slew/{pin}")
     return failed
+
+
+def clock_pin_budget(partition):
+    """The clk slew that a partition's constraints give its clock pin."""
+    text = (ROOT / "constraints" / f"{partition}.sdc").read_text()
+    match = re.search(r"^set_input_transition\s+([0-9.]+)\s+\[get_ports clk\]", text, re.M)
+    if not match:
+        raise SystemExit(f"constraints/{partition}.sdc gives clk no input transition")
+    return float(match.group(1))
 
 
 def main():

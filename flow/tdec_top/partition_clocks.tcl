@@ -7,7 +7,7 @@
 # and missed that balance by 300 ps.
 
 set tap_buffer BUFx12f_ASAP7_75t_L
-set tap_offset 1.5
+set tap_offset 0.6
 set feed_repeat_distance 60
 
 proc clock_pin_arrival {pin_name} {
@@ -157,19 +157,26 @@ proc attach_partition_clocks {pins} {
   lassign [[$first getInst] getLocation] root_x root_y
   set tree_root [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-  # Put a tap in the south channel under the west edge of each partition,
-  # below its clock pin on that edge, where the feed along the channel
-  # passes; the tap's own wire climbs to the pin over the edge
+  # Put each tap in the gap west of its partition, on the row of the clock
+  # pin, so that it drives the pin over a wire of a few microns. A tap in the
+  # south channel gave the pins 56 to 105 ps of slew (run R10), over the
+  # partitions' 40 ps budget.
   set core [$block getCoreArea]
+  set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
   set tap_master [[ord::get_db] findMaster $tap_buffer]
   foreach pin $pins {
     set name [[$pin getInst] getName]
     set edge [[[$pin getInst] getBBox] xMin]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "no shape for the clock pin of $name"
+    }
+    set row_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_pitch) * $row_pitch}]
     set net [odb::dbNet_create $block clk_$name]
     $net setSigType CLOCK
     $pin connect $net
     set tap [odb::dbInst_create $block $tap_master clk_tap_$name]
-    $tap setLocation [expr {$edge - [$tap_master getWidth] - round($tap_offset * $dbu)}] [expr {[$core yMin] + round(2 * $dbu)}]
+    $tap setLocation [expr {$edge - [$tap_master getWidth] - round($tap_offset * $dbu)}] $row_y
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $root
     [$tap findITerm Y] connect $net
