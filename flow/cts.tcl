@@ -104,6 +104,12 @@ foreach entry $detached {
   puts "  [[$pin getInst] getName]/clk on [[$best getNet] getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
+# Restitch the partitions' chains along the tree
+if {$level ne "tdec_top"} {
+  source $project_root/flow/scan_chains.tcl
+  restitch_along_tree $scan_chains
+}
+
 # Time with the built tree and port budgets measured from it
 set_propagated_clock [all_clocks]
 if {$level eq "tdec_top"} {

@@ -30,22 +30,18 @@ PARTITION_STAGES = [
     ("5_pins", ["flow/{level}/pins.tcl"]),
     ("6_tapcell", ["flow/tapcell.tcl"]),
     ("7_pdn", ["flow/pdn.tcl"]),
-    ("8_global_place", ["flow/global_place.tcl", "flow/scan_stitch.tcl"]),
+    ("8_global_place", ["flow/global_place.tcl", "flow/scan_stitch.tcl", "flow/scan_chains.tcl"]),
     ("9_resize", ["flow/resize.tcl"]),
     ("10_detail_place", ["flow/detail_place.tcl"]),
-    ("11_cts", ["flow/cts.tcl"]),
+    ("11_cts", ["flow/cts.tcl", "flow/scan_chains.tcl"]),
     ("12_global_route", ["flow/global_route.tcl"]),
     ("13_detail_route", ["flow/detail_route.tcl"]),
     ("14_eco", ["flow/eco.tcl", "flow/vt_swap.tcl"]),
     ("15_final", ["flow/final.tcl", "flow/gds.py"]),
     ("16_views", ["flow/views.tcl", "scripts/view_ocv.py"]),
 ]
-# The slice's incremental detailed route stopped at an untouched pin with
-# DRT-1231 (run R9), so its ECO stage swaps threshold-voltage variants only
-SLICE_STAGES = [(name, ["flow/eco_swap.tcl", "flow/vt_swap.tcl"] if name == "14_eco" else scripts)
-                for name, scripts in PARTITION_STAGES]
 STAGES = {
-    "tdec_slice": SLICE_STAGES,
+    "tdec_slice": PARTITION_STAGES,
     "tdec_front": PARTITION_STAGES,
     "tdec_top": [
         ("1_synth", None),
@@ -54,7 +50,7 @@ STAGES = {
         ("4_pins", ["flow/tdec_top/pins.tcl"]),
         ("5_tapcell", ["flow/tapcell.tcl"]),
         ("6_pdn", ["flow/tdec_top/pdn.tcl"]),
-        ("7_global_place", ["flow/tdec_top/global_place.tcl", "flow/tdec_top/scan_stitch.tcl"]),
+        ("7_global_place", ["flow/tdec_top/global_place.tcl", "flow/tdec_top/scan_stitch.tcl", "flow/scan_chains.tcl"]),
         ("8_resize", ["flow/tdec_top/resize.tcl"]),
         ("9_detail_place", ["flow/detail_place.tcl"]),
         ("10_cts", ["flow/cts.tcl", "flow/tdec_top/partition_clocks.tcl"]),

@@ -3,29 +3,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source $project_root/flow/scan_chains.tcl
+
 # Collect each scan cell's shift input and output
 set cells {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    set shift_in [$inst findITerm SI]
-  } elseif {[string match DFFASRHQN* $master] && [set mux [$block findInst "[$inst getName]_scan_mux"]] ne "NULL"} {
-    set shift_in [$mux findITerm A2]
-  } else {
-    continue
-  }
+  set terms [scan_terms $inst]
+  if {$terms eq ""} continue
   set box [$inst getBBox]
-  lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $shift_in [$inst findITerm QN]]
-}
-
-# The net that a scan port reaches past its port buffer
-proc port_side_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-  }
-  return $net
+  lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] {*}$terms]
 }
 
 # Cut the cells into equal vertical strips, one per chain. Each chain climbs the
@@ -45,18 +31,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [[lindex $cell 3] getNet]
   }
 
-  # Take the scan output's driver off its tie and onto the chain's last flop
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver ""
-  foreach term [$out_net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "scan_out\[$chain\] has no port buffer to take the chain"
-  }
-  set buffer_input [[$driver getInst] findITerm A]
+  # Take the scan output's buffer off its tie and onto the chain's last flop
+  set buffer_input [scan_out_input $chain]
   $buffer_input disconnect
   $buffer_input connect $previous
   puts "Scan chain $chain: [llength $order] cells"

@@ -23,15 +23,7 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# The net that a scan input reaches past its port buffer
-proc port_side_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-  }
-  return $net
-}
+source $project_root/flow/scan_chains.tcl
 
 # Sort the top's own scan cells by clock domain
 set core_cells {}
@@ -64,33 +56,42 @@ proc link {cells first} {
   return $previous
 }
 
-# Chains 0 to 3 run west to east: the front end and the two west slices, then
-# the top's own flops in the middle channel in four strips, then the two east
-# slices, so that no scan wire crosses the die
+# Move the last cell that is not a synchronizer's first stage to the chain's end
+proc end_clear_of_synchronizers {cells} {
+  for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *stage1* [lindex $cells $index 4]]} {
+      return [concat [lreplace $cells $index $index] [list [lindex $cells $index]]]
+    }
+  }
+  error "every cell of a chain is a synchronizer's first stage"
+}
+
+# Move a scan output port's buffer onto a chain's end
+proc drive_scan_out {chain last} {
+  set buffer_input [scan_out_input $chain]
+  $buffer_input disconnect
+  $buffer_input connect $last
+}
+
+# Chains 0 to 3 link the partitions as the RTL does and put the top's own
+# flops between u_slice3 and scan_out, because a top flop between two
+# partitions changes a partition's scan input, which the comparison with the
+# RTL cannot set aside. Each chain takes a band of the south channel's rows,
+# west along its lower half and back east along its upper half.
 set core_cells [lsort -integer -index 1 $core_cells]
 set total [llength $core_cells]
 for {set chain 0} {$chain < 4} {incr chain} {
-  set strip [lrange $core_cells [expr {$chain * $total / 4}] [expr {($chain + 1) * $total / 4 - 1}]]
-  set west_output [[[$block findInst u_slice1] findITerm "scan_out\[$chain\]"] getNet]
-  set last [link [lsort -integer -index 0 $strip] $west_output]
-  set east_input [[$block findInst u_slice2] findITerm "scan_in\[$chain\]"]
-  $east_input disconnect
-  $east_input connect $last
-  puts "Scan chain $chain: u_front, u_slice0, u_slice1, [llength $strip] top cells, u_slice2, u_slice3"
+  set band [lrange $core_cells [expr {$chain * $total / 4}] [expr {($chain + 1) * $total / 4 - 1}]]
+  set half [expr {[llength $band] / 2}]
+  set order [concat [lsort -integer -decreasing -index 0 [lrange $band 0 [expr {$half - 1}]]] \
+    [lsort -integer -index 0 [lrange $band $half end]]]
+  set order [end_clear_of_synchronizers $order]
+  set east_output [[[$block findInst u_slice3] findITerm "scan_out\[$chain\]"] getNet]
+  drive_scan_out $chain [link $order $east_output]
+  puts "Scan chain $chain: u_front, u_slice0, u_slice1, u_slice2, u_slice3, [llength $order] top cells, ends at [lindex $order end 4]"
 }
 
-# Chain 4: the ring flops, never ending on a synchronizer's first stage
-set ring_cells [lsort -integer -index 1 $ring_cells]
-while {[string match *stage1* [lindex $ring_cells end 4]]} {
-  set ring_cells [linsert [lrange $ring_cells 0 end-1] 0 [lindex $ring_cells end]]
-}
-set last [link $ring_cells [port_side_net "scan_in\[4\]"]]
-set out_net [[$block findBTerm "scan_out\[4\]"] getNet]
-foreach term [$out_net getITerms] {
-  if {[$term isOutputSignal]} {
-    set buffer_input [[$term getInst] findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $last
-  }
-}
-puts "Scan chain 4: [llength $ring_cells] ring cells"
+# Chain 4: the ring flops
+set ring_cells [end_clear_of_synchronizers [lsort -integer -index 1 $ring_cells]]
+drive_scan_out 4 [link $ring_cells [port_side_net "scan_in\[4\]"]]
+puts "Scan chain 4: [llength $ring_cells] ring cells, ends at [lindex $ring_cells end 4]"
