@@ -30,17 +30,21 @@ proc size_of {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Stand the west column (channel LLRs over extrinsic bank 0) mirrored, so that its pins face east
+# Stand the west column (channel LLRs over extrinsic bank 0) mirrored, so that its pins face east.
+# Leave one halo between the two SRAMs of a column: abutted, the wire to the
+# upper one's lowest pin ran along the lower one's edge and kept an M4
+# spacing marker through every router pass (run R6).
 lassign [size_of [sram u_chan]] chan_width chan_height
 lassign [size_of [sram u_ext0]] ext_width ext_height
-set column_height [expr {$chan_height + $ext_height}]
+set column_height [expr {$chan_height + $sram_halo + $ext_height}]
 set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}]
+set upper_bottom [expr {$column_bottom + $ext_height + $sram_halo}]
 place_macro -macro_name [[sram u_ext0] getName] -location [list $core_left $column_bottom] -orientation MY
-place_macro -macro_name [[sram u_chan] getName] -location [list $core_left [expr {$column_bottom + $ext_height}]] -orientation MY
+place_macro -macro_name [[sram u_chan] getName] -location [list $core_left $upper_bottom] -orientation MY
 
 # Stand the east column (interleaver addresses over extrinsic bank 1) unmirrored, pins facing west
 place_macro -macro_name [[sram u_ext1] getName] -location [list [expr {$core_right - $ext_width}] $column_bottom] -orientation R0
-place_macro -macro_name [[sram u_addr] getName] -location [list [expr {$core_right - $chan_width}] [expr {$column_bottom + $ext_height}]] -orientation R0
+place_macro -macro_name [[sram u_addr] getName] -location [list [expr {$core_right - $chan_width}] $upper_bottom] -orientation R0
 
 # Put the metric stacks back to back in the middle of the arrays, pins facing outwards
 lassign [size_of [sram u_stk0]] stack_width stack_height
