@@ -33,8 +33,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
 
-# Repair slew and capacitance, then timing, legalizing and rerouting what moved
-repair_design
+# Repair slew and capacitance, then timing, legalizing and rerouting what moved.
+# Keep a fifth of the slew limit in hand, because detailed routing lengthened
+# the slice's long flop-output wires past the limit at 37 pins (run R9).
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
