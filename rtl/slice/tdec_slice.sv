@@ -135,9 +135,20 @@ module tdec_slice
 
   assign advance = ready_q && (phase || !mode_3g);
 
+  // Open the gate while in reset too. With rst_n low from time zero, a
+  // two-state simulation otherwise gives the registers on pipe_clk no edge to
+  // see their reset. The flag is registered, because rst_n reaches the gate
+  // late through its buffer tree. The one extra step that it gives after the
+  // release finds the pipeline empty.
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
+
   tdec_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || in_reset),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
