@@ -1,0 +1,321 @@
+Integration notes
+=================
+
+Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is not signed off yet. Every measured figure on this page comes from a committed run record and names its run. The figures will be replaced by those of the final layouts, and each of them stands once, in one of the tables below.
+
+Outline and pins
+----------------
+
+The block is one rectangle. From west to east it holds a port channel, the front end, two slices, the middle channel with the crossbar, iteration control and the ring stations, and two slices, with the south channel under all five partitions. Pins are placed by ``flow/tdec_top/pins.tcl``, and their exact positions are in the top's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - ``dm_valid``, ``dm_ready``, ``dm_data``, the ``dec_`` stream, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - M4, M6
+   * - West, south end
+     - ``clk``, level with the south channel
+     - M4, M6
+   * - East
+     - ``scan_out[3:0]``
+     - M4, M6
+   * - North
+     - every ``ring_`` pin, ``scan_in[4]`` and ``scan_out[4]``, within 40 um of the middle channel
+     - M5, M7
+
+The engine routes signals on M1 to M7 and carries its power mesh on M8 and M9, whose M9 straps are its supply pins. Plan your own routing around the block. No chip-level placement or route of the two engines has been built or checked.
+
+Two engines share one register ring when ``ring_out`` of the first drives ``ring_in`` of the second. The first engine takes a request with ``hop`` 0 or 1 and passes a larger ``hop`` on lowered by two (interface description, Register ring), so the second engine answers ``hop`` 2 and 3. Both engines read the same ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Value
+     - Run
+   * - Die
+     - 631.68 x 210.43 um
+     - R10, runs/level-report-r10.txt
+   * - Channel widths
+     - port 11.90 um, between neighbours 2.17 to 2.27 um, middle 11.87 um, south 11.90 um
+     - R10, runs/level-report-r10.txt
+   * - Supply pin shapes on M9
+     - 25 for each rail
+     - R10, runs/signoff-top-r10.txt
+
+Supplies and power
+------------------
+
+``VDD`` and ``VSS`` each enter on the M9 straps of the top's mesh. The top is designed for a bump array with each rail's bumps about 50 um apart (specification, Power). Every power figure below is an estimate, because each SRAM is taken as 1.5 mW, the SRAMs have typical timing views only, and the activity comes from a bench run without cell delays, which leaves glitch power out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 16 50
+
+   * - Level
+     - Copies
+     - Power (mW)
+     - Run
+   * - ``tdec_slice``
+     - 4
+     - 44.99 each
+     - R9 slice layout, sign-off run of R10 (runs/signoff-slice-r10.txt)
+   * - ``tdec_front``
+     - 1
+     - 15.27
+     - R9 front-end layout, sign-off run of R10 (runs/signoff-front-end-r10.txt)
+   * - ``tdec_top``, its own cells
+     - 1
+     - 4.4
+     - the engine's figure less its partitions', from the same runs
+   * - Engine
+     - 1
+     - 199.7
+     - R10 (runs/signoff-top-r10.txt)
+
+IR drop
+-------
+
+The specification's limit of 3% per rail is shared out as 0.5% inside a partition and 2.5% at the top, because the drops of the two levels add. Each analysis takes ideal supplies at the level's own supply pins, so the drop in your bumps, package and grid comes on top of these figures. The top's figure rests on the partitions' abstracts. Its analysis puts each partition's whole current on one node and feeds it through the 32 nm M6 pin shapes that the abstract gives each supply strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 44 30
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``tdec_front``
+     - 0.5%
+     - 0.219% (1.53 mV)
+     - R4 (runs/signoff-front-end-r4.txt)
+   * - ``tdec_slice``
+     - 0.5%
+     - 0.203%
+     - R8 record, on the R6 layout
+   * - ``tdec_top``
+     - 2.5%
+     - 5.48% on VDD and 4.97% on VSS at the centre node of ``u_slice3``, and 0.95% with the partitions' power left out
+     - R10 (runs/signoff-top-r10.txt and the R10 record)
+
+The top's figure is an open sign-off item. The partition grids have not changed since the runs named, and the partitions' later sign-off runs pass the check without printing a figure.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south end of the west edge and runs along the south channel, which feeds a tap for each partition and the tree of the top's own registers. The partitions build their own trees from their ``clk`` pins. Because the partitions' registers sit well behind their clock pins, the top delays its own registers by a buffer chain at the root of their tree and each tap by a chain of its own, so that all registers meet near one mean arrival. ``ring_clk`` enters on the north edge and clocks only the ring stations and the ring side of the crossing.
+
+The port delays of the constraints count from the mean clock arrival at the engine's registers, not from the ``clk`` pin. Your registers on the ``dm_`` and ``dec_`` streams must therefore see their clock at the engine's insertion delay below, or the difference comes out of the budgets. The engine was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, and its slew limit at any pin is 0.32 ns.
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through two-stage synchronizers (``u_core_reset`` into ``clk``, ``u_ring_reset`` into ``ring_clk``). In ``func`` the release of ``rst_n`` is bounded at 1.25 ns from the pin and has no hold check, because it has no fixed phase to the clock. ``ring_rst_n`` is timed to ``ring_clk`` like the other ring inputs. In ``shift``, ``test_mode`` bypasses both synchronizers, so scan drives every reset pin directly. After the release of ``rst_n``, ``dm_ready`` rises within 8 cycles, and after that of ``ring_rst_n``, ``ring_in_ready`` rises within 4 ``ring_clk`` cycles (specification, Register ring and resets).
+
+Every figure below is at SS with propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Figure
+     - Value
+     - Run
+   * - ``clk`` pin to the top's registers
+     - 771.2 to 832.6 ps, mean 781.1 ps, skew 61.4 ps
+     - R10, runs/level-report-r10.txt
+   * - ``clk`` pin to the partitions' ``clk`` pins
+     - 443.4 to 638.0 ps
+     - R10, runs/level-report-r10.txt
+   * - Slice ``clk`` pin to its registers
+     - 364.1 to 485.7 ps, mean 430.8 ps, skew 121.6 ps
+     - R9 slice layout, runs/level-report-r10.txt
+   * - Front-end ``clk`` pin to its registers
+     - 211.0 to 239.4 ps, mean 223.4 ps, skew 28.3 ps
+     - R9 front-end layout, runs/level-report-r10.txt
+   * - ``ring_clk`` pin to the ring registers
+     - 211.9 to 346.4 ps, mean 245.1 ps, skew 134.5 ps
+     - R10, runs/level-report-r10.txt
+   * - Slew at the slices' ``clk`` pins
+     - 56 to 105 ps
+     - R9, in the R10 record
+   * - Slew at the front end's ``clk`` pin
+     - 33 to 35 ps
+     - R9, in the R10 record
+   * - A partition's ``rst_n`` pin to its registers
+     - 720 ps in a slice, 730 ps in the front end
+     - port delays of R9 on the R6 slice and the R5 front end (port budgets, Second budgets)
+   * - Slew at the ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` die pins
+     - not yet measured
+     -
+   * - The die's ``rst_n`` pin to the registers
+     - not yet measured
+     -
+
+Modes
+-----
+
+Each level has one constraints file in ``constraints/`` (``tdec_top.sdc``, ``tdec_slice.sdc``, ``tdec_front.sdc``), and the environment variable ``SIGNOFF_MODE`` chooses the mode before the file is read. The files source ``/opt/signoff/sdc.tcl``, which finds the mean clock arrival, so read them where the sign-off command is installed. With ``TDEC_IDEAL_DRIVE`` set they leave out the driving cells, as the flow does when it writes the partitions' timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 10 10 10 34
+
+   * - Mode
+     - ``SIGNOFF_MODE``
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+     - Largest die-pin delays, from the mean arrival
+   * - Functional
+     - ``func``
+     - 1.25 ns
+     - 10 ns
+     - 0
+     - 0
+     - ``dm_`` 625 ps, ``dec_`` 500 ps, ``ring_`` 4.5 ns, scan ports 625 ps
+   * - Scan shift
+     - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - every port 2.5 ns
+   * - Flow only
+     - not set
+     - 1.25 ns
+     - 10 ns
+     - free
+     - 0
+     - as in ``func``, with 8 cycles for the paths from ``scan_en``
+
+Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks, with 5% on-chip variation (derates of 0.95 and 1.05). The two clocks are asynchronous, and only the crossing's synchronizers and the data that their request qualifies pass between them, so every path between the clocks is bounded at one core period (1.25 ns) and has no hold check. In ``shift``, where ``test_mode`` passes ``rst_n`` straight into the ring side's core-alive synchronizer, that path is bounded at one shift period. The partitions' files also carry their port budgets (port budgets, Second budgets).
+
+Scan
+----
+
+Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front``, ``u_slice0`` and ``u_slice1``, the top's own flops in the middle channel, ``u_slice2`` and ``u_slice3`` to the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 22 38
+
+   * - Chain
+     - Clock
+     - Flops
+     - Run
+   * - Engine, chains 0 to 3
+     - ``clk``
+     - 12,420 to 12,426
+     - R8 record (R7b top), and the same lengths on the R11 top (R10 record)
+   * - Engine, chain 4
+     - ``ring_clk``
+     - 328
+     - R8 record, and R11 (R10 record)
+   * - Slice, each of its 4
+     - ``clk``
+     - 2,707 or 2,708
+     - R8 record
+   * - Front end, each of its 4
+     - ``clk``
+     - 1,137 or 1,138
+     - R2 record
+
+Every chain of the R11 top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions.
+
+Hand-off views
+--------------
+
+``make`` builds every level to its final stage and writes the views below into ``build/``, which is best a link to a folder outside the checkout. ``make views`` builds the partitions up to their abstracts and timing views, which the top needs, and ``make route-tdec_top`` builds the top on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - View
+     - File
+     - Levels
+     - Corners
+   * - GDS
+     - ``build/LEVEL/final.gds``
+     - every level, the top's with the partitions in it
+     -
+   * - Abstract (LEF)
+     - ``build/LEVEL/views/LEVEL.lef``
+     - ``tdec_slice``, ``tdec_front``
+     -
+   * - Liberty
+     - ``build/LEVEL/views/LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``
+     - ``tdec_slice``, ``tdec_front``
+     - SS, TT and FF
+   * - Netlist
+     - ``build/LEVEL/final.v``
+     - every level
+     -
+   * - DEF and database
+     - ``build/LEVEL/final.def``, ``build/LEVEL/final.odb``
+     - every level
+     -
+   * - SPEF
+     - ``build/LEVEL/final.spef``
+     - every level
+     - one extraction serves SS and FF
+   * - SDC
+     - ``constraints/LEVEL.sdc``
+     - every level
+     - ``func`` and ``shift``, by ``SIGNOFF_MODE``
+
+The partitions' Liberty views take the clock slew that the top gives their ``clk`` pins and their own on-chip variation, which the model writer leaves out (port budgets, Timing views). The top's netlist holds the partitions as cells, so a flat netlist needs the partitions' netlists with it, as ``scripts/flat_timing.py`` reads them. The top itself has no abstract or timing view yet, so you cannot yet time the engine as one cell at chip level.
+
+Estimates
+---------
+
+These figures rest on a model that is not the silicon's, and are estimates wherever they appear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Figure
+     - Rests on
+   * - Power of every level and of the engine
+     - each SRAM taken as 1.5 mW, typical-only SRAM views, and activity without cell delays
+   * - IR drop of every level
+     - the same power, and at the top each partition's current on one node, fed through its abstract's 32 nm supply pins
+   * - Slack on any path through an SRAM pin
+     - the SRAMs' typical-only timing views, which the partitions' constraints derate by 10% each way
+   * - The top's own slack
+     - the partitions' Liberty views in place of their netlists (the engine is timed flat by ``scripts/flat_timing.py``)
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Level
+     - State
+     - Run
+   * - Front end
+     - ``SIGNOFF PASS`` with 28 checks
+     - R9 layout, runs/signoff-front-end-r10.txt
+   * - Slice
+     - ``SIGNOFF OPEN`` with 26 checks passed. Open are 37 pins over the slew limit and two router markers at SRAM pins.
+     - R9 layout, runs/signoff-slice-r10.txt
+   * - Top
+     - ``SIGNOFF OPEN`` with 23 checks passed. Open are hold, slew, IR drop, the RTL comparison, equivalence (a ``tool:`` row) and the slice's own run.
+     - R10, runs/signoff-top-r10.txt
+   * - Top
+     - Slack at every corner and mode, electrical, routing, structure and placement pass (setup +65.2 ps at SS, hold +1.4 ps at FF). The full run is not yet made.
+     - R11, runs/signoff-top-r11-partial.txt
+   * - Engine, flat
+     - Every inter-partition bus passes. Inside ``u_slice3`` setup fails by 8.6 ps at SS and hold by 5.7 ps at FF.
+     - R11, runs/flat-timing-r11.txt
+
+The faults found on the routed layouts, with their fixes or the reason for none, are in the design review table, and the buses' slack, latency and tracks are in the bus plan.
