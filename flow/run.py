@@ -38,7 +38,7 @@ PARTITION_STAGES = [
     ("13_detail_route", ["flow/detail_route.tcl"]),
     ("14_eco", ["flow/eco.tcl", "flow/vt_swap.tcl"]),
     ("15_final", ["flow/final.tcl", "flow/gds.py"]),
-    ("16_views", ["flow/views.tcl", "scripts/view_ocv.py"]),
+    ("16_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
 ]
 STAGES = {
     "tdec_slice": PARTITION_STAGES,

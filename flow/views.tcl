@@ -6,6 +6,27 @@ file mkdir $build/views
 # The abstract does not depend on the corner, so the slow session writes it
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+
+  # Widen the supply pins to the full straps. The abstract writer gives each
+  # 0.288 um M6 strap a pin of the layer's 32 nm minimum width, and the top
+  # joins the partition only through those pins.
+  set block [ord::get_db_block]
+  set origin [[$block getDieArea] ll]
+  set straps [open $build/views/$level.straps w]
+  puts $straps "units [$block getDbUnitsPerMicron]"
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} continue
+    foreach wire [[$port getNet] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        puts $straps [format "%s %s %d %d %d %d" [$port getName] [[$box getTechLayer] getName] \
+          [expr {[$box xMin] - [lindex $origin 0]}] [expr {[$box yMin] - [lindex $origin 1]}] \
+          [expr {[$box xMax] - [lindex $origin 0]}] [expr {[$box yMax] - [lindex $origin 1]}]]
+      }
+    }
+  }
+  close $straps
+  exec python3 $project_root/scripts/abstract_power_pins.py $build/views/$level.lef $build/views/$level.straps >@ stdout 2>@ stderr
 }
 
 # One corner a session, from the routed parasitics and constraints without a
@@ -14,15 +35,9 @@ set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 set role [dict get {SS slow TT typical FF fast} $corner]
 
-# The top drives each partition's clock pin from the cell strip below the
-# partitions, 40 to 75 um away up a 2.3 um channel, and its routed slew there
-# (run R9: the slices 56 to 105 ps, the front end 33 to 35 ps, alike at every
-# corner) slows the partition's first clock buffers. With an ideal edge, the
-# slices' input hold constraints read up to 10 ps low at FF. The views take
-# the worst clock slew that the top gave each partition, and each data input
-# the median routed slew at the partitions' pins in run R9 (SS 45 ps, FF
-# 20 ps).
-set_input_transition [dict get {tdec_slice 105 tdec_front 35} $level] [get_ports clk]
+# Each data input gets the median routed slew at the partitions' pins in run
+# R9 (SS 45 ps, FF 20 ps). The clock pin keeps the slew budget that the
+# partition's constraints give it, which the top must meet.
 set_input_transition [dict get {SS 45 TT 30 FF 20} $corner] [all_inputs -no_clocks]
 write_timing_model -library_name ${level}_$role $build/views/${level}_$role.lib
 

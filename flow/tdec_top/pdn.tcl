@@ -8,8 +8,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails in the channels, sparse M7 straps over everything, and the M8 and M9
-# mesh, whose M9 straps are the supply pins under the bumps
+# Rails and sparse M7 straps in the channels, and the M8 and M9 mesh, whose M9
+# straps are the supply pins under the bumps
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,10 +24,14 @@ add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts to the deck's rule, which the default array breaks
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Join each partition's M6 supply pins to the M7 straps; pdngen's default
-# cuts stand 34 nm apart where the deck wants 45
+# M7 straps over each partition, placed from its own corner so that every
+# slice gets the same ones, in place of the top grid's. Each meets the
+# partition's full-width M6 pins with 2 x 3 cuts, spaced because pdngen's
+# default cuts stand 34 nm apart where the deck wants 45.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tdec_slice tdec_front} -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
