@@ -202,7 +202,7 @@ Sizes and budgets
 Cells
 ~~~~~
 
-The planned sizes were 24,000 cells for a slice, 18,000 for the front end and 10,000 for the top. The first synthesis at the slow corner gives the counts below, and the floorplan follows them. ``THREADS`` stays at 4, because three threads would change the sub-block split on which the exchange's arrival order and the memory maps rest.
+The planned sizes were 24,000 cells for a slice, 18,000 for the front end and 10,000 for the top. The first synthesis at the slow corner gives the counts below, and the floorplan follows them. Three threads would meet the half-iteration limit with 17 slots of 96 cycles, but ``THREADS`` stays at 4 because the RTL is built for four threads a slice: the front end splits each block into 16 sub-blocks and collects the decisions four threads to a window, the slice numbers its sub-blocks ``4 s + t``, and the forward recursion's last push onto the metric stack in a window comes one cycle ahead of the real backward recursion's first pop only when a round is four cycles long.
 
 ================ ======== ========= ===========================================================================
 Level            Planned  Measured  Largest parts
@@ -252,7 +252,7 @@ Every partition builds its own clock tree from its ``clk`` pin. The top tree dri
 Test
 ----
 
-Full scan uses every flip-flop except the reset synchronizers. Clock gates are ICG cells whose test enable is ``scan_en``, so a shift reaches every flop. Chains stay within one clock domain and never end on the first stage of a synchronizer. Each partition has four chains. The top has five. Chains 0 to 3 run west to east through the matching chains of ``u_front``, ``u_slice0`` and ``u_slice1``, then through the top's own ``clk`` flops in the middle channel, then through ``u_slice2`` and ``u_slice3``, so that no scan wire crosses the die. Chain 4 holds the ``ring_clk`` flops. The ``scan_in`` pins of chains 0 to 3 are on the west edge, their ``scan_out`` pins on the east edge, and the pins of chain 4 on the north edge beside the ring. The scan flop of ASAP7 has only an inverted output, so a chain inverts at every flop.
+Full scan uses every flip-flop except the reset synchronizers. Clock gates are ICG cells whose test enable is ``scan_en``, so a shift reaches every flop. Chains stay within one clock domain and never end on the first stage of a synchronizer. Each partition has four chains. The top has five. Chains 0 to 3 run west to east through the matching chains of ``u_front`` and the four slices, linked as the RTL links them, and then through the top's own ``clk`` flops, which lie in the south channel, west along one band of rows and back east, to their ``scan_out`` pins. A top flop between two partitions would change a partition's scan input, which the comparison of the layout with the RTL cannot set aside. Within each partition the chains follow its clock tree, so that neighbours in shift share a branch (``flow/scan_chains.tcl``). Chain 4 holds the ``ring_clk`` flops. The ``scan_in`` pins of chains 0 to 3 are on the west edge, their ``scan_out`` pins on the east edge, and the pins of chain 4 on the north edge beside the ring. The scan flop of ASAP7 has only an inverted output, so a chain inverts at every flop.
 
 Power
 -----

@@ -67,13 +67,13 @@ def check_utilization(block, level, settings):
     placed = sum(microns(inst.getMaster().getWidth(), block) * microns(inst.getMaster().getHeight(), block)
                  for inst in block.getInsts()) / core_area
     report("utilization/placed", placed <= PLACED_UTILIZATION_MAX,
-           f"{100 * placed:.1f}% with taps and repair buffers (at most {100 * PLACED_UTILIZATION_MAX:.0f}%)")
+           f"{100 * placed:.1f}% with taps and buffers (at most {100 * PLACED_UTILIZATION_MAX:.0f}%)")
     height = microns(core.dy(), block)
     report("outline/height", abs(height - float(settings["partition_core_height"])) < 0.01,
            f"core {height:.2f} um tall, the common partition height {float(settings['partition_core_height']):.2f} um")
 
 
-def check_macros(block, level, settings):
+def check_macros(block, level, settings, legalized):
     print("Macros", flush=True)
     die, core = block.getDieArea(), block.getCoreArea()
     halo = round(float(settings["sram_halo"]) * block.getDbUnitsPerMicron())
@@ -107,19 +107,44 @@ def check_macros(block, level, settings):
     report("macros/overlap", not overlaps, ", ".join(overlaps) or "no two SRAMs overlap")
     report("macros/fixed", all(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for inst in macros), "every SRAM is fixed")
 
-    intruders = []
-    for inst in block.getInsts():
-        if inst.isBlock():
-            continue
-        box = inst.getBBox()
-        for macro in macros:
-            keep_out = macro.getBBox()
-            if (box.xMax() > keep_out.xMin() - halo and box.xMin() < keep_out.xMax() + halo and
-                    box.yMax() > keep_out.yMin() - halo and box.yMin() < keep_out.yMax() + halo):
-                intruders.append(inst.getName())
-                break
+    # Rows in a keep-out would let the legalizer put cells there
+    crossing = [row.getName() for row in block.getRows()
+                if any(within_halo(row.getBBox(), macro.getBBox(), halo) for macro in macros)]
+    report("macros/keep_out_rows", not crossing,
+           f"{len(crossing)} rows within {float(settings['sram_halo']):.2f} um of an SRAM" + (f", e.g. {crossing[0]}" if crossing else ""))
+
+    # Judge the cells only once they are legalized, because global placement
+    # leaves some of them between the rows
+    if not legalized:
+        print("  note  macros/keep_out: cells not judged before detailed placement, the rows above keep them out", flush=True)
+        return
+    intruders = [inst.getName() for inst in block.getInsts() if not inst.isBlock() and
+                 any(within_halo(inst.getBBox(), macro.getBBox(), halo) for macro in macros)]
     report("macros/keep_out", not intruders,
            f"{len(intruders)} cells within {float(settings['sram_halo']):.2f} um of an SRAM" + (f", e.g. {intruders[0]}" if intruders else ""))
+
+
+def within_halo(box, keep_out, halo):
+    return (box.xMax() > keep_out.xMin() - halo and box.xMin() < keep_out.xMax() + halo and
+            box.yMax() > keep_out.yMin() - halo and box.yMin() < keep_out.yMax() + halo)
+
+
+def check_supplies(block):
+    print("Supplies", flush=True)
+    # Apply the stored connection rules in memory, as detailed placement does,
+    # because global placement adds buffers after the power grid stage
+    block.globalConnect(False, False)
+    pins, unconnected = 0, []
+    for inst in block.getInsts():
+        for term in inst.getITerms():
+            if term.getSigType() not in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            net = term.getNet()
+            if net is None or net.getSigType() != term.getSigType() or not net.getSWires():
+                unconnected.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+    report("supplies/connected", pins > 0 and not unconnected,
+           f"{pins - len(unconnected)} of {pins} supply pins on a grid net of their type" + (f", e.g. {unconnected[0]} is not" if unconnected else ""))
 
 
 def check_pins(block, level):
@@ -210,18 +235,17 @@ def check_top_scan(block):
     print("Scan", flush=True)
     order = ["u_front", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
     for chain in range(4):
-        # The chain enters u_front straight from its port, and the top's own
-        # flops sit between u_slice1 and u_slice2
+        # The chain enters u_front straight from its port, links the
+        # partitions as the RTL does, and takes the top's own flops between
+        # u_slice3 and its scan_out port
         entry = trace(block, block.findBTerm(f"scan_in[{chain}]").getNet(), f"u_front/scan_in[{chain}]")
         links = [trace(block, block.findInst(one).findITerm(f"scan_out[{chain}]").getNet(), f"{two}/scan_in[{chain}]")
                  for one, two in zip(order, order[1:])]
-        links.append(trace(block, block.findInst(order[-1]).findITerm(f"scan_out[{chain}]").getNet(), f"scan_out[{chain}]"))
-        middle = links[2]
-        direct = [entry] + links[:2] + links[3:]
-        joined = all(link == (0, True) for link in direct) and middle[1] is True and middle[0] > 0
+        tail = trace(block, block.findInst(order[-1]).findITerm(f"scan_out[{chain}]").getNet(), f"scan_out[{chain}]")
+        joined = all(link == (0, True) for link in [entry] + links) and tail[1] is True and tail[0] > 0
         report(f"scan/chain{chain}", joined,
-               f"u_front, u_slice0, u_slice1, {middle[0]} top cells, u_slice2, u_slice3" if joined else
-               f"port to u_front: {entry}; partition links: {links}")
+               f"u_front, u_slice0, u_slice1, u_slice2, u_slice3, {tail[0]} top cells" if joined else
+               f"port to u_front: {entry}; partition links: {links}; u_slice3 to scan_out: {tail}")
     count, reached = trace(block, block.findBTerm("scan_in[4]").getNet(), "scan_out[4]")
     report("scan/chain4", reached is True, f"{count} ring cells" if reached is True else str(reached))
 
@@ -282,6 +306,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed partition to its floorplan and scan targets")
     parser.add_argument("level", choices=sorted(PIN_SIDES) + ["tdec_top"])
     parser.add_argument("odb", help="placed database, e.g. build/tdec_slice/10_detail_place.odb")
+    parser.add_argument("--global", dest="global_placement", action="store_true",
+                        help="the database is from global placement, before legalization")
     args = parser.parse_args()
 
     settings = tcl_settings(ROOT / "flow" / "settings.tcl", ROOT / "flow" / args.level / "settings.tcl")
@@ -297,7 +323,8 @@ def main():
         return 1 if failures else 0
 
     check_utilization(block, args.level, settings)
-    check_macros(block, args.level, settings)
+    check_macros(block, args.level, settings, not args.global_placement)
+    check_supplies(block)
     check_pins(block, args.level)
     check_layers(block, args.level, settings)
     check_scan(block, settings)
