@@ -7,9 +7,12 @@ array set route_threads {tdec_slice 12 tdec_front 6 tdec_top 4}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 
-# Repair margins, in ps; flat timing reads hold inside a block a few ps worse
+# Repair margins, in ps. Hold is repaired to the ECO stage's 5 ps: at 15 ps
+# the slice's tree stage put a buffer on 2,690 shift neighbours on one leaf
+# net that keep 10 to 15 ps at FF (run R12), and the partitions' constraints
+# now carry the clock pin slew that had made flat hold read a few ps worse.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 5
 
 # Global routing resources taken off for detailed routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
