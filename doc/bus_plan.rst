@@ -62,50 +62,50 @@ Every bus was timed flat on the layouts of run R11, the top after its ECO stage 
 =============== ============ ============ ============== ============== ==================== ================
 Bus             From         To           Setup SS (ps)  Hold FF (ps)   Latency bound        Measured latency
 =============== ============ ============ ============== ============== ==================== ================
-load            ``u_front``  ``u_slice0`` +485.7         +17.7          1 cycle              not yet measured
-load            ``u_slice0`` ``u_slice1`` +376.5         +100.7         1 cycle              not yet measured
-load            ``u_slice1`` ``u_slice2`` +390.9         +107.5         1 cycle              not yet measured
-load            ``u_slice2`` ``u_slice3`` +435.3         +86.6          1 cycle              not yet measured
-hard decisions  ``u_slice3`` ``u_slice2`` +535.5         +97.6          1 cycle              not yet measured
-hard decisions  ``u_slice2`` ``u_slice1`` +549.7         +69.2          1 cycle              not yet measured
-hard decisions  ``u_slice1`` ``u_slice0`` +548.7         +56.2          1 cycle              not yet measured
-hard decisions  ``u_slice0`` ``u_front``  +567.8         +56.7          1 cycle              not yet measured
-exchange out    ``u_slice0`` top          +171.4         +16.1          3 cycles, xo to xi   not yet measured
-exchange out    ``u_slice1`` top          +366.0         +6.1           3 cycles, xo to xi   not yet measured
-exchange out    ``u_slice2`` top          +293.3         +7.8           3 cycles, xo to xi   not yet measured
-exchange out    ``u_slice3`` top          +109.5         +36.6          3 cycles, xo to xi   not yet measured
-exchange in     top          ``u_slice0`` +385.9         +11.9          3 cycles, xo to xi   not yet measured
-exchange in     top          ``u_slice1`` +544.8         +16.0          3 cycles, xo to xi   not yet measured
-exchange in     top          ``u_slice2`` +320.6         +27.3          3 cycles, xo to xi   not yet measured
-exchange in     top          ``u_slice3`` +255.6         +59.8          3 cycles, xo to xi   not yet measured
-control         top          ``u_slice0`` +784.6         +14.9          1 cycle              not yet measured
-control         top          ``u_slice1`` +615.7         +83.0          1 cycle              not yet measured
-control         top          ``u_slice2`` +421.3         +209.6         1 cycle              not yet measured
-control         top          ``u_slice3`` +342.4         +144.0         1 cycle              not yet measured
-control         top          ``u_front``  +719.8         +52.3          1 cycle              not yet measured
-status          ``u_slice0`` top          +514.7         +39.2          1 cycle              not yet measured
-status          ``u_slice1`` top          +488.6         +31.6          1 cycle              not yet measured
-status          ``u_slice2`` top          +386.0         +53.9          1 cycle              not yet measured
-status          ``u_slice3`` top          +236.0         +142.7         1 cycle              not yet measured
-status          ``u_front``  top          +706.8         +35.2          1 cycle              not yet measured
-reset           top          ``u_front``  +95.5          +148.4         8 cycles to dm_ready not yet measured
-reset           top          ``u_slice0`` +51.6          +160.1         8 cycles to dm_ready not yet measured
-reset           top          ``u_slice1`` +216.4         +85.0          8 cycles to dm_ready not yet measured
-reset           top          ``u_slice2`` +151.1         +134.3         8 cycles to dm_ready not yet measured
-reset           top          ``u_slice3`` +131.0         +137.9         8 cycles to dm_ready not yet measured
-demapper stream die pins     ``u_front``  +28.5          +22.2          1 cycle              not yet measured
-decoded stream  ``u_front``  die pins     +40.4          +32.6          1 cycle              not yet measured
-scan in         die pins     ``u_front``  +7,076.2       +25.6          1 shift cycle        not yet measured
-scan out        ``u_front``  top          +9,514.7       +30.2          1 shift cycle        not yet measured
-scan in         top          ``u_slice0`` +9,514.7       +30.2          1 shift cycle        not yet measured
-scan out        ``u_slice0`` top          +9,460.0       +55.8          1 shift cycle        not yet measured
-scan in         top          ``u_slice1`` +9,460.0       +55.8          1 shift cycle        not yet measured
-scan out        ``u_slice1`` top          +9,541.1       +23.7          1 shift cycle        not yet measured
-scan in         top          ``u_slice2`` +9,469.1       +65.1          1 shift cycle        not yet measured
-scan out        ``u_slice2`` top          +9,530.4       +39.7          1 shift cycle        not yet measured
-scan in         top          ``u_slice3`` +9,530.4       +39.7          1 shift cycle        not yet measured
-scan out        ``u_slice3`` die pins     +7,232.0       +62.4          1 shift cycle        not yet measured
-register ring   die pins     top          not timed flat not timed flat none stated          not yet measured
+load            ``u_front``  ``u_slice0`` +485.7         +17.7          1 cycle              1 cycle
+load            ``u_slice0`` ``u_slice1`` +376.5         +100.7         1 cycle              1 cycle
+load            ``u_slice1`` ``u_slice2`` +390.9         +107.5         1 cycle              1 cycle
+load            ``u_slice2`` ``u_slice3`` +435.3         +86.6          1 cycle              1 cycle
+hard decisions  ``u_slice3`` ``u_slice2`` +535.5         +97.6          1 cycle              1 cycle
+hard decisions  ``u_slice2`` ``u_slice1`` +549.7         +69.2          1 cycle              1 cycle
+hard decisions  ``u_slice1`` ``u_slice0`` +548.7         +56.2          1 cycle              1 cycle
+hard decisions  ``u_slice0`` ``u_front``  +567.8         +56.7          1 cycle              1 cycle
+exchange out    ``u_slice0`` top          +171.4         +16.1          3 cycles, xo to xi   3 (LTE); see below
+exchange out    ``u_slice1`` top          +366.0         +6.1           3 cycles, xo to xi   3 (LTE); see below
+exchange out    ``u_slice2`` top          +293.3         +7.8           3 cycles, xo to xi   3 (LTE); see below
+exchange out    ``u_slice3`` top          +109.5         +36.6          3 cycles, xo to xi   3 (LTE); see below
+exchange in     top          ``u_slice0`` +385.9         +11.9          3 cycles, xo to xi   3 (LTE); see below
+exchange in     top          ``u_slice1`` +544.8         +16.0          3 cycles, xo to xi   3 (LTE); see below
+exchange in     top          ``u_slice2`` +320.6         +27.3          3 cycles, xo to xi   3 (LTE); see below
+exchange in     top          ``u_slice3`` +255.6         +59.8          3 cycles, xo to xi   3 (LTE); see below
+control         top          ``u_slice0`` +784.6         +14.9          1 cycle              1 cycle
+control         top          ``u_slice1`` +615.7         +83.0          1 cycle              1 cycle
+control         top          ``u_slice2`` +421.3         +209.6         1 cycle              1 cycle
+control         top          ``u_slice3`` +342.4         +144.0         1 cycle              1 cycle
+control         top          ``u_front``  +719.8         +52.3          1 cycle              1 cycle
+status          ``u_slice0`` top          +514.7         +39.2          1 cycle              1 cycle
+status          ``u_slice1`` top          +488.6         +31.6          1 cycle              1 cycle
+status          ``u_slice2`` top          +386.0         +53.9          1 cycle              1 cycle
+status          ``u_slice3`` top          +236.0         +142.7         1 cycle              1 cycle
+status          ``u_front``  top          +706.8         +35.2          1 cycle              1 cycle
+reset           top          ``u_front``  +95.5          +148.4         8 cycles to dm_ready 2; dm_ready 2 to 4
+reset           top          ``u_slice0`` +51.6          +160.1         8 cycles to dm_ready 2; dm_ready 2 to 4
+reset           top          ``u_slice1`` +216.4         +85.0          8 cycles to dm_ready 2; dm_ready 2 to 4
+reset           top          ``u_slice2`` +151.1         +134.3         8 cycles to dm_ready 2; dm_ready 2 to 4
+reset           top          ``u_slice3`` +131.0         +137.9         8 cycles to dm_ready 2; dm_ready 2 to 4
+demapper stream die pins     ``u_front``  +28.5          +22.2          1 cycle              1 cycle
+decoded stream  ``u_front``  die pins     +40.4          +32.6          1 cycle              1 cycle
+scan in         die pins     ``u_front``  +7,076.2       +25.6          1 shift cycle        not measured
+scan out        ``u_front``  top          +9,514.7       +30.2          1 shift cycle        not measured
+scan in         top          ``u_slice0`` +9,514.7       +30.2          1 shift cycle        not measured
+scan out        ``u_slice0`` top          +9,460.0       +55.8          1 shift cycle        not measured
+scan in         top          ``u_slice1`` +9,460.0       +55.8          1 shift cycle        not measured
+scan out        ``u_slice1`` top          +9,541.1       +23.7          1 shift cycle        not measured
+scan in         top          ``u_slice2`` +9,469.1       +65.1          1 shift cycle        not measured
+scan out        ``u_slice2`` top          +9,530.4       +39.7          1 shift cycle        not measured
+scan in         top          ``u_slice3`` +9,530.4       +39.7          1 shift cycle        not measured
+scan out        ``u_slice3`` die pins     +7,232.0       +62.4          1 shift cycle        not measured
+register ring   die pins     top          not timed flat not timed flat none stated          2 ring_clk cycles
 =============== ============ ============ ============== ============== ==================== ================
 
 The latency bounds come from these rules:
@@ -114,6 +114,13 @@ The latency bounds come from these rules:
 * Every other partition port is registered inside its partition (specification, Port budgets), so a hard-decision link, a control or status line and each of the die's streams takes one cycle from register to register, and each scan link one shift cycle.
 * The exchange takes exactly three cycles from a slice's ``xo`` register to the destination's ``xi`` register, against the specification's limit of 6 (specification, Exchange latency). The exchange out and in buses are the first and the last of these cycles. The bench's figure ``exchange_latency_cycles`` measures the three cycles as a whole, and reads 3 in the R10 sign-off run (runs/signoff-top-r10.txt).
 * After the release of ``rst_n``, ``dm_ready`` rises within 8 cycles, and after that of ``ring_rst_n``, ``ring_in_ready`` rises within 4 ``ring_clk`` cycles (specification, Register ring and resets). The specification states no latency for a ring access.
+
+The measured latencies come from ``tb/run_bus_latency.py``, which binds ``tb/tdec_bus_monitor.sv`` into the engine, runs the bench's 11 runs on the RTL, follows each bus from its sending register to its receiving register, and fails on a bus over its bound or with no sample (runs/bus-latency.txt). The bench itself checks what the die's ports show: the release of each reset to its ready, and the exchange in the drain sweep. The script was seen to fail on a bad input: with the LTE exchange-out bound set to 2 cycles in a copy of the bench, 9 of the 11 runs stop with "3 cycles, over its bound of 2" and it prints ``BUS LATENCY FAIL``.
+
+* Load and hard decisions take one cycle a hop, so the load reaches ``u_slice0`` to ``u_slice3`` 1 to 4 cycles after ``u_front`` sends it, and each slice's hard decisions reach ``u_front`` 1 to 4 cycles after the slice sends them.
+* The exchange takes 3 cycles in every LTE run and in the drain sweep. In 3G, colliding messages queue in the crossbar, and a message took 4 to 30 cycles; the limit of 6 cycles holds without contention, which only LTE's contention-free interleaver guarantees.
+* The partitions' ``rst_n`` follows the die's by 2 cycles, and ``dm_ready`` rises 2 to 4 cycles after the release; ``ring_in_ready`` rises 2 to 4 ``ring_clk`` cycles after that of ``ring_rst_n``, and a passing ring packet takes 2 ``ring_clk`` cycles.
+* The scan links are not measured, because the bench holds ``scan_en`` low; ``scripts/scan_shift.py`` shifts a pattern through every chain of the routed levels instead.
 
 The register ring runs from the die pins to the stations in the middle channel and reaches no partition pin, so flat timing has no path to time it through. The top's own sign-off times it with the rest of the top, and passes slack at every corner and mode on R11 (runs/signoff-top-r11-partial.txt).
 

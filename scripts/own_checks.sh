@@ -27,6 +27,9 @@ step() {
 # Four-state simulation of the control outputs after reset
 step xcheck env XCHECK_OUT=$out/xcheck tb/run_xcheck.sh
 
+# Latency of every inter-partition bus in the bench's runs, against its bound
+step bus_latency python3 tb/run_bus_latency.py --out $out/bus_latency
+
 # Shift through every chain of every level, the top's through the partitions
 step scan_slice python3 scripts/scan_shift.py --work $out/scan_slice tdec_slice build/tdec_slice/final.v
 step scan_front python3 scripts/scan_shift.py --work $out/scan_front tdec_front build/tdec_front/final.v

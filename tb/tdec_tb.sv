@@ -1,5 +1,172 @@
 // Engine top-level testbench
 
+// Bus latency table. The bench fills the rows that it sees at the die ports, and
+// tdec_bus_monitor fills the partition rows where tb/run_bus_latency.sh binds it in.
+package tdec_bus_latency;
+
+  typedef struct {
+    string  name;
+    string  unit;
+    int     bound;
+    string  source;
+    bit     monitored;
+    longint samples;
+    int     low;
+    int     high;
+  } bus_t;
+
+  // Rows
+  localparam int LOAD_HOP      = 0;
+  localparam int LOAD          = 4;
+  localparam int LOAD_EDGE     = 8;
+  localparam int DECISION_HOP  = 9;
+  localparam int DECISIONS     = 13;
+  localparam int EXCHANGE_OUT  = 17;
+  localparam int EXCHANGE_IN   = 21;
+  localparam int OUT_3G        = 25;
+  localparam int IN_3G         = 29;
+  localparam int DRAIN_SWEEP   = 33;
+  localparam int CONTROL_SLICE = 34;
+  localparam int CONTROL_FRONT = 38;
+  localparam int STATUS_SLICE  = 39;
+  localparam int STATUS_FRONT  = 43;
+  localparam int CORE_RESET    = 44;
+  localparam int CORE_READY    = 45;
+  localparam int RING_READY    = 46;
+  localparam int RING_PASS     = 47;
+  localparam int DEMAPPER      = 48;
+  localparam int DECODED       = 49;
+  localparam int SCAN          = 50;
+  localparam int NONE          = -1;
+
+  localparam string NO_BOUND   = "the specification gives none";
+  localparam string BOUND_3G   = "the 6-cycle bound holds without contention, and 3G collisions wait in the crossbar queues";
+
+  bus_t   buses [$];
+  bit     monitor_bound = 1'b0;
+  int     faults = 0;
+  string  first_fault = "";
+  longint exchange_in_flight = 0;
+
+  function automatic void add(string name, string unit, int bound, string source, bit monitored);
+    bus_t bus;
+    bus.name      = name;
+    bus.unit      = unit;
+    bus.bound     = bound;
+    bus.source    = source;
+    bus.monitored = monitored;
+    bus.samples   = 0;
+    bus.low       = 0;
+    bus.high      = 0;
+    buses.push_back(bus);
+  endfunction
+
+  // List every bus once, in the order of the rows above
+  function automatic void setup();
+    string sender;
+    string receiver;
+    if (buses.size() > 0) begin
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      sender = (s == 0) ? "u_front" : $sformatf("u_slice%0d", s - 1);
+      add($sformatf("load link, %s to u_slice%0d", sender, s), "cycles", 1, "interface: Load words", 1'b1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("load chain, u_front to u_slice%0d", s), "cycles", s + 1,
+          "one cycle a slice, interface: Load words", 1'b1);
+    end
+    add("load chain, EDGE word to the east neighbour", "cycles", 1, "interface: Load words", 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      receiver = (s == 0) ? "u_front" : $sformatf("u_slice%0d", s - 1);
+      add($sformatf("hard-decision link, u_slice%0d to %s", s, receiver), "cycles", NONE, NO_BOUND, 1'b1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("hard decisions, u_slice%0d to u_front", s), "cycles", NONE, NO_BOUND, 1'b1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("exchange out of u_slice%0d, LTE", s), "cycles", 6, "specification: Exchange latency", 1'b1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("exchange into u_slice%0d, LTE", s), "cycles", 6, "specification: Exchange latency", 1'b1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("exchange out of u_slice%0d, 3G", s), "cycles", NONE, BOUND_3G, 1'b1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("exchange into u_slice%0d, 3G", s), "cycles", NONE, BOUND_3G, 1'b1);
+    end
+    add("exchange, DRAIN sweep at the ports", "cycles", 6, "specification: Exchange latency", 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("control to u_slice%0d (ctl_start, ctl_abort)", s), "cycles", NONE, NO_BOUND, 1'b1);
+    end
+    add("control to u_front (ctl_accept, ctl_nat_start, ctl_a_free, ctl_final)", "cycles", NONE, NO_BOUND, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      add($sformatf("status from u_slice%0d (ctl_late)", s), "cycles", NONE, NO_BOUND, 1'b1);
+    end
+    add("status from u_front (ctl_blk_ready, ctl_p2_ready, ctl_crc_valid, ctl_out_free)", "cycles", NONE,
+        NO_BOUND, 1'b1);
+    add("core reset, rst_n release to the partitions' rst_n", "cycles", NONE, NO_BOUND, 1'b1);
+    add("core reset, rst_n release to dm_ready", "cycles", 8, "specification: reset table", 1'b0);
+    add("ring reset, ring_rst_n release to ring_in_ready", "ring_clk cycles", 4, "specification: reset table", 1'b0);
+    add("register ring, passing packet in to out", "ring_clk cycles", NONE, NO_BOUND, 1'b0);
+    add("demapper stream, die pins to u_front", "cycles", NONE, NO_BOUND, 1'b1);
+    add("decoded stream, u_front to the receiver", "cycles", NONE, NO_BOUND, 1'b1);
+    add("scan chains", "", NONE, "", 1'b0);
+  endfunction
+
+  function automatic void record(int row, int latency);
+    setup();
+    if (buses[row].samples == 0 || latency < buses[row].low) begin
+      buses[row].low = latency;
+    end
+    if (buses[row].samples == 0 || latency > buses[row].high) begin
+      buses[row].high = latency;
+    end
+    buses[row].samples++;
+  endfunction
+
+  function automatic void fault(string message);
+    if (faults == 0) begin
+      first_fault = message;
+    end
+    faults++;
+    if (faults <= 10) begin
+      $display("[%0t] ERROR bus latency: %s", $time, message);
+    end
+  endfunction
+
+  // Print one line a bus and return the number of faults, each bound exceeded among them
+  function automatic int report();
+    setup();
+    if (exchange_in_flight > 0) begin
+      fault($sformatf("%0d exchange messages taken by the crossbar never reached their slice", exchange_in_flight));
+    end
+    foreach (buses[row]) begin
+      if (row == SCAN) begin
+        $display("BUS %-80s not measured: the bench holds scan_en low, and scripts/scan_shift.py shifts every chain",
+                 buses[row].name);
+      end else if (buses[row].monitored && !monitor_bound) begin
+        $display("BUS %-80s not measured: only tb/run_bus_latency.sh binds the monitor, because the sign-off bench may not reach inside the design",
+                 buses[row].name);
+      end else if (buses[row].samples == 0) begin
+        $display("BUS %-80s no sample in this run", buses[row].name);
+      end else begin
+        $display("BUS %-80s %8d samples  min %3d  max %3d %s  bound %s", buses[row].name, buses[row].samples,
+                 buses[row].low, buses[row].high, buses[row].unit,
+                 (buses[row].bound == NONE) ? $sformatf("none: %s", buses[row].source)
+                                            : $sformatf("%0d (%s)", buses[row].bound, buses[row].source));
+        if (buses[row].bound != NONE && buses[row].high > buses[row].bound) begin
+          fault($sformatf("%s: %0d %s, over its bound of %0d", buses[row].name, buses[row].high, buses[row].unit,
+                          buses[row].bound));
+        end
+      end
+    end
+    return faults;
+  endfunction
+
+endpackage
+
 module tdec_tb;
 
   timeunit 1ns;
@@ -164,6 +331,10 @@ module tdec_tb;
   endfunction
 
   task automatic finish_run();
+    if (tdec_bus_latency::report() > 0) begin
+      report_error($sformatf("bus latency: %0d faults, first: %s", tdec_bus_latency::faults,
+                             tdec_bus_latency::first_fault));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -523,6 +694,8 @@ module tdec_tb;
   int   ring_sent = 0;
   realtime ring_sent_times [$];
   logic [31:0] ring_received [$];
+  realtime ring_received_times [$];
+  realtime ring_flit_time;
   bit   ring_locked = 1'b0;
   logic [7:0] ring_tag = 8'd0;
   bit   ring_was_held = 1'b0;
@@ -564,6 +737,7 @@ module tdec_tb;
 
     if (reset_seen && ring_rst_n && ring_out_valid && ring_out_ready) begin
       ring_received.push_back(ring_out_data);
+      ring_received_times.push_back($realtime);
     end
     if (ring_ready_force >= 0) begin
       ring_out_ready <= ring_ready_force[0];
@@ -597,6 +771,7 @@ module tdec_tb;
     end
     if (ring_received.size() > 0) begin
       flit = ring_received.pop_front();
+      ring_flit_time = ring_received_times.pop_front();
       received = 1'b1;
     end
   endtask
@@ -617,6 +792,7 @@ module tdec_tb;
   logic [31:0] packet_out_header [MAX_PACKETS];
   logic [31:0] packet_out_data [MAX_PACKETS];
   realtime     packet_start [MAX_PACKETS];
+  realtime     packet_leave [MAX_PACKETS];
 
   initial begin
     logic [31:0] header;
@@ -639,6 +815,7 @@ module tdec_tb;
         abort_run($sformatf("ring packet %h was not taken, phase: %s", header, phase));
       end
       ring_get(2000, packet_out_header[packets_done % MAX_PACKETS], received);
+      packet_leave[packets_done % MAX_PACKETS] = ring_flit_time;
       if (received) begin
         ring_get(20, packet_out_data[packets_done % MAX_PACKETS], received);
       end
@@ -755,6 +932,12 @@ module tdec_tb;
   task automatic ring_pass(logic [31:0] header, logic [31:0] data, logic [31:0] expected_header, string label);
     int number;
     ring_send_packet(header, data, number);
+
+    // Time the header through both stations while ring_out_ready stays high
+    if (ring_ready_percent == 100) begin
+      tdec_bus_latency::record(tdec_bus_latency::RING_PASS,
+                               int'((packet_leave[number] - packet_start[number]) / RING_PERIOD_NS));
+    end
     check(packet_out_header[number] == expected_header && packet_out_data[number] == data,
           $sformatf("%s: %h %h leaves as %h %h", label, header, data, packet_out_header[number], packet_out_data[number]));
   endtask
@@ -785,6 +968,7 @@ module tdec_tb;
       waited++;
     end
     check(ring_in_ready === 1'b1, $sformatf("ring_in_ready rises %0d ring_clk cycles after ring reset", waited));
+    tdec_bus_latency::record(tdec_bus_latency::RING_READY, waited);
     @(posedge clk);
     #0.3;
     rst_n = 1'b1;
@@ -794,6 +978,7 @@ module tdec_tb;
       waited++;
     end
     check(dm_ready === 1'b1, $sformatf("dm_ready rises %0d cycles after core reset", waited));
+    tdec_bus_latency::record(tdec_bus_latency::CORE_READY, waited);
     check(dec_valid === 1'b0, "dec_valid low after core reset");
     repeat (RING_RELEASE_CYCLES + 2) @(posedge ring_clk);
     if (test_mode) begin
@@ -862,8 +1047,12 @@ module tdec_tb;
     check(data[1] === 1'b0, $sformatf("STATUS.busy clear after %0d reads", polls));
   endtask
 
+  // Watch for a stray word while STATUS is polled, rather than before it
   task automatic check_final_status(int blocks, int fails, int last_iter);
-    wait_idle();
+    fork
+      wait_quiet(QUIET_CYCLES);
+      wait_idle();
+    join
     expect_register("STATUS.late", STATION_STATUS, REG_STATUS, 32'h1, 32'h0);
     expect_register("STATUS iterations", STATION_STATUS, REG_STATUS, 32'hF0, 32'(last_iter) << 4);
     expect_register("BLOCKS", STATION_STATUS, REG_BLOCKS, 32'hFFFF_FFFF, 32'(blocks));
@@ -971,6 +1160,24 @@ module tdec_tb;
 
   // Runs
 
+  // These mutants of the slice and the crossbar change no port of a decoding run, so their
+  // nearest test is this one:
+  //  - the list readers' age priority lost, so that the backward reader always goes first: in
+  //    LTE each reader needs a u_addr word every eight cycles and the channel-LLR ring takes two
+  //    fixed cycles of eight, so the dummy reader still gets its word within the three cycles
+  //    that it can wait;
+  //  - a channel-word fetch for the last forward buffer made urgent while that buffer is done:
+  //    it wins the grants that no urgent buffer claims, and every other buffer is served once it
+  //    is urgent itself, two steps before it runs dry;
+  //  - a staging-ring store after every thread instead of the last: the stores of one pair go to
+  //    one word, and the last thread's store writes it whole before any recursion reads it;
+  //  - ld_out_data loaded while ld_out_valid is low, where the interface leaves it undefined;
+  //  - the crossbar's round-robin turn kept after a 3G send: the order of colliding messages is
+  //    free, and every value still reaches its index;
+  //  - the skid register of the exchange output: a 3G slice pushes a message only on alternate
+  //    cycles, so a low xo_ready never meets a push while it holds the xo register, and the skid
+  //    never fills.
+
   // Decode a whole case and check every word and the status registers. With held_block set,
   // the region B beats of that block wait until its first natural half-iteration has ended,
   // so that its interleaved half-iteration must wait for them. The block before it must be
@@ -997,7 +1204,6 @@ module tdec_tb;
     start_stream(0, block_count);
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
     dec_ready_percent = 100;
-    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
   endtask
 
@@ -1038,7 +1244,6 @@ module tdec_tb;
 
     dec_hold_word = -1;
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
-    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
   endtask
 
@@ -1261,7 +1466,9 @@ module tdec_tb;
                                  refused, DOUBLE_TRIALS, done));
   endtask
 
-  // Reset the core alone while a block decodes, the next one streams in and the ring is busy
+  // Reset the core alone while a block decodes, the next one streams in and the ring is busy.
+  // A slice's pending single-block flag without its reset is not seen here or anywhere else,
+  // because no start applies a configuration before a CFG word has rewritten the flag.
   task automatic run_core_reset(string name);
     realtime assert_time;
     realtime release_time;
@@ -1338,7 +1545,6 @@ module tdec_tb;
     check_register("DRAIN after core reset", STATION_CONTROL, REG_DRAIN, 32'hF, 32'h3);
 
     wait_words(2 * case_cycles(resume_block, block_count) + 5000, "blocks after core reset");
-    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count - resume_block, expected_fails(resume_block, block_count),
                        int'(word_iter[word_count - 1]));
   endtask
@@ -1410,6 +1616,7 @@ module tdec_tb;
       note("cut request dropped, new request queued during ring reset");
     end
     ring_received.delete();
+    ring_received_times.delete();
     #3.0;
     ring_rst_n = 1'b1;
     release_time = $realtime;
@@ -1420,6 +1627,9 @@ module tdec_tb;
     edges = int'($ceil((taken_time - release_time) / RING_PERIOD_NS));
     check(taken && edges <= RING_READY_CYCLES,
           $sformatf("request presented since the release taken at ring_clk edge %0d after it", edges));
+    if (taken) begin
+      tdec_bus_latency::record(tdec_bus_latency::RING_READY, edges);
+    end
     ring_wait_sent(data_number, 2000, taken, taken_time);
     check(taken, "data flit of the request taken");
     ring_get(2000, response, received);
@@ -1432,6 +1642,7 @@ module tdec_tb;
     #0.01;
     check(ring_received.size() == 0, $sformatf("no further flit leaves the ring (%0d seen)", ring_received.size()));
     ring_received.delete();
+    ring_received_times.delete();
     ring_locked = 1'b0;
   endtask
 
@@ -1467,7 +1678,6 @@ module tdec_tb;
 
     phase = "blocks after ring reset";
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
-    wait_quiet(QUIET_CYCLES);
     check_final_status(block_count, expected_fails(0, block_count), int'(word_iter[word_count - 1]));
   endtask
 
@@ -1493,7 +1703,6 @@ module tdec_tb;
     note($sformatf("stream %0d of %0d blocks at full rate", blocks, block_count));
     start_stream(0, blocks);
     wait_words(2 * case_cycles(0, blocks) + 5000, name);
-    wait_quiet(QUIET_CYCLES);
     check_final_status(blocks, expected_fails(0, blocks), int'(word_iter[block_first_word[blocks] - 1]));
     for (int b = 0; b < blocks; b++) begin
       if (block_code[b] != 0 || block_k[b] != 6144 || word_iter[block_first_word[b + 1] - 1] != 4'd6) begin
@@ -1551,8 +1760,10 @@ module tdec_tb;
       recorded_mismatches = 0;
       start_stream(0, block_count);
       wait_words(2 * case_cycles(0, block_count) + 5000, phase);
-      wait_quiet(QUIET_CYCLES);
-      wait_idle();
+      fork
+        wait_quiet(QUIET_CYCLES);
+        wait_idle();
+      join
       passes++;
       read_register("STATUS", STATION_STATUS, REG_STATUS, data);
       clean = (data[0] == 1'b0) && (recorded_mismatches == 0);
@@ -1575,6 +1786,7 @@ module tdec_tb;
       report_error("DRAIN 0 gives no late value, so the exchange latency cannot be measured");
     end else begin
       $display("FIGURE exchange_latency_cycles %0d", latency);
+      tdec_bus_latency::record(tdec_bus_latency::DRAIN_SWEEP, latency);
       check(latency <= EXCHANGE_LATENCY_MAX,
             $sformatf("exchange_latency_cycles %0d within %0d", latency, EXCHANGE_LATENCY_MAX));
     end
@@ -1597,6 +1809,16 @@ module tdec_tb;
     // Assert both resets before the first clock edge
     #0.2;
 
+    // Three mutants stay with no test in tbcc and lte_et, their nearest runs:
+    //  - the forward array's peak loaded while the array is stalled: only TBCC reads it, and a
+    //    TBCC slice never stalls, because xo_ready stays high without exchange traffic;
+    //  - a QPP constant loaded in every cycle but the one meant to take it: the reduction's
+    //    results change only after a CFG word arrives, which is after ctl_a_free, in the last
+    //    interleaved half-iteration of the block before, whose values change no output;
+    //  - iteration control waiting three cycles instead of seven for a steady ctl_out_free: the
+    //    front end lowers ctl_out_free only after the ctl_nat_start that comes with taking a
+    //    block, and no other turbo block is taken before that one ends, so a shorter wait only
+    //    starts the next block sooner.
     case (test_name)
       "lte_40", "lte_6144", "g3_sizes", "tbcc", "lte_et", "lte_mixed": begin
         case (test_name)
