@@ -6,12 +6,12 @@ PARTITIONS = tdec_slice tdec_front
 LEVELS = $(PARTITIONS) tdec_top
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all synth views place route check-floorplan signoff own-checks test ci \
+.PHONY: all synth views place route check-floorplan signoff own-checks test ci views-tdec_top \
         $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
         $(addprefix route-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) $(addprefix signoff-,$(LEVELS))
 
-# Hand-off views of every level: GDS, netlist, DEF, SPEF and, for the
-# partitions, LEF and Liberty at each corner
+# Hand-off views of every level: GDS, netlist, DEF, SPEF, LEF abstract and
+# Liberty at each corner
 all: route
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -43,8 +43,11 @@ floorplan-tdec_top: views
 place-tdec_top: views
 	$(PYTHON) flow/run.py tdec_top --to 9_detail_place
 
+# The top to GDS, then its own abstract and timing views, which the modem
+# needs to place the engine twice
 route-tdec_top: views
-	$(PYTHON) flow/run.py tdec_top --to 14_final
+	$(PYTHON) flow/run.py tdec_top --to 15_views
+views-tdec_top: route-tdec_top
 
 check-floorplan: place-tdec_slice place-tdec_front place-tdec_top
 	openroad -python -exit -no_splash scripts/check_floorplan.py tdec_slice build/tdec_slice/10_detail_place.odb

@@ -58,6 +58,7 @@ STAGES = {
         ("12_detail_route", ["flow/detail_route.tcl"]),
         ("13_eco", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("14_final", ["flow/final.tcl", "flow/gds.py"]),
+        ("15_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
     ],
 }
 # Abstract and timing views, one corner a session
@@ -160,7 +161,9 @@ def main():
             inputs = [ROOT / script.format(level=args.level) for script in common + scripts] + [previous]
             inputs += [ROOT / f"flow/{args.level}/settings.tcl", ROOT / f"constraints/{args.level}.sdc"]
             if args.level == "tdec_top":
-                inputs += sorted(ROOT.glob("build/tdec_*/views/*.l*"))
+                # The partitions' views only: the top's own views come after its last stage
+                inputs += [path for partition in ("tdec_front", "tdec_slice")
+                           for path in sorted(ROOT.glob(f"build/{partition}/views/*.l*"))]
             key = digest(inputs)
         stamp = build / f"{name}.hash"
         if name == args.skip:
