@@ -35,18 +35,26 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Drivers and loads. Timing views are written without the driver, because
-# write_timing_model would count its delay into every arc.
+# Drivers and loads. Timing views are written without a driver
+# (TDEC_IDEAL_DRIVE), because write_timing_model would count its delay into
+# every arc.
+#
+# The top drives clk from a BUFx12f tap beside the pin
+# (flow/tdec_top/partition_clocks.tcl), and must keep the slew at the pin
+# within the budget below (doc/budgets.rst, Clock pins). Here a BUFx4, weaker
+# than the tap, with the budget at its own input stands for the tap; the views
+# take the budget at the pin itself. A partition timed with a BUFx4 at clk
+# and an ideal edge into it passed alone and failed flat where the top gave
+# the pin 56 to 105 ps (run R10).
+set clock_pin_slew 40
 if {![info exists ::env(TDEC_IDEAL_DRIVE)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+    -input_transition_rise $clock_pin_slew -input_transition_fall $clock_pin_slew [get_ports clk]
+} else {
+  set_input_transition $clock_pin_slew [get_ports clk]
 }
 set_load 4 [all_outputs]
-
-# The top drives clk from a buffer beside the pin, and must keep the routed
-# slew there within this budget (doc/budgets.rst, Clock pins). A partition
-# timed with a BUFx4 at clk passed alone and failed flat where the top gave
-# the pin 56 to 105 ps (run R10).
-set_input_transition 40 [get_ports clk]
 
 set outside [at_mean_arrival clk]
 

@@ -28,8 +28,12 @@ if {$level eq "tdec_top"} {
 
 # Build the tree
 repair_clock_inverters
+set leaf_args {}
+if {[info exists ::clock_leaf_args]} {
+  set leaf_args $::clock_leaf_args
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -obstruction_aware \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer
+  -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$leaf_args
 
 # Move any buffer that the tree builder left outside the core or over a block
 # to the nearest free column beside that block, because the legalizer only

@@ -2,10 +2,31 @@
 
 # Net that a scan port reaches past its port buffer
 proc port_side_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength $loads] == 0} {
+    # buffer_ports skips a scan input that is not yet stitched, since it has
+    # no load then, so give it the port buffer that every other input has
+    # (electrical, port_buffers, failed on the front end's scan_in[3] in run
+    # R13 once hold repair no longer happened to put a buffer there)
+    set name "[string map {[ _ ] {}} $port]_port_buffer"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set out [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm Y] connect $out
+    puts "Port buffer $name on $port"
+    return $out
   }
   return $net
 }

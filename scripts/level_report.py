@@ -173,9 +173,9 @@ def report_level(level, odb, work):
 def clock_pin_budget(partition):
     """The clk slew that a partition's constraints give its clock pin."""
     text = (ROOT / "constraints" / f"{partition}.sdc").read_text()
-    match = re.search(r"^set_input_transition\s+([0-9.]+)\s+\[get_ports clk\]", text, re.M)
+    match = re.search(r"^set clock_pin_slew\s+([0-9.]+)\s*$", text, re.M)
     if not match:
-        raise SystemExit(f"constraints/{partition}.sdc gives clk no input transition")
+        raise SystemExit(f"constraints/{partition}.sdc sets no clock_pin_slew")
     return float(match.group(1))
 
 
