@@ -110,18 +110,18 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - L1
      - The slice's clock tree balances each clock gate's registers with the ungated ones, and the branches of neighbouring clock-gated groups differ by up to 80 ps, so the scan shift paths between the groups need hold buffers. The tree took 11,504 of them (run R6), a quarter of the slice's cells. They bring the routed slice to 64.3% utilization against the bound of 61%, and they are much of the router's work in its 302-minute detailed route.
      - high
-     - Open.
-     - ``scripts/level_report.py`` on the routed slice, which fails its utilization (runs/level-report-r10.txt, on the R9 slice); the records of runs R6 and R8.
+     - Partly fixed in the flow: after the tree, ``flow/cts.tcl`` orders the scan chains along it so that shift neighbours share a leaf (``flow/scan_chains.tcl``), and hold is repaired to 5 ps before routing. The tree then took 3,510 hold buffers and the slice reads 61% at global route (run R13). The skew between gated branches (108 ps) is not reduced, and no slice with the new order has been routed or signed off.
+     - The flow's own figures at the tree and at global route (runs/r12-r13-clock-tree-order.rst); ``scripts/level_report.py`` on the routed slice, which failed its utilization on R9 (runs/level-report-r10.txt); pending row ``own_checks_routed``.
    * - L2
      - Each partition is signed off with its ``clk`` pin driven by a BUFx4, and its timing views were written with an ideal clock edge up to run R9, while the top drives the slices' ``clk`` pins with 56 to 105 ps of slew (run R9). The launch and capture branches, which split at the pin, take that slew differently. Flat timing of the engine therefore fails inside ``u_slice3``, with setup at -8.6 ps at SS (``u_config.code[0]`` to ``backward_partner[10]``) and hold at -5.7 ps at FF (``u_addr.u_ram/addr_in[4]``), where the slice's own sign-off passes setup by 2.25 ps on the same path and hold by 0.05 ps at its worst.
      - high
-     - The views now take the slew that the top gives (105 ps at a slice, 35 ps at the front end) and the partition's own on-chip variation, so the top times the buses against the clock that it delivers (run R10). Inside the slice the miss is open, because the slice's own sign-off still drives ``clk`` with a BUFx4 and its margins do not cover the hierarchy's clock.
+     - The views now take the slew that the top gives (105 ps at a slice, 35 ps at the front end) and the partition's own on-chip variation, so the top times the buses against the clock that it delivers (run R10). Each partition is now timed with a 40 ps clock-pin budget: in its flow and sign-off a BUFx4, weaker than the top's tap, with 40 ps at its input drives ``clk``, and its views take 40 ps at the pin; the top places each partition's BUFx12f tap beside the pin and ``scripts/level_report.py`` fails a pin over the budget (commits 464e35d and b4a20bb, ``doc/budgets.rst``, Clock pins). Not yet judged flat: no layout has been built with both.
      - ``scripts/flat_timing.py`` on the R10 and R11 layouts, which fails on these two paths (runs/flat-timing-r10.txt, runs/flat-timing-r11.txt); pending row ``exchange_flat_slack``.
    * - L3
      - The partitions' abstracts give each M6 supply strap, 0.288 um wide in the slice, a pin shape 32 nm tall, and the top's IR analysis feeds each partition's whole current into one node through these pins. The top then reads 5.48% on VDD and 4.97% on VSS at the centre node of ``u_slice3`` against its share of 2.5%, and 0.95% with the partitions' power left out (run R10).
      - high (an estimate)
-     - Open. Wider supply pins in the partitions' abstracts and denser M7 straps over the partitions would each need a rebuild, and neither is chosen.
-     - ``signoff`` ir at the top (runs/signoff-top-r10.txt); pending row ``tdec_top:ir``.
+     - Fixed in the flow, not yet signed off: ``scripts/abstract_power_pins.py`` widens each supply pin of the abstracts to its full strap, and the top lands its own M7 straps over each partition (commit 1b42a0b). OpenROAD's analysis of the R11 top with those pins reads 1.19% on VDD and 1.17% on VSS (an estimate until the top is rebuilt).
+     - ``signoff`` ir at the top (runs/signoff-top-r10.txt, R11 as runs/signoff-top-r11.txt); pending row ``tdec_top:ir``.
    * - L4
      - The partitions' registers sit behind their clock pins (the front end's by 223 ps and the slice's by 431 ps on average at SS, run R10's level report), so the top delays its own registers by a chain of 21 buffers at the root of their tree (mean arrival 791.6 ps in run R7b) and each partition's tap by a chain of its own. These buffers do nothing but delay, and the balance that they make holds only for the corner and parasitics it was made on. Balanced at SS, the taps left hold at -107 ps at FF into the exchange inputs of ``u_slice3`` (run R3). Retuned at global route, they delayed the slices' clocks by about 50 ps and left flat hold at -19.7 ps at FF on the exchange inputs of ``u_slice1`` (run R9).
      - medium
@@ -129,6 +129,6 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - Flat timing of every inter-partition bus at SS and FF (runs/flat-timing-r11.txt, the least bus hold +6.1 ps at FF); the insertion delays and skew of the level report (runs/level-report-r10.txt).
    * - L5
      - The flow stitches the top's own flops into chains 0 to 3 after placement, between the scan outputs of ``u_slice1`` and the scan inputs of ``u_slice2``, where the specification places them. The top's equivalence check and its RTL comparison then find the four scan inputs of ``u_slice2`` driven otherwise than in the synthesized netlist and the RTL (4 of 1,424 macro inputs). ``[[inserted]]`` takes the top's own ports only, so these inputs cannot be listed.
-     - low (a ``tool:`` row)
-     - None in the design. The chains keep the order that the specification gives them, so that no scan wire crosses the die, and the row stays open as a ``tool:`` row with the scan shift simulation standing in.
+     - low
+     - Not a tool fault: the stitching is the flow's choice. ``flow/tdec_top/scan_stitch.tcl`` now puts the top's own flops after ``u_slice3``, at the ends of the chains, so that every partition's scan pins stay as the RTL wires them (commit 7c75b35); equivalence passed 6 of 6 and the RTL comparison proved ``xo_ready`` on a placed top with it. The routed top has not been rebuilt.
      - ``scripts/scan_shift.py`` through every chain of the routed top and its partitions (passes on R11, R10 record); the equivalence and RTL checks of runs/signoff-top-r10.txt; pending rows ``tdec_top:equiv`` and ``tdec_top:rtl``.

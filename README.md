@@ -6,7 +6,16 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan); two later RTL changes: the slice's assertions are gated by reset (a failing gate-level run, runs/r8), and the core reset also clears the ring side's copy of the core's alive flag (the bench's two-reset phase of `core_reset` deadlocked the ring, runs/r10). The partitions carry the second port budgets (`doc/budgets.rst`, Second budgets), and their timing views now carry the clock slew that the top gives them and their own on-chip variation, which the model writer leaves out (`doc/budgets.rst`, Timing views). The front end is signed off: `SIGNOFF PASS` on its full run (layout of run R9, run again at commit `aebf094` after the change in the top's RTL, `runs/signoff-front-end-r10.txt`), 28 checks, setup +25.2 ps, hold +4.6 ps. The slice is `SIGNOFF OPEN` (layout of run R9, run again at commit `666ceb7`, `runs/signoff-slice-r10.txt`): 26 checks pass, setup +2.3 ps and hold +0.05 ps among them; open are 37 pins over the slew limit and the router's two markers at SRAM pins, because its ECO stage can only swap threshold-voltage variants (its incremental detailed route stops with DRT-1231). The top was rebuilt from synthesis on the final views (run R10): detailed routing ends with no marker, and its ECO stage with buffers stopped with DRT-1231 as the slice's did, so it ran as threshold-voltage swaps. Its full sign-off run (R10, commit `b805718`, `runs/signoff-top-r10.txt`) is `SIGNOFF OPEN` with 23 checks passed: setup +66.3 ps at SS, crossings, gate-level runs (22 of 22), bench, coverage, mutants, LVS and the abstract pass, and DRC passes (on 282 of the die's 1,408 windows, which the tool draws); open are hold -1.6 ps at FF on 22 of the die's `dm_data` inputs into `u_front`, 9 pins over the slew limit (worst 0.341 ns), static IR drop (5.48% at the centre node of `u_slice3`, where the analysis puts the whole partition's current; 0.95% with the partitions' power left out), the RTL comparison's undecided `xo_ready`, equivalence on a `tool:` row, and the slice's own open run. The flow's own ECO stage then ran on the R10 routing with the scan-enable wires taken off (R11): 0 markers, and a partial sign-off run passes slack at every corner and mode (setup +65.2 ps, hold +1.4 ps at FF) and the slew, capacitance, routing, structure and placement checks (`runs/signoff-top-r11-partial.txt`); its full run is still to be made. Flat timing of the engine (R10, `runs/flat-timing-r10.txt`, and again on R11, `runs/flat-timing-r11.txt`) passes every inter-partition bus in both modes at SS and FF; it fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin), where the slice's own thin margins do not cover what the hierarchy's clock takes. Every open item is in `signoff/pending`, with the runs in `runs/`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
+
+What stands now, on the last layouts that were signed off:
+
+- Front end: run R13 (layout built at `fcdceb6`) is `SIGNOFF FAIL` with 24 checks passed, setup +47.6 ps and hold +4.9 ps among them (`runs/signoff-front-end-r13.txt`); it fails sdc (no driving cell on `clk`), clocks (8 pins at 64 ps of slew at TT against 60) and electrical (`scan_in[3]` without a port buffer). All three are fixed in the flow at `b4a20bb`; its rebuild, R14, had not reached sign-off when these files were written.
+- Slice: last signed off on the R9 layout (`runs/signoff-slice-r10.txt`, `SIGNOFF OPEN`: 37 slew pins, two router markers). Since then its scan chains are ordered along the clock tree and hold is repaired to 5 ps before routing, which cut the hold buffers from 11,504 to 3,510 and utilization at global route to 61% (run R13); no slice with these changes has been detail-routed or signed off yet (R14 running).
+- Top: the full sign-off of R11 (commit `dcce2ef`, `runs/signoff-top-r11.txt`) passed slack, bench, gate-level runs, coverage, mutants, LVS and 20 other checks as far as its log was read, and left equivalence, the RTL comparison and IR open. The flow now stitches the top's flops after `u_slice3` (equivalence 6 of 6 and the RTL comparison proved on a placed top), gives the partitions' abstracts full-width supply pins with the top's M7 straps over them (IR 1.19% / 1.17% in an OpenROAD analysis: an estimate until the top is rebuilt), and places each partition's clock tap beside its pin; the top has not been rebuilt with them.
+- Flat timing of the engine (R10 and R11 layouts) passes every inter-partition bus in both modes at SS and FF, and fails inside `u_slice3` from the clock pin's slew in the hierarchy, which the clock-pin budget and taps address (`doc/budgets.rst`, Clock pins).
+
+Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and measured results
 
@@ -14,12 +23,12 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 |---|---|---|---|
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
-| Exchange latency | at most 6 cycles | 3 | same run |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +25.2 ps (R9); slice +2.3 ps (R9); top +66.3 ps on the partitions' views (R10); flat, whole engine: every bus passes (demapper stream +33.1 ps), -8.6 ps inside `u_slice3` | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `b805718` (runs/signoff-top-r10.txt); flat: runs/flat-timing-r10.txt |
-| Hold at SS and FF | WNS >= 0 | front end +4.6 ps (R9); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10), +1.4 ps after the ECO with buffers (R11, partial run `075eff8`, runs/signoff-top-r11-partial.txt); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
+| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same run; `tb/run_bus_latency.py` at `78f2249` (runs/bus-latency.txt) |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +47.6 ps (R13, failing run), +25.2 ps (R9); slice +2.3 ps (R9); top +66.3 ps on the partitions' views (R10); flat, whole engine: every bus passes (demapper stream +33.1 ps), -8.6 ps inside `u_slice3` | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `b805718` (runs/signoff-top-r10.txt); flat: runs/flat-timing-r10.txt |
+| Hold at SS and FF | WNS >= 0 | front end +4.9 ps (R13, failing run, runs/signoff-front-end-r13.txt), +4.6 ps (R9); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10), +1.4 ps after the ECO with buffers (R11, partial run `075eff8`, runs/signoff-top-r11-partial.txt); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
 | Power | estimate | front end 15.27 mW, slice 44.99 mW, engine 199.7 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | R9 partition runs, R10 top run |
 | SLVT share of cells | at most 25% | 7.4% slice, 7.7% front end, 3.2% top (routed, `scripts/level_report.py`) | runs/level-report-r10.txt |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV), slice 0.203% (1.42 mV) (R9); top 5.48% at the centre node of `u_slice3`, 0.95% with the partitions' power left out (R10) | sign-off runs; runs/r10 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV), slice 0.203% (1.42 mV) (R9); top 5.48% at the centre node of `u_slice3` (R10, R11 sign-off); 1.19% VDD / 1.17% VSS with full-width abstract pins and M7 straps over the partitions (estimate: OpenROAD analysis of the R11 top with those pins, not a sign-off run) | sign-off runs; runs/r10; commit `1b42a0b` |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
 | Exchange buses, flat extracted slack | at least 0 | setup at SS: exchange out >= +118.5 ps, exchange in >= +241.8 ps; hold at FF: exchange out >= +5.5 ps, exchange in >= +11.9 ps | `scripts/flat_timing.py` on R10 (runs/flat-timing-r10.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
@@ -29,17 +38,17 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 Found by runs or by reasoning, and not yet fixed:
 
-- The slice's clock tree needs 11,504 hold buffers, most on scan shift paths between clock-gated groups whose branches differ by up to 80 ps; they are a quarter of its cells, much of the five hours of its detailed routing, and what takes its utilization to 64.3% against the 61% bound (runs/r1, runs/r6, runs/r8).
-- The slice's detailed routing takes five hours and ends with two M4 spacing markers at two SRAM read-data pins that none of its passes clears (runs/r6); the sign-off deck passes them.
-- The incremental detailed route of an ECO stops with DRT-1231 at an untouched scan-enable pin, on the slice twice at the same pin (runs/r9) and on the top (runs/r10), so both levels' ECO stages ran as threshold-voltage swaps: the slice keeps 37 pins over the slew limit and a hold margin of 0.05 ps, the top 9 slew pins and -1.6 ps of hold at FF on its `dm_data` inputs. `flow/eco.tcl` now takes the wires off every scan-enable net as well; on the top that ECO then routed to 0 markers, and a partial sign-off run passes slack and the slew limit (R11); the slice has not yet been run with it, and the top's full sign-off on it is still to be made.
-- Flat timing fails inside `u_slice3` (setup -8.6 ps at SS, hold -5.7 ps at FF at an SRAM address pin) where the slice alone passes by 2.3 ps and 0.05 ps: its own sign-off drives `clk` with a BUFx4, while the top gives that pin 56 to 105 ps of slew, and the slice needs margin for it (runs/r10).
-- The top's IR analysis puts each partition's whole current on one node, fed through the 32 nm M6 pin shapes of the slice's abstract (its straps are 0.288 um wide); it reads 5.48% at the centre of `u_slice3` and 0.95% without the partitions (runs/r10). Wider supply pins in the abstract, or denser M7 straps over the partitions, need a rebuild.
-- In a two-state gate-level run whose top reset synchronizer starts at 0, the slices' `rst_n` never falls, and the five register blocks on the gated `pipe_clk` keep random values through reset (silicon's clear is level-sensitive). It failed R9's top runs at seed 3 and passes on R10's netlist by chance of the start values; a slice RTL change that runs `pipe_clk` during reset would remove it (runs/r10).
-- The front end's ECO split the far loads of the `dm_valid` write-enable net behind a new buffer, whose routed delay the repairs before routing cannot see; a threshold-voltage touch-up after routing now mends such paths (runs/r9), and the demapper stream rests on it.
-- The partitions' stages before their ECO stage were built with the first port budgets and kept by `--keep` (runs/r9); a rebuild from a clean checkout uses the second budgets in every stage and has not been run.
-- The top's clock reaches its own registers through a delay chain of 21 buffers (mean arrival 792 ps) and each partition through a tap with its own chain, so that the partitions' registers, about 180 ps (front end) and 370 ps (slice) behind their clock pins, meet the top's; 82 buffers do nothing but delay. The taps are balanced at the slow corner on placement's estimate after the tree, and again on the routed estimate at global route (runs/r3, runs/r7, runs/r9).
-- Surviving mutants without a port-level test are listed in the sign-off runs; the slice's mutant 95 is a timing-dependent effect with no short test.
-- CI took about 30 minutes on its last landing, against the aim of 20; most of it is the top's mutant run and the slice's flow through placement side by side.
+- No set of layouts from one commit has been rebuilt and signed off at every level since the changes of runs R12 to R14 (scan order along the clock tree, 5 ps hold margin, clock-pin budget and driving cell, port buffers on scan inputs, abstract supply pins, top stitching and taps). `make signoff` from a clean checkout has not been run.
+- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 108 ps and insertion 366 to 474 ps (run R13). Ordering the chains along the tree and the 5 ps hold margin cut the hold buffers to 3,510, but the skew itself is not reduced, and the top still matches the partitions' insertion with delay chains (21 buffers to its own registers in R10).
+- The slice's detailed routing took five hours on R6 to R10 layouts; on R13's layout it was stopped after 75 minutes with 751 violations at the sixth pass, so its time with 3,510 hold buffers is unknown. Its two M4 markers at SRAM read-data pins (R6) have a fix in the macro script not yet routed.
+- The slice's 37 slew pins (R9) have fixes in global-route repair and in its ECO stage, which now uses `flow/eco.tcl` with buffers; not yet routed.
+- Flat timing failed inside `u_slice3` on R10/R11 (setup -8.6 ps at SS, hold -5.7 ps at FF) from its clock pin's slew; the budget and the taps beside the pins have not been judged flat.
+- The front end's clock leaves were over the TT slew limit at 8 pins in R13; the smaller leaves of `b4a20bb` are not yet judged at sign-off.
+- The top's IR figure after the abstract and strap change (1.19%) is an estimate from OpenROAD's analysis, not a sign-off run.
+- Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
+- The bench runs take 42 to 55 s against the 40 s that sign-off allows; the RTL simulation dominates.
+- CI took 1,746 s on four cores in a trial run of `.ci/run` (2,343 s before its lanes were split), against the aim of 20 minutes.
+- Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
 
 ## Sizes
 
@@ -50,7 +59,7 @@ Found by runs or by reasoning, and not yet fixed:
 | `tdec_top` (own cells) | 8,186 | 10,000 | 0 |
 | Engine | 291,900 | 124,000 | 26 |
 
-The slice is 2.6 times its planned size. Most of it is the per-thread channel-LLR fetch buffers, the three arrays with their normalization, and the list readers; `THREADS` stays at 4 because the throughput target needs it and the memory maps are built for it. The specification's size table follows these counts.
+The slice is 2.6 times its planned size. Most of it is the per-thread channel-LLR fetch buffers, the three arrays with their normalization, and the list readers; Three threads would also meet the half-iteration limit (17 slots of 96 cycles), but `THREADS` stays at 4 because the RTL is built for four threads a slice (`doc/specification.rst`, Cells): a trial synthesis at `THREADS` = 3 gave 55,468 cells and failed every bench run (runs/t1-threads-trial.rst). The specification's size table follows these counts.
 
 ## Repository
 
@@ -74,11 +83,11 @@ The slice is 2.6 times its planned size. Most of it is the per-thread channel-LL
     make route-tdec_top                       # the top, with the partitions as blocks, to GDS
     make signoff                              # all of the above, sign-off of each level, then the own checks
 
-After detailed routing, each level has an ECO stage. The front end and the top use `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps again): it extracts the routed database, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched, and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). The slice uses `flow/eco_swap.tcl`, which swaps threshold-voltage variants only, because its incremental detailed route stopped with DRT-1231 at an untouched pin (runs/r9); it cannot repair slew that needs a buffer. `flow/run.py LEVEL --early-views` writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
+After detailed routing, each level has an ECO stage, `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps again): it extracts the routed database, takes the wires off every scan-enable net, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched, and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run. `flow/run.py LEVEL --early-views` writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
 
-`make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for each partition `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib`, with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
+`make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `15_views`, not yet run), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
 
-On this machine the slice takes about 30 minutes to placement and the front end 10; detailed routing takes 65 minutes for the front end on six threads and about four hours for the slice on twelve (32 GB), and the top's takes over an hour on four.
+On the machine of run R13 (eight threads a level), the slice took 26 minutes from synthesis to global route and the front end 9; the front end's detailed routing took 16 minutes and its ECO stage 13. The slice's detailed routing took about four hours on twelve threads on an earlier machine (R6 to R10).
 
 ## Own checks
 
@@ -90,6 +99,7 @@ On this machine the slice takes about 30 minutes to placement and the front end 
 | Scan shift through every chain, the top's through the partitions | `scripts/scan_shift.py` | a chain that does not return its pattern, a chain that cannot be traced, an unknown cell |
 | Utilization, channels, SLVT share, skew and insertion delay | `scripts/level_report.py` | SLVT over 25%, utilization over 61%, a channel over 12 um |
 | Flat timing of the engine, each inter-partition bus apart | `scripts/flat_timing.py` | negative slack, a missing or partial SPEF, a bus with no path |
+| Latency of every inter-partition bus in the bench's runs | `tb/run_bus_latency.py` | a bus over its bound, a bus with no sample, a failing run |
 
 Each was seen to fail on a bad input (a swapped or open chain, an SLVT-heavy netlist, a widened channel, a renamed port, a partial SPEF). `tests/equiv/run.sh` proves the restructured channel-fetch write mask equal to its first form.
 
@@ -103,6 +113,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. It took 30 minutes (1,796 s) on the last landing's CI, most of it the mutant run and the slice flow side by side.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. It took 1,746 s on four cores in a trial of `.ci/run`, against the aim of 20 minutes.
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
