@@ -51,7 +51,12 @@ Slice R12 and R13
 
 R12 was cut off with the machine in global routing. R13 (fcdceb6) reproduced R12's tree exactly (845 endpoints, 3,510 buffers) and reached global route in 26 minutes from synthesis: 0 overflow, setup +0.8 ps at SS, hold -0.4 ps at FF at an SRAM write-data pin (the ECO stage repairs hold to 5 ps). Its detailed routing was stopped after about 75 minutes at the sixth pass (751 violations left) so that the rebuild could take the fixes of b4a20bb, which change the partitions' constraints and so every stage.
 
-R14 (b4a20bb) of both partitions was running when the session landed; none of its figures is in this record.
+R14 (b4a20bb)
+-------------
+
+Front end: 594 hold buffers at the tree with the smaller leaves (+8.7 ps setup at SS, +5.7 ps hold at FF), global route +11.0 ps / -2.7 ps, ECO +19.4 ps setup at SS and +0.75 ps hold at FF with no slew or capacitance pin. Its first sign-off run (runs/signoff-front-end-r14.txt) passed every check except the three pending rows that the fixes had closed (sdc, clocks, electrical: "nothing fails under the pending row"); setup +19.4 ps, hold +0.23 ps, 15.59 mW. The rows were removed and the run repeated (runs/signoff-front-end-r14b.txt).
+
+Slice: 3,545 hold buffers at the tree (+6.1 ps setup at SS, +4.2 ps hold at FF), global route +7.7 ps at SS and +3.0 ps hold at FF after 380 more hold buffers, 0 overflow. Detailed routing started at 14:25 and was at its first pass (1,223 violations at 30%) an hour later, when the session landed; it did not finish within the session.
 
 What went unchecked
 -------------------

@@ -10,7 +10,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 What stands now, on the last layouts that were signed off:
 
-- Front end: run R13 (layout built at `fcdceb6`) is `SIGNOFF FAIL` with 24 checks passed, setup +47.6 ps and hold +4.9 ps among them (`runs/signoff-front-end-r13.txt`); it fails sdc (no driving cell on `clk`), clocks (8 pins at 64 ps of slew at TT against 60) and electrical (`scan_in[3]` without a port buffer). All three are fixed in the flow at `b4a20bb`; its rebuild, R14, had not reached sign-off when these files were written.
+- Front end: **`SIGNOFF PASS`** on run R14 (layout built at `b4a20bb`, full sign-off run at `dcb7b6a`, `runs/signoff-front-end-r14b.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (typical SRAM views: an estimate). Its R13 run had failed sdc, clocks and electrical (`runs/signoff-front-end-r13.txt`), which `b4a20bb` fixed.
 - Slice: last signed off on the R9 layout (`runs/signoff-slice-r10.txt`, `SIGNOFF OPEN`: 37 slew pins, two router markers). Since then its scan chains are ordered along the clock tree and hold is repaired to 5 ps before routing, which cut the hold buffers from 11,504 to 3,510 and utilization at global route to 61% (run R13); no slice with these changes has been detail-routed or signed off yet (R14 running).
 - Top: the full sign-off of R11 (commit `dcce2ef`, `runs/signoff-top-r11.txt`) passed slack, bench, gate-level runs, coverage, mutants, LVS and 20 other checks as far as its log was read, and left equivalence, the RTL comparison and IR open. The flow now stitches the top's flops after `u_slice3` (equivalence 6 of 6 and the RTL comparison proved on a placed top), gives the partitions' abstracts full-width supply pins with the top's M7 straps over them (IR 1.19% / 1.17% in an OpenROAD analysis: an estimate until the top is rebuilt), and places each partition's clock tap beside its pin; the top has not been rebuilt with them.
 - Flat timing of the engine (R10 and R11 layouts) passes every inter-partition bus in both modes at SS and FF, and fails inside `u_slice3` from the clock pin's slew in the hierarchy, which the clock-pin budget and taps address (`doc/budgets.rst`, Clock pins).
@@ -24,8 +24,8 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same run; `tb/run_bus_latency.py` at `78f2249` (runs/bus-latency.txt) |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +47.6 ps (R13, failing run), +25.2 ps (R9); slice +2.3 ps (R9); top +66.3 ps on the partitions' views (R10); flat, whole engine: every bus passes (demapper stream +33.1 ps), -8.6 ps inside `u_slice3` | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `b805718` (runs/signoff-top-r10.txt); flat: runs/flat-timing-r10.txt |
-| Hold at SS and FF | WNS >= 0 | front end +4.9 ps (R13, failing run, runs/signoff-front-end-r13.txt), +4.6 ps (R9); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10), +1.4 ps after the ECO with buffers (R11, partial run `075eff8`, runs/signoff-top-r11-partial.txt); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps (R14, `dcb7b6a`, runs/signoff-front-end-r14b.txt); slice +2.3 ps (R9); top +66.3 ps on the partitions' views (R10); flat, whole engine: every bus passes (demapper stream +33.1 ps), -8.6 ps inside `u_slice3` | sign-off runs: front end `9982f04` (runs/signoff-front-end-r9.txt), slice `e61b925` (runs/signoff-slice-r9.txt), top `b805718` (runs/signoff-top-r10.txt); flat: runs/flat-timing-r10.txt |
+| Hold at SS and FF | WNS >= 0 | front end +0.23 ps (R14, `dcb7b6a`); slice +0.05 ps (R9); top -1.6 ps at FF on the die's `dm_data` inputs (R10), +1.4 ps after the ECO with buffers (R11, partial run `075eff8`, runs/signoff-top-r11-partial.txt); flat at FF: every bus passes (worst +5.5 ps), -5.7 ps inside `u_slice3` | same runs |
 | Power | estimate | front end 15.27 mW, slice 44.99 mW, engine 199.7 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | R9 partition runs, R10 top run |
 | SLVT share of cells | at most 25% | 7.4% slice, 7.7% front end, 3.2% top (routed, `scripts/level_report.py`) | runs/level-report-r10.txt |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.219% (1.53 mV), slice 0.203% (1.42 mV) (R9); top 5.48% at the centre node of `u_slice3` (R10, R11 sign-off); 1.19% VDD / 1.17% VSS with full-width abstract pins and M7 straps over the partitions (estimate: OpenROAD analysis of the R11 top with those pins, not a sign-off run) | sign-off runs; runs/r10; commit `1b42a0b` |
@@ -43,7 +43,7 @@ Found by runs or by reasoning, and not yet fixed:
 - The slice's detailed routing took five hours on R6 to R10 layouts; on R13's layout it was stopped after 75 minutes with 751 violations at the sixth pass, so its time with 3,510 hold buffers is unknown. Its two M4 markers at SRAM read-data pins (R6) have a fix in the macro script not yet routed.
 - The slice's 37 slew pins (R9) have fixes in global-route repair and in its ECO stage, which now uses `flow/eco.tcl` with buffers; not yet routed.
 - Flat timing failed inside `u_slice3` on R10/R11 (setup -8.6 ps at SS, hold -5.7 ps at FF) from its clock pin's slew; the budget and the taps beside the pins have not been judged flat.
-- The front end's clock leaves were over the TT slew limit at 8 pins in R13; the smaller leaves of `b4a20bb` are not yet judged at sign-off.
+- The front end passes hold by only 0.23 ps (R14).
 - The top's IR figure after the abstract and strap change (1.19%) is an estimate from OpenROAD's analysis, not a sign-off run.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The bench runs take 42 to 55 s against the 40 s that sign-off allows; the RTL simulation dominates.
