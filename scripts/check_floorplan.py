@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Expected pin sides by port prefix, and SRAM orientations with the side that
 # their pins must face
 PIN_SIDES = {
-    "tdec_slice": [("ld_in_", "west"), ("hd_out_", "west"), ("clk", "west"), ("ld_out_", "east"), ("hd_in_", "east"),
+    "tdec_slice": [("ld_in_", "west"), ("hd_out_", "west"), ("clk", "south"), ("ld_out_", "east"), ("hd_in_", "east"),
                    ("xo_", "south"), ("xi_", "south"), ("ctl_", "south")],
     "tdec_front": [("dm_", "west"), ("dec_", "west"), ("clk", "west"), ("ld_out_", "east"), ("hd_in_", "east"),
                    ("ctl_", "south")],

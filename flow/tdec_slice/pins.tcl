@@ -18,8 +18,16 @@ foreach {name y} [hard_decision_pins hd_in 3] {
   place_edge_pin $name $y east
 }
 
-# Clock from the west, between the two chains
-place_edge_pin clk [expr {($hard_decision_bottom + 4 * 34 * $chain_pin_pitch + $load_bottom) / 2}] west
+# Clock from the middle of the south edge, under the root of the slice's
+# tree, so that the top's tap stands in the south channel right below it.
+# From the west edge (up to R15), three of the four slices faced a 2.2 um
+# gap between partitions, which holds no row: their taps drove the pin over
+# 75 um of wire up the gap, and the pins saw 71 to 152 ps of slew at SS
+# against the 40 ps that the slice assumes.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+place_pin -pin_name clk -layer M5 -location [list [expr {([$die xMax] + [$die xMin]) / 2.0 / $dbu}] 0.0] \
+  -pin_size {0.048 0.128} -force_to_die_boundary
 
 # Exchange, control, reset and scan to the south channel
 set south {}

@@ -65,8 +65,12 @@ if {$retuned > 0} {
 # test_mode is held by case analysis, and repair passes over a held net and
 # its inverse: the hold is lifted while the tree is repaired (R9: 1.43 ns on
 # the last hop of the inverted test_mode to the ring side's bypass gates)
+# The margins are the partitions' (flow/global_route.tcl): without them, the
+# R15 top came out of global routing with 18 pins just over the 0.32 ns slew
+# limit at SS on signoff's extraction, of which the ECO left six (0.3283 ns
+# at worst)
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 puts "  [legalize_off_blocks] cells moved off the partitions after repair_design"
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_repair_design.rpt

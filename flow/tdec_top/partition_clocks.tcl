@@ -156,7 +156,9 @@ proc attach_partition_clocks {pins} {
   lassign [[$first getInst] getLocation] root_x root_y
   set tree_root [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-  # Put each tap on the row of its partition's clock pin where a channel row
+  # A pin on the partition's south edge, as the slices' are from R16, gets
+  # its tap in the south channel's top row right under it. Otherwise put
+  # each tap on the row of its partition's clock pin where a channel row
   # ends within a few microns of the pin, so that it drives the pin over a
   # short wire. The 2.2 um gaps between neighbours hold no row, since the
   # rows are cut 1.08 um from every block: there the tap stands in the south
@@ -190,11 +192,31 @@ proc attach_partition_clocks {pins} {
     set row_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_pitch) * $row_pitch}]
     set tap_x {}
     set south_y [$core yMin]
+    # A pin on the partition's south edge gets its tap in the south
+    # channel's top row right under it
+    if {$pin_y - [$box yMin] < round(1.0 * $dbu)} {
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set x [expr {[$row_box xMin] + (($pin_x - $tap_width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
+        if {[$row_box yMax] <= [$box yMin] && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $tap_width
+            && ($tap_x eq "" || [$row_box yMin] > $row_y)} {
+          set tap_x $x
+          set row_y [$row_box yMin]
+        }
+      }
+      if {$tap_x eq ""} {
+        error "no channel row under the clock pin of $name"
+      }
+    }
     foreach row [$block getRows] {
+      if {$tap_x ne ""} break
       set row_box [$row getBBox]
       if {[$row_box yMin] == $row_y && [$row_box xMax] <= $edge && [$row_box xMax] > $edge - round(3.0 * $dbu)} {
         set tap_x [expr {[$row_box xMax] - $tap_width}]
       }
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
       if {[$row_box yMax] <= [$box yMin] && [$row_box xMin] < $edge && [$row_box xMax] > $edge} {
         set south_y [expr {max($south_y, [$row_box yMin])}]
       }
