@@ -53,9 +53,27 @@ proc mean_register_arrival {} {
   return [expr {$total / $count}]
 }
 
+# The balance's delay buffer that drives a partition's tap, or NULL. Each
+# buffer is inserted at the tap's input, so the last one added drives it.
+proc tap_chain_tail {name} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst clk_tap_$name] findITerm A] getNet]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] && [regexp "^clk_(step|grt_step|eco_step)_${name}_\\d+\$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 # A tap whose partition is early gets more delay buffers, in the channel at
-# the tap; a late one is reported and left to the repairs. Returns the count
-# of buffers added.
+# the tap; a late one loses the balance's delay buffers nearest its tap until
+# it is on time or has none left. On R15's extraction the register tree came
+# 90 ps earlier than on the routed estimate, so that the buffers that the
+# global-route retune had added left every partition late, by up to 54 ps.
+# A removed buffer's net loses its wire, so that it is routed again. Returns
+# the count of buffers added and removed.
 proc retune_partition_taps {report} {
   global tap_buffer
   set step_tag [expr {[info exists ::tap_step_tag] ? $::tap_step_tag : "step"}]
@@ -76,6 +94,33 @@ proc retune_partition_taps {report} {
       error "no clock tap for $name"
     }
     lassign [$tap getLocation] x y
+    set removed 0
+    while {$arrival > $target + 12} {
+      set tail [tap_chain_tail $name]
+      if {$tail eq "NULL"} break
+      set tail_name [$tail getName]
+      # Join the tap to the buffer's input net and delete the buffer and its
+      # output net, with the input net's wire taken off so that it is routed
+      # again. remove_buffers on a routed database stopped the global router
+      # in its incremental mode (GRT-0703)
+      set input_net [[$tail findITerm A] getNet]
+      set output_net [[$tail findITerm Y] getNet]
+      set tap_input [[$block findInst clk_tap_$name] findITerm A]
+      foreach net [list $input_net $output_net] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      $tap_input disconnect
+      odb::dbInst_destroy $tail
+      odb::dbNet_destroy $output_net
+      $tap_input connect $input_net
+      puts "  delay buffer $tail_name removed from the feed of $name"
+      incr removed
+      set arrival [clock_pin_arrival $name/clk]
+    }
+    incr total $removed
     set added 0
     while {$arrival < $target - 8 && $added < 20} {
       insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins clk_tap_$name/A] \
@@ -85,8 +130,8 @@ proc retune_partition_taps {report} {
       set arrival [clock_pin_arrival $name/clk]
     }
     incr total $added
-    puts $report [format "tap %s: clock pin at %.1f ps for %.1f ps, %d delay buffers added, now %.1f ps" \
-      $name $start $target $added $arrival]
+    puts $report [format "tap %s: clock pin at %.1f ps for %.1f ps, %d delay buffers removed, %d added, now %.1f ps" \
+      $name $start $target $removed $added $arrival]
   }
   return $total
 }
