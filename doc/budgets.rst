@@ -123,5 +123,7 @@ Clock pins
 
 Each partition is timed, in its own flow and sign-off, with a slew of 40 ps at its ``clk`` pin (``set_input_transition`` in its constraints), and with the clock's arrival at its registers measured from that pin by its own tree. The top must deliver the pin within that slew, and it balances the pin's arrival so that the partition's registers, at the mean insertion delay that the partition's slow view gives, are clocked with the top's own registers.
 
-Until run R10 the partitions were timed with a BUFx4 driving ``clk``, while the top drove each pin from a tap in the south channel over 40 to 75 um of wire: the slices' pins saw 56 to 105 ps and the front end's 33 to 35 ps. Flat timing of the engine then failed inside ``u_slice3`` (setup -8.6 ps at SS, hold -5.7 ps at FF) where the slice alone passed. The top now places each partition's tap in the gap beside the pin, on the pin's row (``flow/tdec_top/partition_clocks.tcl``), so that the tap drives a wire of a few microns. The 40 ps budget leaves room for that wire and the pin's own load at every corner.
+Until run R10 the partitions were timed with a BUFx4 driving ``clk``, while the top drove each pin from a tap in the south channel over 40 to 75 um of wire: the slices' pins saw 56 to 105 ps and the front end's 33 to 35 ps. Flat timing of the engine then failed inside ``u_slice3`` (setup -8.6 ps at SS, hold -5.7 ps at FF) where the slice alone passed. From R11 to R15 the top placed each tap on the pin's row beside the pin where a channel row ends there (``u_front`` at the port channel, ``u_slice2`` at the middle channel), and otherwise in the south channel under the 2.2 um gap between neighbours, which holds no row. In R15 the pins fed from the south channel saw 71.1, 71.2 and 151.6 ps at SS (``u_slice0``, ``u_slice1``, ``u_slice3``: 75 um of wire up the gap, on M5 for two and on M3 for the third), and ``u_front`` and ``u_slice2`` 14.8 and 21.9 ps.
+
+From run R16 the slice's ``clk`` pin stands in the middle of its south edge on M5 (``flow/tdec_slice/pins.tcl``), under the root of its own tree, and the top places each slice's tap in the south channel's top row right under the pin (``flow/tdec_top/partition_clocks.tcl``), so that every tap drives a wire of a few microns. The front end's pin stays on its west edge at the port channel, with its tap beside it. The 40 ps budget leaves room for that wire and the pin's own load at every corner.
 
