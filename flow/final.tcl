@@ -6,6 +6,30 @@ if {![design_is_routed -verbose]} {
   error "the design has unrouted nets"
 }
 
+# A clock pin on the south edge keeps only the layer's own width on its
+# track and the depth of the other south-edge pins. The slice's clock pin was
+# placed 48 by 128 nm on M5 (flow/tdec_slice/pins.tcl), which left it 12 nm
+# from the pin of ctl_busy on the next track: a spacing marker between two
+# pins that no routing pass can clear (R16 detailed route). The clock net's
+# wire meets the pin on its track, inside the narrowed shape.
+set die [[ord::get_db_block] getDieArea]
+set clock_port [[ord::get_db_block] findBTerm clk]
+if {$clock_port ne "NULL"} {
+  foreach bpin [$clock_port getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$box yMin] != [$die yMin] || [$layer getDirection] ne "VERTICAL"} continue
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set half [expr {[$layer getWidth] / 2}]
+      set bottom [$box yMin]
+      set depth [expr {min([$box yMax], $bottom + round(0.084 * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer [expr {$middle - $half}] $bottom [expr {$middle + $half}] $depth
+      puts "final: clock pin on [$layer getName] narrowed to [expr {2 * $half}] by [expr {$depth - $bottom}] database units"
+    }
+  }
+}
+
 # Write the database, DEF, netlist and GDS before extraction, which drops the
 # router's patches
 write_db $::env(STAGE_OUT)
