@@ -14,6 +14,7 @@ if {![design_is_routed -verbose]} {
 # wire meets the pin on its track, inside the narrowed shape.
 set die [[ord::get_db_block] getDieArea]
 set clock_port [[ord::get_db_block] findBTerm clk]
+set narrowed 0
 if {$clock_port ne "NULL"} {
   foreach bpin [$clock_port getBPins] {
     foreach box [$bpin getBoxes] {
@@ -26,7 +27,21 @@ if {$clock_port ne "NULL"} {
       odb::dbBox_destroy $box
       odb::dbBox_create $bpin $layer [expr {$middle - $half}] $bottom [expr {$middle + $half}] $depth
       puts "final: clock pin on [$layer getName] narrowed to [expr {2 * $half}] by [expr {$depth - $bottom}] database units"
+      incr narrowed
     }
+  }
+}
+
+# Route the clock net again to the narrowed pin. On the wide pin, the ECO
+# stage's router found no access point and left the net 10 um short of it,
+# with no marker (R16: sign-off's routing and LVS found the clock port open)
+if {$narrowed} {
+  odb::dbWire_destroy [[$clock_port getNet] getWire]
+  detailed_route -output_drc $build/reports/final_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "final: clock net routed again, $violations violations"
+  if {$violations > 0} {
+    puts "WARNING: the clock net's routing left $violations violations, see $build/reports/final_route_drc.rpt"
   }
 }
 
