@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L5 were found on the routed layouts, and each of them says where its fix is still open.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L8 were found on the routed layouts, and each of them says where its fix is still open.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +115,8 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - L2
      - Each partition is signed off with its ``clk`` pin driven by a BUFx4, and its timing views were written with an ideal clock edge up to run R9, while the top drives the slices' ``clk`` pins with 56 to 105 ps of slew (run R9). The launch and capture branches, which split at the pin, take that slew differently. Flat timing of the engine therefore fails inside ``u_slice3``, with setup at -8.6 ps at SS (``u_config.code[0]`` to ``backward_partner[10]``) and hold at -5.7 ps at FF (``u_addr.u_ram/addr_in[4]``), where the slice's own sign-off passes setup by 2.25 ps on the same path and hold by 0.05 ps at its worst.
      - high
-     - Partly fixed. Each partition is timed with a 40 ps clock-pin budget (a BUFx4 with 40 ps at its input drives ``clk`` in its flow and sign-off, and its views take 40 ps at the pin), and ``scripts/level_report.py`` fails a pin over the budget (464e35d, b4a20bb). On the R15 top the taps beside the pins of the front end and ``u_slice2`` give 14.8 and 21.9 ps, but the taps of ``u_slice0``, ``u_slice1`` and ``u_slice3`` stand in the south channel, since the 2.2 um gaps hold no row, and give 71.1, 71.2 and 151.6 ps. Flat timing then fails hold by 1.3 ps at FF inside ``u_slice3``, where the R15 slice alone passes hold by 5.1 ps. Open: a slice clock pin on its south edge, or rows in the gaps.
-     - ``scripts/flat_timing.py`` on the R15 layouts (runs/flat-timing-r15.txt) and the level report's clock-pin slew (runs/r15-rebuild.rst); pending rows ``exchange_flat_slack`` and ``own_checks_routed``.
+     - Fixed. Each partition is timed with a 40 ps clock-pin budget (a BUFx4 with 40 ps at its input drives ``clk`` in its flow and sign-off, and its views take 40 ps at the pin), and ``scripts/level_report.py`` fails a pin over the budget (464e35d, b4a20bb). On the R15 top the taps of ``u_slice0``, ``u_slice1`` and ``u_slice3`` stood in the south channel, since the 2.2 um gaps hold no row, and gave 71.1, 71.2 and 151.6 ps. From R16 the slice's clock pin stands in the middle of its south edge (def02b4), and every slice tap stands in the south channel 1.9 um under its pin: the R16 top gives the five pins 14.8 to 23.8 ps.
+     - The level report's clock-pin slew on the R16 top (runs/r16-slice-clock-pin.rst); ``scripts/flat_timing.py`` on the R16 layouts (runs/flat-timing-r16.txt).
    * - L3
      - The partitions' abstracts give each M6 supply strap, 0.288 um wide in the slice, a pin shape 32 nm tall, and the top's IR analysis feeds each partition's whole current into one node through these pins. The top then reads 5.48% on VDD and 4.97% on VSS at the centre node of ``u_slice3`` against its share of 2.5%, and 0.95% with the partitions' power left out (run R10).
      - high (an estimate)
@@ -125,10 +125,25 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - L4
      - The partitions' registers sit behind their clock pins (the front end's by 223 ps and the slice's by 431 ps on average at SS, run R10's level report), so the top delays its own registers by a chain of 21 buffers at the root of their tree (mean arrival 791.6 ps in run R7b) and each partition's tap by a chain of its own. These buffers do nothing but delay, and the balance that they make holds only for the corner and parasitics it was made on. Balanced at SS, the taps left hold at -107 ps at FF into the exchange inputs of ``u_slice3`` (run R3). Retuned at global route, they delayed the slices' clocks by about 50 ps and left flat hold at -19.7 ps at FF on the exchange inputs of ``u_slice1`` (run R9).
      - medium
-     - The taps are balanced again on the routed estimate at global route and on the extracted layout in the ECO stage, and the partitions' views carry the clock slew. From 40daea9 a tap stands beside its pin only where a channel row ends there, and in the south channel under the gap elsewhere, so that the feed runs straight along the south channel: on R15 the feed reaches ``u_slice3`` at 426 ps (616 ps with taps legalized away from the pins), and the top's registers are clocked at a mean of 784 ps by 24 delay buffers at their tree and 65 at the taps (147 before). The chains that remain match the slices' own insertion (mean 435.6 ps) and cannot go without a shorter slice tree.
-     - The level report and the flow's tap log on R15 (runs/r15-rebuild.rst); flat timing of every inter-partition bus at SS and FF (runs/flat-timing-r15.txt: every bus passes, the least hold +3.5 ps at FF).
+     - The taps are balanced again on the routed estimate at global route and on the extracted layout in the ECO stage, and the partitions' views carry the clock slew. From 40daea9 a tap stands beside its pin only where a channel row ends there, and in the south channel under the gap elsewhere, so that the feed runs straight along the south channel: on R15 the feed reaches ``u_slice3`` at 426 ps (616 ps with taps legalized away from the pins), and the top's registers are clocked at a mean of 784 ps by 24 delay buffers at their tree and 65 at the taps (147 before). The chains that remain match the slices' own insertion (mean 435.6 ps) and cannot go without a shorter slice tree. From ba08174 the retune works both ways: a late partition loses the balance's delay buffers nearest its tap. On R15's extraction the register tree came 90 ps earlier than on the routed estimate, and the add-only retune left every partition late (``u_front`` by 54 ps); in the R16 ECO stage the retune took four buffers off ``u_front``'s feed and one off ``u_slice0``'s, and the top's registers are clocked at a mean of 738.2 ps.
+     - The level report and the flow's tap log on R15 (runs/r15-rebuild.rst) and R16 (``build/tdec_top/reports/eco_changes.txt``, excerpt in runs/r16-slice-clock-pin.rst); flat timing of every inter-partition bus at SS and FF (runs/flat-timing-r16.txt).
    * - L5
      - The flow stitches the top's own flops into chains 0 to 3 after placement, between the scan outputs of ``u_slice1`` and the scan inputs of ``u_slice2``, where the specification places them. The top's equivalence check and its RTL comparison then find the four scan inputs of ``u_slice2`` driven otherwise than in the synthesized netlist and the RTL (4 of 1,424 macro inputs). ``[[inserted]]`` takes the top's own ports only, so these inputs cannot be listed.
      - low
      - Fixed: ``flow/tdec_top/scan_stitch.tcl`` puts the top's own flops after ``u_slice3``, at the ends of the chains, so that every partition's scan pins stay as the RTL wires them (commit 7c75b35). The R15 top's sign-off passes equivalence (6 of 6) and the RTL comparison, and the two ``tool:`` rows are removed.
      - The equivalence and RTL checks of runs/signoff-top-r15.txt; ``scripts/scan_shift.py`` through every chain of the R15 top and its partitions (own checks).
+   * - L6
+     - The top's repair at global route ran without the partitions' slew margin, so 18 pins came out just over the 0.32 ns slew limit at SS on sign-off's extraction, and its ECO stage left six (R15, worst 0.3283 ns).
+     - medium
+     - Fixed in the flow: ``flow/tdec_top/global_route.tcl`` repairs with the partitions' margins of 20% on slew and 10% on capacitance (def02b4). The R16 top's ECO stage started with 2 slew pins and ended with none.
+     - Sign-off's electrical check on the R16 top (runs/signoff-top-r16.txt).
+   * - L7
+     - The slice's clock pin was placed 48 nm wide on M5 at its south edge. It stood 12 nm from the pin of ``ctl_busy``, the top's router found no access point on it in the abstract, and the slice's ECO router left the clock net 10 um short of it with no marker (R16).
+     - high
+     - The abstract and the final layout narrow the pin to the layer's 24 nm on its track, and the final stage joins it to the clock net by one M4 jog and one M5 wire and mends the timing by threshold-voltage swaps (edb3634, b68b0eb, 14669ba). Open: the slice's own sign-off fails port skew at SS after the final stage's setup swaps, which sped up 29 clock-tree buffers on launch paths (pending row ``tdec_slice:clocks``); a pin placed 24 nm wide from the start needs a slice rebuild.
+     - Sign-off's routing, LVS and parasitics checks on the R16 slice (runs/signoff-slice-r16.txt fails them, runs/signoff-slice-r16b.txt passes them).
+   * - L8
+     - The flow's timing enables no recovery or removal check, so no stage repairs the release of an asynchronous reset. On the R16 top the release of ``rst_n`` into the core reset synchronizer misses removal in ``shift`` by 13.5 to 14.8 ps at every corner, where R15 passed.
+     - medium
+     - Open (pending row ``tdec_top:slack``): enable the checks in ``flow/load_corners.tcl`` so that the hold repair delays the release, which every stage reads and so needs a rebuild.
+     - Sign-off's slack check on the R16 top (runs/signoff-top-r16.txt).

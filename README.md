@@ -8,12 +8,12 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 **Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
 
-What stands now. Run R15 rebuilt every level from an empty build folder (runs/r15-rebuild.rst):
+What stands now. Run R16 moved the slice's clock pin to its south edge and rebuilt the slice from its pin stage and the top from its floorplan (runs/r16-slice-clock-pin.rst):
 
-- Front end: **`SIGNOFF PASS`** on run R15 (layout from the flow of `e0c856c`, sign-off at `c32d233`, `runs/signoff-front-end-r15.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (typical SRAM views: an estimate).
-- Slice: **`SIGNOFF PASS`** on run R15 (layout from the flow of `e0c856c`, sign-off at `58ffb5c`, `runs/signoff-slice-r15b.txt`): 27 checks, setup +16.4 ps at SS, hold +5.1 ps, 44.35 mW (estimate), no slew pin and no router marker. Its scan chains are ordered along the clock tree and hold is repaired to 5 ps before routing: 3,559 hold buffers (11,504 in R10), utilization 60.8%, detailed route 76 minutes with 0 violations.
-- Top: R15 (flow of `0e1aed1`, on the partitions' R15 views) routed with 0 markers, ECO setup +15.0 ps at SS and hold +4.5 ps at FF. Its sign-off (`runs/signoff-top-r15.txt`) is **`SIGNOFF FAIL`**, 24 checks passed: slack (setup +15.0 ps, hold +4.5 ps), equivalence (6 of 6), the RTL comparison, clocks, crossings, drc, levels, bench, gate-level runs, coverage and mutants among them; grid, routing and LVS fail at the five partition clock taps, which stood unturned on flipped rows (fixed in the flow at `175169e`, not rebuilt), and electrical at 6 pins up to 0.3283 ns against the 0.32 ns slew limit. The taps of the slices in the 2.2 um gaps stand in the south channel and give the clock pins of `u_slice0`, `u_slice1` and `u_slice3` 71 to 152 ps of slew against the 40 ps budget.
-- Flat timing of the R15 layouts (`runs/flat-timing-r15.txt`) fails on two paths: setup -25.7 ps at SS on the die input `dec_ready` into `u_front`, and hold -1.3 ps at FF inside `u_slice3` behind its clock pin's 152 ps slew. Every other bus passes in `func` at SS and FF.
+- Front end: **`SIGNOFF PASS`** on run R16 (layout of R15, final stage and views again at `14669ba`, `runs/signoff-front-end-r16.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (typical SRAM views: an estimate).
+- Slice: **`SIGNOFF FAIL`** on run R16 (flow of `14669ba`, `runs/signoff-slice-r16b.txt`): 26 of 27 checks pass, setup +9.6 ps at SS, hold +0.81 ps, 44.31 mW (estimate), utilization 60.7%; it fails port skew at SS (76.2 ps against 62.5 ps at 25 of 3,879 port registers), because the final stage's setup swaps sped up 29 clock-tree buffers (pending row `tdec_slice:clocks`). Its clock pin now stands in the middle of its south edge, narrowed to 24 nm and joined to its net by the final stage (review row L7).
+- Top: R16 (flow of `14669ba`, on the partitions' R16 views) routed with 0 markers, ECO setup +29.4 ps at SS and hold +2.5 ps at FF. TOP_VERDICT
+- Flat timing of the R16 layouts: FLAT_RESULT
 
 Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
@@ -38,17 +38,17 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 
 Found by runs or by reasoning, and not yet fixed:
 
-- The top is not signed off. Its R15 layout carries the five partition clock taps unturned on flipped rows (grid, routing, LVS and IR fail at them); the flow fixes that at `175169e`, and the top has not been rebuilt with it.
-- The taps of `u_slice0`, `u_slice1` and `u_slice3` stand in the south channel, because the 2.2 um gaps between neighbours hold no row, and give the slices' clock pins 71 to 152 ps of slew at SS against the 40 ps budget (R15 level report). Flat timing then fails hold by 1.3 ps at FF inside `u_slice3`. A wide rule on the 76 um tap wires broke the rect-only rule of M4 and M5 (R15's first top route), so the remaining fix is a slice clock pin on its south edge, which needs a slice rebuild, or rows in the gaps with their own supply.
-- Flat timing fails setup by 25.7 ps at SS on the die input `dec_ready` into `u_front`: the top's ECO put seven hold buffers on that input, and in flat timing `u_front`'s registers are clocked 108 ps before the top's mean. The top's own sign-off, which times `u_front` through its view, passes slack.
-- Six pins of the top miss the 0.32 ns slew limit at SS by up to 8.3 ps after its ECO stage; their cause has not been traced.
-- The top's registers are clocked about 780 ps after the clock port (R15 level report, mean 783.7 ps), because the slices' own insertion (mean 435.6 ps) and the 430 ps feed to the farthest slice are matched by delay buffers: 24 at the register tree and 65 at the taps (runs/r15-rebuild.rst).
-- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 106.7 ps (R15).
-- The front end passes hold by only 0.23 ps (R15).
-- The integration notes (`doc/integration.rst`) give R15 clock and power figures, but their outline, IR, scan and sign-off tables still name earlier runs (R8 to R11).
-- `make signoff` from a clean checkout has not been run as one command. R15 rebuilt every level from an empty build folder with `flow/run.py` (the commands that `make` runs), the top from a later commit than the partitions.
+- The slice fails port skew at SS on R16 (`tdec_slice:clocks`), so the top's levels check fails too (`tdec_top:levels`). The final stage's setup swaps took the launch clock paths' cells one step faster along with the data paths', 29 clock-tree buffers among them; `flow/vt_swap.tcl` should swap data-path cells only.
+- The top misses removal in `shift` by up to 14.8 ps on `rst_n` into the core reset synchronizer (`tdec_top:slack`): the flow's timing enables no recovery or removal check, so no stage repairs a reset release (review row L8).
+- The slice's clock pin is placed 48 nm wide and narrowed to 24 nm only in the final stage, which joins it to the clock net by hand-placed wire and mends timing by threshold-voltage swaps (review row L7); a pin placed 24 nm wide from the pin stage needs a slice rebuild.
+- The R16 top's global route and earlier stages read the slice's views of its ECO layout, whose clock net stood open at the pin; its detailed route, ECO, final and views stages read the views of the joined layout (clock insertion at SS 310.9 / 435.0 ps before, 328.9 / 447.9 ps after, shortest and longest). The abstract is byte for byte the same. A rebuild from the committed flow runs every top stage on the later views.
+- The top's registers are clocked about 740 ps after the clock port (R16 level report, mean 738.2 ps), because the slices' own insertion (mean 398.1 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
+- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.3 ps on R16 before the final stage, and 140.0 ps after its swaps.
+- The front end passes hold by only 0.23 ps.
+- The integration notes (`doc/integration.rst`) give R15 clock and power figures; their outline, IR, scan and sign-off tables name earlier runs (R8 to R11).
+- `make signoff` from a clean checkout has not been run as one command.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
-- The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine; the design's own evaluation is about 97% of the time. The bench now builds in 43 s in place of 140 s (`c32d233`).
+- The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
 
 ## Sizes
