@@ -45,6 +45,21 @@ R15's flat timing failed setup by 25.7 ps at SS from the die input ``dec_ready``
 Top
 ---
 
-TOP_RESULTS
+The top was built from its floorplan on the partitions' R16 views. Its global route and earlier stages read the slice's views of the ECO layout, whose clock net stood open at its pin; its detailed route, ECO, final and views stages read the views of the joined layout (the slow view's shortest and longest insertion 310.9 / 435.0 ps before, 328.9 / 447.9 ps after; the abstract is byte for byte the same).
+
+At the clock tree every tap stood 1.4 um (``u_front``) or 1.9 um (the slices) from its pin, the register tree took 19 delay buffers (24 in R15) for a mean arrival of 782.6 ps, and the taps 30, 16, 11, 5 and 1. The ECO stage found the partitions late on the extracted layout again and, balancing both ways, took four delay buffers off ``u_front``'s feed (629.3 to 562.3 ps for 565.9) and one off ``u_slice0``'s, and added one to ``u_slice3``'s.
+
+==================== =============== =============== ========= ========================
+Stage (14669ba)      Setup SS (ps)   Hold FF (ps)    Markers   Time
+==================== =============== =============== ========= ========================
+Clock tree           +47.7           +5.0            --        3 min
+Global route         +30.7           -4.7            --        30 min
+Detailed route       --              --              0         about 35 min (held 15 min)
+ECO (extracted)      +29.4           +2.5            0         31 min, 49 hold buffers, 0 slew pins (2 before)
+==================== =============== =============== ========= ========================
+
+Own checks (``scripts/own_checks.sh`` on the final layouts): 6 of 7 pass. The level report passes: the clock pins see 14.8 (``u_front``), 23.8, 23.4, 23.4 and 23.5 ps (``u_slice0`` to ``u_slice3``) at SS against the 40 ps budget, where R15 gave the three slices fed from the south channel 71.1, 71.2 and 151.6 ps; the top's registers are clocked at 706.7 / 738.2 / 788.4 ps (R15: mean 783.7). Flat timing (``runs/flat-timing-r16.txt``) fails one path: hold -5.9 ps at FF on the status bus from ``u_front`` into the top (``u_iteration.p2_ready_q``), which the top's own sign-off passes through ``u_front``'s view; the ECO stage's retune made ``u_front``'s clock earlier. ``dec_ready`` into ``u_front`` passes setup by 29.4 ps (R15: -25.7) and the path inside ``u_slice3`` passes hold (R15: -1.3 ps); the least setup is +6.8 ps on the demapper stream.
+
+Sign-off (``signoff run signoff/tdec_top.toml -j 10 --record``, ``runs/signoff-top-r16.txt``) ended ``SIGNOFF FAIL tdec_top (not signed off): 27 passed; failed: slack; open: levels``. Grid, routing, LVS, IR (1.33%, 9.3 mV, against 2.5%), electrical and drc, which R15 failed or could not judge, pass; setup +55.0 ps at SS, 181.67 mW (an estimate). Slack fails on removal in ``shift``, -13.5 to -14.8 ps from ``rst_n`` into ``u_core_reset.stage2`` at every corner: the flow's timing enables no recovery or removal check, so no stage repairs it (review row L8). Levels is open on the slice's failing run; its item for the front end says that no run of the front end's own has judged its GDS, though ``runs/signoff-front-end-r16.txt`` ran on the front end's final GDS before the top's run started; not yet traced.
 
 Not done in R16: ``make signoff`` as one command, and a slice rebuilt with a 24 nm clock pin.

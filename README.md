@@ -12,8 +12,8 @@ What stands now. Run R16 moved the slice's clock pin to its south edge and rebui
 
 - Front end: **`SIGNOFF PASS`** on run R16 (layout of R15, final stage and views again at `14669ba`, `runs/signoff-front-end-r16.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (typical SRAM views: an estimate).
 - Slice: **`SIGNOFF FAIL`** on run R16 (flow of `14669ba`, `runs/signoff-slice-r16b.txt`): 26 of 27 checks pass, setup +9.6 ps at SS, hold +0.81 ps, 44.31 mW (estimate), utilization 60.7%; it fails port skew at SS (76.2 ps against 62.5 ps at 25 of 3,879 port registers), because the final stage's setup swaps sped up 29 clock-tree buffers (pending row `tdec_slice:clocks`). Its clock pin now stands in the middle of its south edge, narrowed to 24 nm and joined to its net by the final stage (review row L7).
-- Top: R16 (flow of `14669ba`, on the partitions' R16 views) routed with 0 markers, ECO setup +29.4 ps at SS and hold +2.5 ps at FF. TOP_VERDICT
-- Flat timing of the R16 layouts: FLAT_RESULT
+- Top: R16 (flow of `14669ba`, on the partitions' R16 views) routed with 0 markers, ECO setup +29.4 ps at SS and hold +2.5 ps at FF. Its sign-off (`runs/signoff-top-r16.txt`) is **`SIGNOFF FAIL`** with 27 checks passed: grid, routing, LVS, IR (1.33%, 9.3 mV against 2.5%), electrical and drc now pass with the taps turned to their rows and the slew margins; setup +55.0 ps; 181.67 mW (estimate). It fails slack on removal in `shift` (-14.8 ps on `rst_n` into the core reset synchronizer, `tdec_top:slack`), and levels stays open on the slice's failing run; its item for the front end reads that no run of the front end's own has judged its GDS, which is not yet traced.
+- Flat timing of the R16 layouts (`runs/flat-timing-r16.txt`) fails one path: hold -5.9 ps at FF on the status bus from `u_front` into the top. The die input `dec_ready` now passes setup by 29.4 ps (R15: -25.7 ps) and the path inside `u_slice3` by a margin (R15: -1.3 ps); every other bus passes in `func` at SS and FF. The own checks pass 6 of 7, the level report among them: the five clock pins see 14.8 to 23.8 ps at SS against the 40 ps budget (R15: up to 151.6 ps).
 
 Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
