@@ -24,13 +24,13 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same run; `tb/run_bus_latency.py` at `78f2249` (runs/bus-latency.txt) |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +16.4 ps, top +15.0 ps on the partitions' views (R15); flat, whole engine: -25.7 ps on `dec_ready` into `u_front`, every inter-partition bus passes (R15) | R15 sign-off runs: front end at `c32d233` (runs/signoff-front-end-r15.txt), slice at `58ffb5c` (runs/signoff-slice-r15b.txt), top at `31d08ac` (runs/signoff-top-r15.txt); flat: runs/flat-timing-r15.txt |
-| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.1 ps, top +4.5 ps (R15); flat at FF: -1.3 ps inside `u_slice3` at `u_ext0.u_ram/wd_in[25]`, every bus passes (worst exchange in +3.5 ps) | same runs |
-| Power | estimate | front end 15.59 mW, slice 44.35 mW, engine 197.45 mW (R15; typical SRAM views, SRAMs at 1.5 mW: estimates) | R15 sign-off runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +9.6 ps, top +55.0 ps on the partitions' views (R16); flat, whole engine: least +6.8 ps on the demapper stream, `dec_ready` into `u_front` +29.4 ps (R16) | R16 sign-off runs: runs/signoff-front-end-r16.txt, runs/signoff-slice-r16b.txt, runs/signoff-top-r16.txt (flow of `14669ba`); flat: runs/flat-timing-r16.txt |
+| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +0.81 ps (R16); top: every hold item passes, removal in `shift` -14.8 ps at `rst_n` (R16); flat at FF: -5.9 ps on the status bus from `u_front` into the top | same runs |
+| Power | estimate | front end 15.59 mW, slice 44.31 mW, engine 181.67 mW (R16; typical SRAM views, SRAMs at 1.5 mW: estimates) | R16 sign-off runs |
 | SLVT share of cells | at most 25% | 8.7% slice, 8.1% front end, 3.2% top (routed, `scripts/level_report.py`) | R15 layouts, `scripts/own_checks.sh` at `175169e` |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end and slice: `ir` passes in their R15 sign-off runs (0.219% and 0.203% on their R4 and R6 grids, unchanged since); top: not judged in R15 (supplies not in one piece at the clock taps), 5.48% in R10 and R11 before the abstract pin change, 1.19% VDD / 1.17% VSS since it in an OpenROAD analysis of the R11 top (an estimate) | R15 sign-off runs; runs/r10; commit `1b42a0b` |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end and slice: `ir` passes in their R16 sign-off runs; top: 1.33% (9.3 mV), `ir` passes (R16) | R16 sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | setup at SS: exchange out >= +1.6 ps (`u_slice3`), exchange in >= +263.2 ps; hold at FF: exchange out >= +13.9 ps, exchange in >= +3.5 ps | `scripts/flat_timing.py` on R15 (runs/flat-timing-r15.txt) |
+| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` at SS and FF (least hold +5.5 ps on exchange out at FF) | `scripts/flat_timing.py` on R16 (runs/flat-timing-r16.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
 
