@@ -54,6 +54,38 @@ set_load 4 [all_outputs]
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# The flow reads these constraints before the parasitics, with the slow and
+# the fast corner loaded, and at_mean_arrival then names the register nearest
+# the mean at both on unextracted wires. Sign-off loads one corner and its
+# extraction. On R16 the flow's register (u_core_reset.stage1) was clocked
+# 14.3 ps after the fast corner's mean once the routed wires were read, and
+# sign-off's 8.6 ps before it, so the flow repaired hold from the core inputs
+# against an input 22 ps later than sign-off times, and removal at
+# u_core_reset.stage2 missed by 14.8 ps in shift. In the flow, the core
+# inputs' minimum delays move earlier by the named register's largest
+# lateness against a corner's mean, less 10 ps for the register that
+# sign-off may name; the top's ECO stage applies this again once it has read
+# the extracted wires (flow/tdec_top/eco.tcl).
+proc flow_core_input_hold {} {
+  if {![info exists ::clock_arrival::chosen]} {
+    return 0.0
+  }
+  set names [array names ::clock_arrival::chosen clk,*]
+  if {[llength $names] != 1} {
+    error "flow_core_input_hold: [llength $names] registers named for clk"
+  }
+  set pin $::clock_arrival::chosen([lindex $names 0])
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name]
+  set offset -10.0
+  dict for {corner mean} $means {
+    set offset [expr {min($offset, -10.0 + [sta::time_sta_ui [expr {$mean - [dict get $arrivals $corner]}]])}]
+  }
+  set_input_delay -clock clk -reference_pin $pin -min $offset \
+    [get_ports {rst_n dm_valid dm_data* dec_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  return $offset
+}
+
 # Shift mode, every port at a quarter of the period
 if {$mode eq "shift"} {
   set core_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] dm_valid dm_data* dec_ready}]
@@ -131,4 +163,9 @@ if {$mode eq "flow"} {
   # The same holds for the ring stations' enables, which the crossing bound
   # above would otherwise limit to one core period
   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
+# The flow's minimum input delays (see flow_core_input_hold)
+if {$mode eq "flow"} {
+  flow_core_input_hold
 }

@@ -213,6 +213,11 @@ if {$need_setup} {
 if {$need_hold} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
+# A level may add hold margin of its own where its views are less exact
+# than its own cells (the top, at the partitions' pins: flow/tdec_top/eco.tcl)
+if {[info procs eco_extra_hold] ne ""} {
+  eco_extra_hold $report
+}
 
 # Legalize only what is new or resized: every unchanged cell is locked
 set changed {}

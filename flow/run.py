@@ -37,7 +37,7 @@ PARTITION_STAGES = [
     ("12_global_route", ["flow/global_route.tcl"]),
     ("13_detail_route", ["flow/detail_route.tcl"]),
     ("14_eco", ["flow/eco.tcl", "flow/vt_swap.tcl"]),
-    ("15_final", ["flow/final.tcl", "flow/gds.py"]),
+    ("15_final", ["flow/final.tcl", "flow/gds.py", "flow/vt_swap.tcl"]),
     ("16_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
 ]
 STAGES = {
@@ -57,7 +57,7 @@ STAGES = {
         ("11_global_route", ["flow/tdec_top/global_route.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("12_detail_route", ["flow/detail_route.tcl"]),
         ("13_eco", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
-        ("14_final", ["flow/final.tcl", "flow/gds.py"]),
+        ("14_final", ["flow/final.tcl", "flow/gds.py", "flow/vt_swap.tcl"]),
         ("15_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
     ],
 }

@@ -36,9 +36,33 @@ proc failing_endpoints {delay scene slack_max} {
   return [lsort -unique $names]
 }
 
+# Whether an instance drives a clock net: one that the tree builder typed as
+# a clock, or one that a clock reaches in the timer (the top's partition
+# clock taps and their delay buffers, which the tree builder did not build).
+# A path's pins run back through the launch clock's tree, and the final
+# stage's setup swaps on R16's slice sped up 29 launch clock-tree buffers with
+# the paths' data cells, which took the clock's skew from 102.3 to 140.0 ps
+# and failed the port skew at SS: the swaps leave the clock network alone.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne "" && [llength [get_property $pin clocks]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The worst path of one kind to an endpoint: its slack (ps) and the
-# instances on its data path, endpoint first. Each answer is copied out at
-# once, since the next search frees the path ends of the last.
+# instances on its data path, endpoint first, without the clock network's
+# cells. Each answer is copied out at once, since the next search frees the
+# path ends of the last.
 proc endpoint_path {delay scene endpoint} {
   set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -to [get_pins $endpoint] \
                           -group_path_count 1 -endpoint_path_count 1] 0]
@@ -49,7 +73,7 @@ proc endpoint_path {delay scene endpoint} {
   set names {}
   foreach pin [lreverse [[$path_end path] pins]] {
     set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE" || [drives_clock $inst]} continue
     set name [$inst getName]
     if {$name ni $names} {
       lappend names $name
@@ -147,7 +171,7 @@ proc swap_slew {eco_hold_margin} {
     if {$driver eq ""} continue
     set inst_name [get_full_name [$driver instance]]
     set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL" || [$inst isBlock]} continue
+    if {$inst eq "NULL" || [$inst isBlock] || [drives_clock $inst]} continue
     set master [[$inst getMaster] getName]
     set fastest $master
     while {[set next [vt_step $fastest 1]] ne ""} {
