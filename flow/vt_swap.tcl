@@ -26,11 +26,14 @@ proc vt_step {master_name step} {
   return $name
 }
 
-# Endpoints whose worst path of one kind has less than slack_max (ps)
-proc failing_endpoints {delay scene slack_max} {
+# Endpoints whose worst path of one kind has less than slack_max (ps), the
+# worst count of them. find_timing_paths takes -slack_max in the user's unit
+# itself: converted here as well, the bound was 5e-12 ps for 5 ps, so that
+# the hold swaps up to R16 reached only endpoints below 0.
+proc failing_endpoints {delay scene slack_max {count 1000}} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -slack_max [sta::time_ui_sta $slack_max] \
-                      -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -slack_max $slack_max \
+                      -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     lappend names [get_full_name [$path_end pin]]
   }
   return [lsort -unique $names]
@@ -132,7 +135,7 @@ proc swap_hold {eco_hold_margin rounds} {
   set setup_floor [expr {min(0.0, [worst_ps SS max])}]
   for {set round 0} {$round < $rounds && [worst_ps FF min] < $eco_hold_margin} {incr round} {
     set changed 0
-    foreach endpoint [failing_endpoints min FF $eco_hold_margin] {
+    foreach endpoint [failing_endpoints min FF $eco_hold_margin 200] {
       lassign [endpoint_path min FF $endpoint] slack names
       foreach name $names {
         if {$slack >= $eco_hold_margin} break
