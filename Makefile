@@ -6,7 +6,7 @@ PARTITIONS = tdec_slice tdec_front
 LEVELS = $(PARTITIONS) tdec_top
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all synth views place route check-floorplan signoff own-checks test ci views-tdec_top \
+.PHONY: all synth views place route check-floorplan signoff sdc-views own-checks test ci views-tdec_top \
         $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
         $(addprefix route-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) $(addprefix signoff-,$(LEVELS))
 
@@ -58,10 +58,29 @@ check-floorplan: place-tdec_slice place-tdec_front place-tdec_top
 $(addprefix signoff-,$(LEVELS)): signoff-%: route-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 signoff-tdec_top: signoff-tdec_slice signoff-tdec_front
+# The slice's detailed routing and ECO take up to 34 GB: with make -j, the
+# front end's sign-off waits for the slice's route, since the two together
+# ran out of memory on the 47 GB machine (R17)
+signoff-tdec_front: | route-tdec_slice
 
-# Rebuild every level to GDS, sign each off, then run the own checks
+# Rebuild every level to GDS, sign each off, then write the constraints by
+# mode and run the own checks
 signoff: $(addprefix signoff-,$(LEVELS))
+	$(MAKE) sdc-views
 	$(MAKE) own-checks
+
+# Constraints by mode and corner, as sign-off read them: each level's
+# effective SDC from its sign-off run, with the mean clock arrival resolved
+# to a reference register, so that it stands without the sign-off command's
+# helpers
+sdc-views:
+	@set -e; for level in $(LEVELS); do for mode in func shift; do for corner in SS TT FF; do \
+	  src=build/signoff/$$level/timing/$$mode/$$corner/effective.sdc; \
+	  test -s $$src || { echo "sdc-views: no $$src; run make signoff-$$level first"; exit 1; }; \
+	  role=$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+	  mkdir -p build/$$level/views; cp $$src build/$$level/views/$${level}_$${mode}_$$role.sdc; \
+	  echo "sdc-views: build/$$level/views/$${level}_$${mode}_$$role.sdc"; \
+	done; done; done
 
 own-checks:
 	scripts/own_checks.sh

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L8 were found on the routed layouts, and each of them says where its fix is still open.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L10 were found on the routed layouts, and each of them says where its fix is still open.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,18 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - The abstract and the final layout narrow the pin to the layer's 24 nm on its track, and the final stage joins it to the clock net by one M4 jog and one M5 wire and mends the timing by threshold-voltage swaps (edb3634, b68b0eb, 14669ba). Open: the slice's own sign-off fails port skew at SS after the final stage's setup swaps, which sped up 29 clock-tree buffers on launch paths (pending row ``tdec_slice:clocks``); a pin placed 24 nm wide from the start needs a slice rebuild.
      - Sign-off's routing, LVS and parasitics checks on the R16 slice (runs/signoff-slice-r16.txt fails them, runs/signoff-slice-r16b.txt passes them).
    * - L8
-     - The flow's timing enables no recovery or removal check, so no stage repairs the release of an asynchronous reset. On the R16 top the release of ``rst_n`` into the core reset synchronizer misses removal in ``shift`` by 13.5 to 14.8 ps at every corner, where R15 passed.
+     - The flow reads the top's constraints before any parasitics, with the slow and the fast corner loaded, and ``at_mean_arrival`` there names the register nearest the mean at both corners on unextracted wires: ``u_core_reset.stage1``, clocked 14.3 ps after the fast corner's mean once the routed wires are read. Sign-off, one corner at a time on its own extraction, names a register 8.6 ps before that mean. The flow's hold repair therefore timed the core inputs 22 ps later than sign-off does, and on the R16 top the release of ``rst_n`` into ``u_core_reset.stage2`` missed removal in ``shift`` by 13.5 to 14.8 ps at every corner. (The timer checks recovery and removal by default; the R16 records first took the miss for a disabled check.)
      - medium
-     - Open (pending row ``tdec_top:slack``): enable the checks in ``flow/load_corners.tcl`` so that the hold repair delays the release, which every stage reads and so needs a rebuild.
-     - Sign-off's slack check on the R16 top (runs/signoff-top-r16.txt).
+     - In the flow, the core inputs' minimum delays move earlier by the named register's largest lateness against a corner's mean, less 10 ps for the register that sign-off may name (``flow_core_input_hold`` in ``constraints/tdec_top.sdc``), and the top's ECO stage applies it again once it has read the extracted wires (2a0ab8e). Replayed on the R16 top's final database, the flow then reads that removal at -19.5 ps, where sign-off read -14.4 ps.
+     - Sign-off's slack check on the R17 top.
+   * - L9
+     - Flat timing of the R16 layouts read hold from the front end's ``ctl_p2_ready`` to ``u_iteration.p2_ready_q`` at -5.9 ps at FF, where the top, timed through the front end's view, kept 5.2 ps on the same path: the views read hold on the paths that leave a partition about 11 ps better than the flat netlist does. The ECO stage's retune had also taken four delay buffers off the front end's tap feed.
+     - medium
+     - The top's ECO stage keeps 15 ps of hold at FF on every path that starts at a partition's pin, or ends at one from a top register, by a delay buffer at the endpoint while setup at SS keeps 40 ps (``eco_extra_hold`` in ``flow/tdec_top/eco.tcl``, 2a0ab8e). Replayed on the R16 top's final database, 20 endpoints are under that margin: ``p2_ready_q``, ``u_slice1/xo_ready`` and the 18 bits of ``u_slice2/xi_data``. Paths from the die's inputs into a partition are left out, since flat timing reads them far better than the views (the demapper stream at 65.3 ps inside the front end against 7.5 ps at its pins).
+     - Flat timing (``scripts/flat_timing.py``) on the R17 layouts.
+   * - L10
+     - ``failing_endpoints`` in ``flow/vt_swap.tcl`` converted its slack bound to seconds before ``find_timing_paths``, which converts it itself, so the hold swaps of the ECO and final stages, meant to bring every endpoint to the 5 ps margin, reached only endpoints below 0. The front end's hold therefore stayed at +0.23 ps and the slice's at +0.81 ps (R16). Found by replaying the selection on a routed database.
+     - low
+     - The bound is passed as it is, and the hold swaps take the 200 worst endpoints a round (2359a9b).
+     - The ECO and final stages' hold figures on the R17 partitions.
+

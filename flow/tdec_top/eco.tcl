@@ -8,9 +8,85 @@
 
 source [file dirname [info script]]/partition_clocks.tcl
 
+# Register-ring clock: every leaf of the ring_clk tree gets delay buffers at
+# its input until the mean clock arrival of its registers (SS) is within
+# 50 ps of the latest leaf's, the spread of the stations' own leaves (494 to
+# 552 ps on R17's global route, placement estimate). In R17 the placer put nine of the crossing's
+# ring-side registers in the south channel under u_slice1, 150 um from the
+# ring stations, the tree builder rooted the ring_clk tree next to them, and
+# the routed tree clocked those nine 450 ps before the stations at FF: hold
+# from them into u_crossing.ring_state missed by 208 ps at global route, and
+# repair could not delay the paths, which the one-period bound from the core
+# clock also holds. The ring clock's paths have a 10 ns period, and the
+# crossing's bounds ignore clock latency, so later leaves cost no slack.
+set ring_leaf_window 50
+set ring_leaf_buffer BUFx12f_ASAP7_75t_L
+set ring_leaf_chain_limit 60
+
+proc leaf_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc balance_ring_clock {report} {
+  global ring_leaf_window ring_leaf_buffer ring_leaf_chain_limit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Leaf driver of each ring register, and the registers' arrivals
+  set leaves [dict create]
+  foreach pin [all_registers -clock ring_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves [[$driver getInst] getName] [get_full_name $pin]
+  }
+  set arrivals [dict create]
+  dict for {leaf pins} $leaves {
+    dict set arrivals $leaf [leaf_arrival $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts $report [format "ring_clk: %d leaves, mean arrivals %.1f to %.1f ps at SS" [dict size $leaves] $earliest $latest]
+  set total 0
+  dict for {leaf pins} $leaves {
+    set arrival [dict get $arrivals $leaf]
+    set start $arrival
+    set inst [$block findInst $leaf]
+    lassign [$inst getLocation] x y
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input "$leaf/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$input eq ""} {
+      error "eco: ring clock leaf $leaf has no input"
+    }
+    set added 0
+    while {$arrival < $latest - $ring_leaf_window && $added < $ring_leaf_chain_limit} {
+      insert_buffer -buffer_cell $ring_leaf_buffer -load_pins [get_pins $input] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ring_step_${leaf}_$added -net_name ring_step_${leaf}_$added
+      incr added
+      set arrival [leaf_arrival $pins]
+    }
+    if {$added > 0} {
+      puts $report [format "ring_clk leaf %s: %d registers at %.1f ps, %d delay buffers, now %.1f ps" \
+        $leaf [llength $pins] $start $added $arrival]
+    }
+    incr total $added
+  }
+  puts "eco: ring_clk: $total delay buffers on [dict size $leaves] leaves"
+  return $total
+}
+
 proc eco_clock_retune {report} {
   set ::tap_step_tag eco_step
   retune_partition_taps $report
+  balance_ring_clock $report
   # The core inputs' minimum delays again, on the extracted wires
   # (constraints/tdec_top.sdc, flow_core_input_hold)
   set offset [flow_core_input_hold]
