@@ -46,7 +46,7 @@ place-tdec_top: views
 # The top to GDS, then its own abstract and timing views, which the modem
 # needs to place the engine twice
 route-tdec_top: views
-	$(PYTHON) flow/run.py tdec_top --to 15_views
+	$(PYTHON) flow/run.py tdec_top --to 16_views
 views-tdec_top: route-tdec_top
 
 check-floorplan: place-tdec_slice place-tdec_front place-tdec_top
