@@ -64,12 +64,12 @@ Supplies and power
      - Run
    * - ``tdec_slice``
      - 4
-     - 44.35 each
-     - R15 (runs/signoff-slice-r15b.txt)
+     - 44.28 each
+     - R17 (runs/signoff-slice-r17b.txt)
    * - ``tdec_front``
      - 1
      - 15.59
-     - R15 (runs/signoff-front-end-r15.txt)
+     - R17 (runs/signoff-front-end-r17.txt)
    * - ``tdec_top``, its own cells
      - 1
      - 4.5
@@ -94,18 +94,18 @@ The specification's limit of 3% per rail is shared out as 0.5% inside a partitio
      - Run
    * - ``tdec_front``
      - 0.5%
-     - 0.219% (1.53 mV)
-     - R4 (runs/signoff-front-end-r4.txt)
+     - 0.192% on VDD (1.34 mV), 0.184% on VSS (1.29 mV)
+     - R17, read from the voltage files of its sign-off run (build/signoff/tdec_front/ir/), whose ``ir`` check passes (runs/signoff-front-end-r17.txt)
    * - ``tdec_slice``
      - 0.5%
-     - 0.203%
-     - R8 record, on the R6 layout
+     - 0.197% on VDD (1.38 mV), 0.194% on VSS (1.36 mV)
+     - R17, the same way (runs/signoff-slice-r17b.txt)
    * - ``tdec_top``
      - 2.5%
      - 5.48% on VDD and 4.97% on VSS at the centre node of ``u_slice3``, and 0.95% with the partitions' power left out
      - R10 (runs/signoff-top-r10.txt and the R10 record)
 
-The top's figure is an open sign-off item. The partition grids have not changed since the runs named, and the partitions' later sign-off runs pass the check without printing a figure.
+The partitions' sign-off runs print no drop figure; the figures above are the largest drop in the voltage files that those runs write, against the 0.7 V supply.
 
 Clocks and resets
 -----------------
@@ -211,22 +211,22 @@ Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 r
      - Run
    * - Engine, chains 0 to 3
      - ``clk``
-     - 12,420 to 12,426
-     - R8 record (R7b top), and the same lengths on the R11 top (R10 record)
+     - 12,424 to 12,426
+     - R17, ``scripts/scan_shift.py`` through ``scripts/own_checks.sh`` (runs/r17-swaps-and-reset-hold.rst)
    * - Engine, chain 4
      - ``ring_clk``
      - 328
-     - R8 record, and R11 (R10 record)
+     - R17, the same run
    * - Slice, each of its 4
      - ``clk``
-     - 2,707 or 2,708
-     - R8 record
+     - 2,708
+     - R17, the same run
    * - Front end, each of its 4
      - ``clk``
      - 1,137 or 1,138
-     - R2 record
+     - R17, the same run
 
-Every chain of the R11 top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions.
+Every chain of the R17 top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions, and every chain of each R17 partition passes it alone.
 
 Hand-off views
 --------------

@@ -57,13 +57,15 @@ STAGES = {
         ("11_global_route", ["flow/tdec_top/global_route.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("12_detail_route", ["flow/detail_route.tcl"]),
         ("13_eco", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
-        # A second round of the same ECO on the first round's routed and
-        # extracted result. Each round times the cells that it adds without
-        # wires until it routes them: in R17 the first round's delay chains
-        # on the register ring's clock leaves and its slew buffers on the
-        # ring clock's long branches came out of routing 50 ps off, and hold
-        # at FF with them at -48.3 ps.
+        # A second and a third round of the same ECO, each on the last
+        # round's routed and extracted result. Each round times the cells
+        # that it adds without wires until it routes them: in R17 the first
+        # round's delay chains on the register ring's clock leaves and its
+        # slew buffers on the ring clock's long branches came out of routing
+        # with hold at FF at -48.3 ps, the second's at -0.8 ps, and the third
+        # round, with nothing left to pad, at +5.1 ps.
         ("14_eco2", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
+        ("14_eco3", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("15_final", ["flow/final.tcl", "flow/gds.py", "flow/vt_swap.tcl"]),
         ("16_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
     ],

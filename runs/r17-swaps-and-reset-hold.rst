@@ -37,3 +37,22 @@ Front end
 ---------
 
 Its ECO, final and views stages ran again on their changed inputs and gave the R16 layout's figures (setup +19.4 ps, hold +0.75 ps in the flow). ``SIGNOFF PASS`` on its R17 run (``runs/signoff-front-end-r17.txt``): setup +19.4 ps, hold +0.23 ps, 15.59 mW (an estimate).
+
+Top
+---
+
+The top was rebuilt from its scan stage on the partitions' R17 views. At the clock tree every tap stood 1.4 um (``u_front``) or 1.9 um (the slices) from its pin, as in R16 (setup +31.4 ps, hold +4.7 ps at FF on placement's estimate).
+
+Global route ended with setup -30.7 ps and hold -207.9 ps at FF after repair. The cause was the register ring's clock: the placer put nine of the crossing's ring-side registers (``u_crossing.register_write_data``, ``register_index``, ``register_write``) in the south channel under ``u_slice1``, 150 um from the ring stations in the middle channel, the tree builder rooted the ``ring_clk`` tree beside them at (205, 9) um, and its branches to the stations ran 420 and 520 um in the global route. The nine registers were clocked 450 ps before the stations at FF, and hold into ``u_crossing.ring_state`` failed by 208 ps, where repair could not delay the paths, which the one-period bound from the core clock also holds. The tree was already 271 ps skewed at the tree stage (``10_cts.log``). The balance of the ring leaves in the ECO stage (eb27613) was added while the detailed route ran.
+
+==================== =============== =============== ========= ============================================================
+Stage                Setup SS (ps)   Hold FF (ps)    Markers   Time and changes
+==================== =============== =============== ========= ============================================================
+Clock tree           +31.4           +4.7            --        3.7 min
+Global route         -30.7           -207.9          --        29.0 min, 205 hold buffers
+Detailed route       --              --              0         32.4 min
+ECO (extracted)      +40.7           -48.3           0         30.2 min (eb27613): taps back by 3, 2, 2, 1 and 1 delay buffers, 220 on the ring leaves (arrivals 319.0 to 729.2 ps at SS before), 14 at the partitions' pins, 11 slew pins mended
+ECO 2 (extracted)    +40.5           -0.8            0         29.9 min (1a21b23): 97 more on the ring leaves (478.5 to 703.8 ps before), 1 at a partition's pin
+==================== =============== =============== ========= ============================================================
+
+Each ECO round times the cells that it adds without their wires until it routes them. The first round padded the ring leaves before its slew repair put buffers into the ring tree's long branches (``eco_slew_33690`` alone takes 87 to 98 ps), so it came out of routing with the ring leaves still 225 ps apart; the second round, on the first's routed and extracted result, brought them to 49.7 ps (level report: ``ring_clk`` insertion 652.9 / 673.2 / 702.6 ps). The core inputs' hold offset was -10.5 ps on the extracted wires in both rounds: the register that ``at_mean_arrival`` named in R17 sat at the mean, so only the 10 ps allowance for sign-off's register applied.

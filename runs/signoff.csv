@@ -22,26 +22,26 @@ tdec_slice,core_area_um2,26133.3
 tdec_slice,die_area_um2,26848.4
 tdec_slice,excepted_endpoints,0
 tdec_slice,exceptions,2
-tdec_slice,hold_slack_ns,0.000807
+tdec_slice,hold_slack_ns,0.005179
 tdec_slice,period_ns,1.25
-tdec_slice,power_mw,44.3113
-tdec_slice,setup_slack_ns,0.009621
+tdec_slice,power_mw,44.2782
+tdec_slice,setup_slack_ns,0.010212
 tdec_slice,synth_cells,63696
 tdec_slice,timed_endpoints,45943
 tdec_slice,wire_length_um,504390
 tdec_top,bench_decode_mbps,241
 tdec_top,bench_exchange_latency_cycles,3
 tdec_top,bench_half_iteration_cycles,1697
-tdec_top,cell_area_um2,1848.89
+tdec_top,cell_area_um2,1954.68
 tdec_top,core_area_um2,131038
 tdec_top,die_area_um2,132926
 tdec_top,excepted_endpoints,388
 tdec_top,exceptions,9
-tdec_top,hold_slack_ns,-0.014794
+tdec_top,hold_slack_ns,-0.000834
 tdec_top,max_delays_ns,11.25
 tdec_top,period_ns,1.25
-tdec_top,power_mw,181.667
-tdec_top,setup_slack_ns,0.054987
+tdec_top,power_mw,197.301
+tdec_top,setup_slack_ns,0.03932
 tdec_top,synth_cells,11049
 tdec_top,timed_endpoints,11417
-tdec_top,wire_length_um,161806
+tdec_top,wire_length_um,163171
