@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L10 were found on the routed layouts, and each of them says where its fix is still open.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L11 were found on the routed layouts, and each of them says where its fix is still open.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - The partitions' abstracts give each M6 supply strap, 0.288 um wide in the slice, a pin shape 32 nm tall, and the top's IR analysis feeds each partition's whole current into one node through these pins. The top then reads 5.48% on VDD and 4.97% on VSS at the centre node of ``u_slice3`` against its share of 2.5%, and 0.95% with the partitions' power left out (run R10).
      - high (an estimate)
      - Fixed in the flow: ``scripts/abstract_power_pins.py`` widens each supply pin of the abstracts to its full strap, and the top lands its own M7 straps over each partition (commit 1b42a0b). OpenROAD's analysis of the R11 top with those pins reads 1.19% on VDD and 1.17% on VSS (an estimate). The R15 top's sign-off could not judge IR, because the clock taps' cut-off supply pins split VDD and VSS (pending row ``tdec_top:grid``).
-     - ``signoff`` ir at the top (runs/signoff-top-r10.txt; R15 in runs/signoff-top-r15.txt, not judged); pending row ``tdec_top:ir``.
+     - ``signoff`` ir at the top (runs/signoff-top-r10.txt; R15 in runs/signoff-top-r15.txt, not judged); the R16 and R17 tops pass it (1.33% in runs/signoff-top-r16.txt; runs/signoff-top-r17.txt).
    * - L4
      - The partitions' registers sit behind their clock pins (the front end's by 223 ps and the slice's by 431 ps on average at SS, run R10's level report), so the top delays its own registers by a chain of 21 buffers at the root of their tree (mean arrival 791.6 ps in run R7b) and each partition's tap by a chain of its own. These buffers do nothing but delay, and the balance that they make holds only for the corner and parasitics it was made on. Balanced at SS, the taps left hold at -107 ps at FF into the exchange inputs of ``u_slice3`` (run R3). Retuned at global route, they delayed the slices' clocks by about 50 ps and left flat hold at -19.7 ps at FF on the exchange inputs of ``u_slice1`` (run R9).
      - medium
@@ -140,8 +140,8 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - L7
      - The slice's clock pin was placed 48 nm wide on M5 at its south edge. It stood 12 nm from the pin of ``ctl_busy``, the top's router found no access point on it in the abstract, and the slice's ECO router left the clock net 10 um short of it with no marker (R16).
      - high
-     - The abstract and the final layout narrow the pin to the layer's 24 nm on its track, and the final stage joins it to the clock net by one M4 jog and one M5 wire and mends the timing by threshold-voltage swaps (edb3634, b68b0eb, 14669ba). Open: the slice's own sign-off fails port skew at SS after the final stage's setup swaps, which sped up 29 clock-tree buffers on launch paths (pending row ``tdec_slice:clocks``); a pin placed 24 nm wide from the start needs a slice rebuild.
-     - Sign-off's routing, LVS and parasitics checks on the R16 slice (runs/signoff-slice-r16.txt fails them, runs/signoff-slice-r16b.txt passes them).
+     - The abstract and the final layout narrow the pin to the layer's 24 nm on its track, and the final stage joins it to the clock net by one M4 jog and one M5 wire and mends the timing by threshold-voltage swaps (edb3634, b68b0eb, 14669ba). R16's final-stage swaps sped up 29 clock-tree buffers and failed port skew at SS; from 2a0ab8e the swaps leave the clock network alone, and the R17 slice's final stage made 19 data-path swaps (skew 102.1 ps). Still open as a weakness: the ECO stage times the clock net open at the wide pin, and a pin placed 24 nm wide from the start needs a slice rebuild.
+     - Sign-off's routing, LVS and parasitics checks on the R16 slice (runs/signoff-slice-r16.txt fails them, runs/signoff-slice-r16b.txt passes them); the R17 slice's full sign-off, ``SIGNOFF PASS`` (runs/signoff-slice-r17b.txt).
    * - L8
      - The flow reads the top's constraints before any parasitics, with the slow and the fast corner loaded, and ``at_mean_arrival`` there names the register nearest the mean at both corners on unextracted wires: ``u_core_reset.stage1``, clocked 14.3 ps after the fast corner's mean once the routed wires are read. Sign-off, one corner at a time on its own extraction, names a register 8.6 ps before that mean. The flow's hold repair therefore timed the core inputs 22 ps later than sign-off does, and on the R16 top the release of ``rst_n`` into ``u_core_reset.stage2`` missed removal in ``shift`` by 13.5 to 14.8 ps at every corner. (The timer checks recovery and removal by default; the R16 records first took the miss for a disabled check.)
      - medium
@@ -157,4 +157,9 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - low
      - The bound is passed as it is, and the hold swaps take the 200 worst endpoints a round (2359a9b).
      - The ECO and final stages' hold figures on the R17 partitions.
+   * - L11
+     - The placer put nine of the crossing's ring-side registers (``u_crossing.register_write_data``, ``register_index``, ``register_write``) in the south channel under ``u_slice1``, next to the core-side logic that they feed, 150 um from the ring stations. The tree builder rooted the ``ring_clk`` tree beside them, its branches to the stations ran 420 and 520 um in the global route, and the nine were clocked 450 ps before the stations at FF: hold into ``u_crossing.ring_state`` failed by 208 ps at global route (R17), where repair could not delay the paths that the one-period bound from the core clock also holds.
+     - medium
+     - Mended in the ECO stage, not at its cause: ``balance_ring_clock`` in ``flow/tdec_top/eco.tcl`` pads every ring leaf to within 50 ps of the latest, in three ECO rounds on each other's routed results (eb27613, 1a21b23, 01ac863). The ring tree then carries 317 delay buffers and its registers' insertion is 652.9 to 702.6 ps at SS. Open: keep the ring-domain registers with the stations at placement, and root the ring tree there.
+     - The R17 top's sign-off (runs/signoff-top-r17b.txt) and flat timing on the same layouts.
 

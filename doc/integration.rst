@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is not signed off yet. Every measured figure on this page comes from a committed run record and names its run. The figures will be replaced by those of the final layouts, and each of them stands once, in one of the tables below.
+Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R17. Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
 
 Outline and pins
 ----------------
@@ -41,13 +41,13 @@ Two engines share one register ring when ``ring_out`` of the first drives ``ring
      - Run
    * - Die
      - 631.68 x 210.43 um
-     - R10, runs/level-report-r10.txt
+     - R17, runs/level-report-r17b.txt
    * - Channel widths
-     - port 11.90 um, between neighbours 2.17 to 2.27 um, middle 11.87 um, south 11.90 um
-     - R10, runs/level-report-r10.txt
+     - port 11.90 um, between neighbours 2.17 to 2.22 um, middle 11.82 um, south 11.90 um
+     - R17, runs/level-report-r17b.txt
    * - Supply pin shapes on M9
      - 25 for each rail
-     - R10, runs/signoff-top-r10.txt
+     - R17, runs/signoff-top-r17b.txt
 
 Supplies and power
 ------------------
@@ -72,17 +72,17 @@ Supplies and power
      - R17 (runs/signoff-front-end-r17.txt)
    * - ``tdec_top``, its own cells
      - 1
-     - 4.5
+     - 4.6
      - the engine's figure less its partitions', from the same runs
    * - Engine
      - 1
-     - 197.45
-     - R15 (runs/signoff-top-r15.txt)
+     - 197.3
+     - R17 (runs/signoff-top-r17b.txt)
 
 IR drop
 -------
 
-The specification's limit of 3% per rail is shared out as 0.5% inside a partition and 2.5% at the top, because the drops of the two levels add. Each analysis takes ideal supplies at the level's own supply pins, so the drop in your bumps, package and grid comes on top of these figures. The top's figure rests on the partitions' abstracts. Its analysis puts each partition's whole current on one node and feeds it through the 32 nm M6 pin shapes that the abstract gives each supply strap.
+The specification's limit of 3% per rail is shared out as 0.5% inside a partition and 2.5% at the top, because the drops of the two levels add. Each analysis takes ideal supplies at the level's own supply pins, so the drop in your bumps, package and grid comes on top of these figures. The top's figure rests on the partitions' abstracts. Its analysis puts each partition's whole current on one node and feeds it through the abstract's supply pins, which cover the partition's M6 straps in full.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +102,8 @@ The specification's limit of 3% per rail is shared out as 0.5% inside a partitio
      - R17, the same way (runs/signoff-slice-r17b.txt)
    * - ``tdec_top``
      - 2.5%
-     - 5.48% on VDD and 4.97% on VSS at the centre node of ``u_slice3``, and 0.95% with the partitions' power left out
-     - R10 (runs/signoff-top-r10.txt and the R10 record)
+     - 1.26% on VDD (8.8 mV), 1.33% on VSS (9.3 mV), worst beside the front end's clock tap; the ``ir`` check passes
+     - R17, read from the voltage files of its sign-off run (runs/signoff-top-r17b.txt)
 
 The partitions' sign-off runs print no drop figure; the figures above are the largest drop in the voltage files that those runs write, against the 0.7 V supply.
 
@@ -126,26 +126,26 @@ Every figure below is at SS with propagated clocks.
      - Value
      - Run
    * - ``clk`` pin to the top's registers
-     - 763.9 to 804.1 ps, mean 783.7 ps, skew 40.2 ps
-     - R15, level report (runs/r15-rebuild.rst)
+     - 728.9 to 816.8 ps, mean 744.5 ps, skew 87.9 ps
+     - R17, level report (runs/level-report-r17b.txt)
    * - ``clk`` pin to the partitions' ``clk`` pins
-     - 411.9 to 645.4 ps
-     - R15, level report
+     - 371.8 to 559.7 ps
+     - R17, level report
    * - Slice ``clk`` pin to its registers
-     - 384.4 to 491.1 ps, mean 435.6 ps, skew 106.7 ps
-     - R15, level report
+     - 374.3 to 476.3 ps, mean 424.8 ps, skew 102.1 ps
+     - R17, level report
    * - Front-end ``clk`` pin to its registers
      - 200.5 to 234.9 ps, mean 215.3 ps, skew 34.4 ps
-     - R15, level report
+     - R17, level report
    * - ``ring_clk`` pin to the ring registers
-     - 176.8 to 325.6 ps, mean 218.4 ps, skew 148.8 ps
-     - R15, level report
+     - 652.5 to 702.0 ps, mean 672.8 ps, skew 49.5 ps, after the ECO stage's delay buffers on the ring tree's leaves (design review, L11)
+     - R17, level report
    * - Slew at the slices' ``clk`` pins
-     - 21.9 ps at ``u_slice2``, 71.1 to 151.6 ps at the others (budget 40 ps)
-     - R15, level report
+     - 22.7 to 23.6 ps (budget 40 ps)
+     - R17, level report
    * - Slew at the front end's ``clk`` pin
      - 14.8 ps
-     - R15, level report
+     - R17, level report
    * - A partition's ``rst_n`` pin to its registers
      - 720 ps in a slice, 730 ps in the front end
      - port delays of R9 on the R6 slice and the R5 front end (port budgets, Second budgets)
@@ -247,12 +247,12 @@ Hand-off views
      -
    * - Abstract (LEF)
      - ``build/LEVEL/views/LEVEL.lef``
-     - ``tdec_slice``, ``tdec_front``
+     - every level, the top's for placing the engine twice
      -
    * - Liberty
      - ``build/LEVEL/views/LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``
-     - ``tdec_slice``, ``tdec_front``
-     - SS, TT and FF
+     - every level
+     - SS, TT and FF, each written in a session of its own
    * - Netlist
      - ``build/LEVEL/final.v``
      - every level
@@ -265,12 +265,16 @@ Hand-off views
      - ``build/LEVEL/final.spef``
      - every level
      - one extraction serves SS and FF
-   * - SDC
+   * - SDC, as written
      - ``constraints/LEVEL.sdc``
      - every level
      - ``func`` and ``shift``, by ``SIGNOFF_MODE``
+   * - SDC, resolved
+     - ``build/LEVEL/views/LEVEL_MODE_CORNER.sdc`` (``make sdc-views``, after sign-off)
+     - every level
+     - ``func`` and ``shift`` at slow, typical and fast, each as its sign-off run read it
 
-The partitions' Liberty views take the clock slew that the top gives their ``clk`` pins and their own on-chip variation, which the model writer leaves out (port budgets, Timing views). The top's netlist holds the partitions as cells, so a flat netlist needs the partitions' netlists with it, as ``scripts/flat_timing.py`` reads them. The top itself has no abstract or timing view yet, so you cannot yet time the engine as one cell at chip level.
+The partitions' Liberty views take the clock slew that the top gives their ``clk`` pins and their own on-chip variation, which the model writer leaves out (port budgets, Timing views). The top's netlist holds the partitions as cells, so a flat netlist needs the partitions' netlists with it, as ``scripts/flat_timing.py`` reads them. The top's own abstract and timing views (stage ``16_views`` of ``flow/run.py``) model the engine as one cell at chip level; like the partitions' views, they are written from the final layout one corner a session. The resolved constraints name the reference register that sign-off chose for the mean clock arrival, and need no helper from the sign-off command.
 
 Estimates
 ---------
@@ -286,7 +290,7 @@ These figures rest on a model that is not the silicon's, and are estimates where
    * - Power of every level and of the engine
      - each SRAM taken as 1.5 mW, typical-only SRAM views, and activity without cell delays
    * - IR drop of every level
-     - the same power, and at the top each partition's current on one node, fed through its abstract's 32 nm supply pins
+     - the same power, and at the top each partition's current on one node, fed through its abstract's supply pins (widened to the full straps from R11)
    * - Slack on any path through an SRAM pin
      - the SRAMs' typical-only timing views, which the partitions' constraints derate by 10% each way
    * - The top's own slack
@@ -303,19 +307,16 @@ Sign-off state
      - State
      - Run
    * - Front end
-     - ``SIGNOFF PASS`` with 28 checks
-     - R9 layout, runs/signoff-front-end-r10.txt
+     - ``SIGNOFF PASS`` with 27 checks
+     - R17, runs/signoff-front-end-r17.txt
    * - Slice
-     - ``SIGNOFF OPEN`` with 26 checks passed. Open are 37 pins over the slew limit and two router markers at SRAM pins.
-     - R9 layout, runs/signoff-slice-r10.txt
+     - ``SIGNOFF PASS`` with 27 checks
+     - R17, runs/signoff-slice-r17b.txt
    * - Top
-     - ``SIGNOFF OPEN`` with 23 checks passed. Open are hold, slew, IR drop, the RTL comparison, equivalence (a ``tool:`` row) and the slice's own run.
-     - R10, runs/signoff-top-r10.txt
-   * - Top
-     - Slack at every corner and mode, electrical, routing, structure and placement pass (setup +65.2 ps at SS, hold +1.4 ps at FF). The full run is not yet made.
-     - R11, runs/signoff-top-r11-partial.txt
+     - ``SIGNOFF PASS`` with 29 checks, levels among them (setup +39.3 ps at SS, hold +1.12 ps at FF)
+     - R17, runs/signoff-top-r17b.txt
    * - Engine, flat
-     - Every inter-partition bus passes. Inside ``u_slice3`` setup fails by 8.6 ps at SS and hold by 5.7 ps at FF.
-     - R11, runs/flat-timing-r11.txt
+     - ``FLAT PASS`` in ``func`` and ``shift`` at SS and FF: every inter-partition bus and every path inside the partitions (least setup +11.2 ps, least hold +0.7 ps)
+     - R17, runs/flat-timing-r17b.txt
 
 The faults found on the routed layouts, with their fixes or the reason for none, are in the design review table, and the buses' slack, latency and tracks are in the bus plan.

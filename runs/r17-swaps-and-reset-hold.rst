@@ -56,3 +56,16 @@ ECO 2 (extracted)    +40.5           -0.8            0         29.9 min (1a21b23
 ==================== =============== =============== ========= ============================================================
 
 Each ECO round times the cells that it adds without their wires until it routes them. The first round padded the ring leaves before its slew repair put buffers into the ring tree's long branches (``eco_slew_33690`` alone takes 87 to 98 ps), so it came out of routing with the ring leaves still 225 ps apart; the second round, on the first's routed and extracted result, brought them to 49.7 ps (level report: ``ring_clk`` insertion 652.9 / 673.2 / 702.6 ps). The core inputs' hold offset was -10.5 ps on the extracted wires in both rounds: the register that ``at_mean_arrival`` named in R17 sat at the mean, so only the 10 ps allowance for sign-off's register applied.
+ECO 3 (extracted)    +40.5           +5.1            0         36.2 min (01ac863): no ring leaf to pad, 1 delay buffer at a partition's pin
+==================== =============== =============== ========= ============================================================
+
+The third round's row belongs in the table above; it ran after the second round's sign-off (``runs/signoff-top-r17.txt``: ``SIGNOFF OPEN``, 28 checks passed, levels and removal among them, and only hold at FF open, -0.834 ps from ``u_station_control.response_data[29]`` to the scan input of ``u_station_control.response_status[0]``). Flat timing on that layout (``runs/flat-timing-r17.txt``) failed on the same path alone.
+
+Sign-off and flat timing of the final layouts
+---------------------------------------------
+
+* ``tdec_top`` (``runs/signoff-top-r17b.txt``): ``SIGNOFF PASS``, 29 checks, levels among them: setup +39.3 ps at SS, hold +1.12 ps at FF, removal at ``u_core_reset.stage2`` passes in ``shift``, IR drop 1.26% on VDD and 1.33% on VSS (largest drop in its voltage files against 0.7 V), 197.3 mW for the engine (an estimate), drc 28 minutes.
+* Flat timing (``runs/flat-timing-r17b.txt``): ``FLAT PASS`` in ``func`` and ``shift`` at SS and FF. Worst setup +11.2 ps inside ``u_slice0``, worst hold +0.7 ps at FF on the exchange out of ``u_slice0`` into the crossbar (2.3 ps from ``u_slice1``), where the top's ECO kept 15 ps through the views. The status bus from ``u_front`` that failed R16 by 5.9 ps passes.
+* Own checks (``scripts/own_checks.sh``): 7 of 7 pass. Level report (``runs/level-report-r17b.txt``): slice utilization 60.7% and skew 102.1 ps (R16 after its swaps: 140.0 ps), front end 57.4%, SLVT 8.4%, 8.1% and 3.2%, clock-pin slew 14.8 to 23.6 ps at SS, the top's registers at 728.9 / 744.5 / 816.8 ps, the ring's at 652.5 / 672.8 / 702.0 ps.
+
+Not run: ``make signoff`` from a clean checkout as one command; the partitions' stages before their ECO and the top's first two stages were kept because their inputs' content had not changed. Not checked: the ring-domain placement that the ECO's padding stands in for (review row L11).

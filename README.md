@@ -6,14 +6,14 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
+**Status: signed off at every level on run R17.** `tdec_slice`, `tdec_front` and `tdec_top` each end their full sign-off run with `SIGNOFF PASS`, flat timing of the whole engine passes in `func` and `shift` at SS and FF, and the own checks pass 7 of 7, all on the same layouts. They were built by the flow of `01ac863` from the stages whose inputs changed (the partitions from their ECO stage, the top from its scan stage); `make signoff` from a clean checkout has not yet been run as one command (release 1.0 is not marked). RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
 
-What stands now. Run R16 moved the slice's clock pin to its south edge and rebuilt the slice from its pin stage and the top from its floorplan (runs/r16-slice-clock-pin.rst):
+What stands now. Run R17 (runs/r17-swaps-and-reset-hold.rst) rebuilt the partitions from their ECO stage and the top from its scan stage, with the threshold-voltage swaps kept off the clock network, the core inputs' hold timed in the flow as sign-off times it, 15 ps of hold at the partitions' pins, and the register ring's clock leaves balanced in three ECO rounds:
 
-- Front end: **`SIGNOFF PASS`** on run R16 (layout of R15, final stage and views again at `14669ba`, `runs/signoff-front-end-r16.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (typical SRAM views: an estimate).
-- Slice: **`SIGNOFF FAIL`** on run R16 (flow of `14669ba`, `runs/signoff-slice-r16b.txt`): 26 of 27 checks pass, setup +9.6 ps at SS, hold +0.81 ps, 44.31 mW (estimate), utilization 60.7%; it fails port skew at SS (76.2 ps against 62.5 ps at 25 of 3,879 port registers), because the final stage's setup swaps sped up 29 clock-tree buffers (pending row `tdec_slice:clocks`). Its clock pin now stands in the middle of its south edge, narrowed to 24 nm and joined to its net by the final stage (review row L7).
-- Top: R16 (flow of `14669ba`, on the partitions' R16 views) routed with 0 markers, ECO setup +29.4 ps at SS and hold +2.5 ps at FF. Its sign-off (`runs/signoff-top-r16.txt`) is **`SIGNOFF FAIL`** with 27 checks passed: grid, routing, LVS, IR (1.33%, 9.3 mV against 2.5%), electrical and drc now pass with the taps turned to their rows and the slew margins; setup +55.0 ps; 181.67 mW (estimate). It fails slack on removal in `shift` (-14.8 ps on `rst_n` into the core reset synchronizer, `tdec_top:slack`), and levels stays open on the slice's failing run; its item for the front end reads that no run of the front end's own has judged its GDS, which is not yet traced.
-- Flat timing of the R16 layouts (`runs/flat-timing-r16.txt`) fails one path: hold -5.9 ps at FF on the status bus from `u_front` into the top. The die input `dec_ready` now passes setup by 29.4 ps (R15: -25.7 ps) and the path inside `u_slice3` by a margin (R15: -1.3 ps); every other bus passes in `func` at SS and FF. The own checks pass 6 of 7, the level report among them: the five clock pins see 14.8 to 23.8 ps at SS against the 40 ps budget (R15: up to 151.6 ps).
+- Slice: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-slice-r17b.txt`): 27 checks, setup +10.2 ps at SS, hold +5.18 ps, 44.28 mW (typical SRAM views: an estimate), utilization 60.7%, skew at its registers 102.1 ps.
+- Front end: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-front-end-r17.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
+- Top: **`SIGNOFF PASS`** on run R17 (flow of `01ac863`, on the partitions' R17 views, `runs/signoff-top-r17b.txt`): 29 checks, levels among them; setup +39.3 ps at SS, hold +1.12 ps, removal at `u_core_reset.stage2` passes, IR 1.33% (9.3 mV) on VSS and 1.26% on VDD against 2.5%, 197.3 mW for the engine (an estimate). Its run on the second ECO round's layout (`runs/signoff-top-r17.txt`) was `SIGNOFF OPEN` on one ring path, hold -0.834 ps.
+- Flat timing of the R17 layouts (`runs/flat-timing-r17b.txt`): FLAT PASS, worst setup +11.2 ps at SS inside `u_slice0`, worst hold +0.7 ps at FF on the exchange out of `u_slice0` into the crossbar; the status bus from `u_front` that failed in R16 passes) and the own checks (`scripts/own_checks.sh`: 7 of 7 pass, utilization 60.7% in the slice, 57.4% in the front end, clock-pin slew 14.8 to 23.6 ps at SS against 40 ps (runs/level-report-r17b.txt)).
 
 Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
@@ -24,13 +24,13 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
 | Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same run; `tb/run_bus_latency.py` at `78f2249` (runs/bus-latency.txt) |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +9.6 ps, top +55.0 ps on the partitions' views (R16); flat, whole engine: least +6.8 ps on the demapper stream, `dec_ready` into `u_front` +29.4 ps (R16) | R16 sign-off runs: runs/signoff-front-end-r16.txt, runs/signoff-slice-r16b.txt, runs/signoff-top-r16.txt (flow of `14669ba`); flat: runs/flat-timing-r16.txt |
-| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +0.81 ps (R16); top: every hold item passes, removal in `shift` -14.8 ps at `rst_n` (R16); flat at FF: -5.9 ps on the status bus from `u_front` into the top | same runs |
-| Power | estimate | front end 15.59 mW, slice 44.31 mW, engine 181.67 mW (R16; typical SRAM views, SRAMs at 1.5 mW: estimates) | R16 sign-off runs |
-| SLVT share of cells | at most 25% | 8.7% slice, 8.1% front end, 3.2% top (routed, `scripts/level_report.py`) | R15 layouts, `scripts/own_checks.sh` at `175169e` |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end and slice: `ir` passes in their R16 sign-off runs; top: 1.33% (9.3 mV), `ir` passes (R16) | R16 sign-off runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +10.2 ps, top +39.3 ps on the partitions' views (R17); flat, whole engine: least +11.2 ps inside `u_slice0`, +19.8 ps on the demapper stream (R17) | R17 sign-off runs: runs/signoff-front-end-r17.txt, runs/signoff-slice-r17b.txt, runs/signoff-top-r17b.txt; flat: runs/flat-timing-r17b.txt |
+| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.18 ps, top +1.12 ps, removal passes (R17); flat at FF: least +0.7 ps, on the exchange out of `u_slice0` | same runs |
+| Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.3 mW (R17; typical SRAM views, SRAMs at 1.5 mW: estimates) | R17 sign-off runs |
+| SLVT share of cells | at most 25% | 8.4% slice, 8.1% front end, 3.2% top (routed, `scripts/level_report.py`) | R17 layouts, runs/level-report-r17.txt |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.192%, slice 0.197% (largest drop in their sign-off runs' voltage files); top 1.26% on VDD (8.8 mV), 1.33% on VSS (9.3 mV), `ir` passes | R17 sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` at SS and FF (least hold +5.5 ps on exchange out at FF) | `scripts/flat_timing.py` on R16 (runs/flat-timing-r16.txt) |
+| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +0.7 ps on exchange out of `u_slice0` at FF) | `scripts/flat_timing.py` on R17 (runs/flat-timing-r17b.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
 
@@ -38,15 +38,16 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 
 Found by runs or by reasoning, and not yet fixed:
 
-- The slice fails port skew at SS on R16 (`tdec_slice:clocks`), so the top's levels check fails too (`tdec_top:levels`). The final stage's setup swaps took the launch clock paths' cells one step faster along with the data paths', 29 clock-tree buffers among them; `flow/vt_swap.tcl` should swap data-path cells only.
-- The top misses removal in `shift` by up to 14.8 ps on `rst_n` into the core reset synchronizer (`tdec_top:slack`): the flow's timing enables no recovery or removal check, so no stage repairs a reset release (review row L8).
-- The slice's clock pin is placed 48 nm wide and narrowed to 24 nm only in the final stage, which joins it to the clock net by hand-placed wire and mends timing by threshold-voltage swaps (review row L7); a pin placed 24 nm wide from the pin stage needs a slice rebuild.
-- The R16 top's global route and earlier stages read the slice's views of its ECO layout, whose clock net stood open at the pin; its detailed route, ECO, final and views stages read the views of the joined layout (clock insertion at SS 310.9 / 435.0 ps before, 328.9 / 447.9 ps after, shortest and longest). The abstract is byte for byte the same. A rebuild from the committed flow runs every top stage on the later views.
-- The top's registers are clocked about 740 ps after the clock port (R16 level report, mean 738.2 ps), because the slices' own insertion (mean 398.1 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
-- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.3 ps on R16 before the final stage, and 140.0 ps after its swaps.
+- The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with 317 delay buffers in three rounds. The ring-domain registers should stay with the stations at placement.
+- The top's ECO stage runs three rounds, because each round times the cells that it adds without their wires until it routes them; the rounds are fixed in `flow/run.py`, not repeated until hold is met.
+- The ECO stage runs its threshold-voltage touch-up only when hold at FF is below 0, not below its 5 ps margin (`flow/eco.tcl`), so the front end's ECO left hold at +0.75 ps in the flow's timing (+0.23 ps in sign-off).
+- Flat timing reads hold on the exchange-out buses from `u_slice0` and `u_slice1` into the top at 0.7 and 2.3 ps at FF on the final R17 layouts, where the top's ECO keeps 15 ps through the views (runs/flat-timing-r17b.txt): the views read those paths about 14 ps better than the flat netlist.
+- The slice's clock pin is placed 48 nm wide and narrowed to 24 nm only in the final stage, which joins it to the clock net by hand-placed wire and mends setup by threshold-voltage swaps (review row L7); the ECO stage therefore times the clock net open at the pin. A pin placed 24 nm wide from the pin stage needs a slice rebuild.
+- The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
+- The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
+- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
 - The front end passes hold by only 0.23 ps.
-- The integration notes (`doc/integration.rst`) give R15 clock and power figures; their outline, IR, scan and sign-off tables name earlier runs (R8 to R11).
-- `make signoff` from a clean checkout has not been run as one command.
+- `make signoff` from a clean checkout has not been run as one command; R17 rebuilt the partitions from their ECO stage and the top from its scan stage.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
@@ -82,13 +83,15 @@ The slice is 2.6 times its planned size. Most of it is the per-thread channel-LL
     make place-tdec_slice place-tdec_front    # synthesis through detailed placement
     make route-tdec_slice route-tdec_front    # clock tree, routing, GDS, abstract and one Liberty view a corner
     make route-tdec_top                       # the top, with the partitions as blocks, to GDS
-    make signoff                              # all of the above, sign-off of each level, then the own checks
+    make -j3 signoff                          # all of the above, sign-off of each level, the constraints by mode, then the own checks
 
-After detailed routing, each level has an ECO stage, `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps again): it extracts the routed database, takes the wires off every scan-enable net, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched, and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run. `flow/run.py LEVEL --early-views` writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
+`make -j3 signoff` builds the two partitions side by side, the top once both have their views, and each level's sign-off once its layout is done; the front end's sign-off waits for the slice's route, since the slice's detailed routing and ECO take up to 34 GB of the machine's 47. After all three sign-off runs, `make sdc-views` copies each level's effective constraints from its sign-off run into `build/LEVEL/views/LEVEL_MODE_CORNER.sdc` (modes `func` and `shift`, corners slow, typical and fast), with the mean clock arrival resolved to a reference register, so that they stand without the sign-off command's helpers.
+
+After detailed routing, each level has an ECO stage, `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps and its register ring's clock leaves again, times its core inputs' hold as sign-off does, and keeps 15 ps of hold at the partitions' pins; the top runs it three times, each round on the last one's routed result): it extracts the routed database, takes the wires off every scan-enable net, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched, and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run. `flow/run.py LEVEL --early-views` writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
 
 `make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `15_views`, first run in R15), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
 
-In run R15 (eight threads a level, 15 cores), the slice took 26 minutes from synthesis to global route, 76 minutes of detailed routing and 76 minutes of ECO; the front end took 9 minutes to global route, 16 of detailed routing and 13 of ECO; the top took 10 minutes to its clock tree, 26 of global route, 39 of detailed routing and 25 of ECO. Sign-off took about 25 minutes a partition on four to six cores; at the top its drc check runs last and longest.
+In run R15 (eight threads a level, 15 cores), the slice took 26 minutes from synthesis to global route, 76 minutes of detailed routing and 76 minutes of ECO; the front end took 9 minutes to global route, 16 of detailed routing and 13 of ECO; the top took 10 minutes to its clock tree, 26 of global route, 39 of detailed routing and 25 of ECO. Sign-off took about 25 minutes a partition on four to six cores; at the top its drc check runs last and longest. In run R17 the slice's ECO stage took 70.5 minutes and the front end's 15.6; the top took 1.8 minutes of global placement, 3.7 of clock tree, 29.0 of global route, 32.4 of detailed routing and 30.2, 29.9 and 36.2 for its three ECO rounds, and its sign-off about 35 minutes, of which drc took 34 (runs/signoff-top-r17.txt).
 
 ## Own checks
 
