@@ -1,5 +1,5 @@
 R17: swaps off the clock network, the core inputs' hold as sign-off times it, and hold at the partitions' pins
-=============================================================================================================
+==============================================================================================================
 
 R16 left three misses: the slice's port skew at SS (final-stage setup swaps had sped up 29 clock-tree buffers), the top's removal in ``shift`` at ``u_core_reset.stage2`` (-14.8 ps), and flat hold at FF on the status bus from ``u_front`` into the top (-5.9 ps). R17 fixes each at its cause and rebuilds from the stage that changed: the partitions from their ECO stage, the top from its scan stage on the partitions' new views. Commands: ``python3 flow/run.py LEVEL`` (8 threads a session, 12 for the slice's routing, 6 for the front end's, 4 for the top's), ``signoff run signoff/LEVEL.toml --record``, and ``scripts/own_checks.sh``.
 
@@ -53,13 +53,11 @@ Global route         -30.7           -207.9          --        29.0 min, 205 hol
 Detailed route       --              --              0         32.4 min
 ECO (extracted)      +40.7           -48.3           0         30.2 min (eb27613): taps back by 3, 2, 2, 1 and 1 delay buffers, 220 on the ring leaves (arrivals 319.0 to 729.2 ps at SS before), 14 at the partitions' pins, 11 slew pins mended
 ECO 2 (extracted)    +40.5           -0.8            0         29.9 min (1a21b23): 97 more on the ring leaves (478.5 to 703.8 ps before), 1 at a partition's pin
-==================== =============== =============== ========= ============================================================
-
-Each ECO round times the cells that it adds without their wires until it routes them. The first round padded the ring leaves before its slew repair put buffers into the ring tree's long branches (``eco_slew_33690`` alone takes 87 to 98 ps), so it came out of routing with the ring leaves still 225 ps apart; the second round, on the first's routed and extracted result, brought them to 49.7 ps (level report: ``ring_clk`` insertion 652.9 / 673.2 / 702.6 ps). The core inputs' hold offset was -10.5 ps on the extracted wires in both rounds: the register that ``at_mean_arrival`` named in R17 sat at the mean, so only the 10 ps allowance for sign-off's register applied.
 ECO 3 (extracted)    +40.5           +5.1            0         36.2 min (01ac863): no ring leaf to pad, 1 delay buffer at a partition's pin
 ==================== =============== =============== ========= ============================================================
 
-The third round's row belongs in the table above; it ran after the second round's sign-off (``runs/signoff-top-r17.txt``: ``SIGNOFF OPEN``, 28 checks passed, levels and removal among them, and only hold at FF open, -0.834 ps from ``u_station_control.response_data[29]`` to the scan input of ``u_station_control.response_status[0]``). Flat timing on that layout (``runs/flat-timing-r17.txt``) failed on the same path alone.
+Each ECO round times the cells that it adds without their wires until it routes them. The first round padded the ring leaves before its slew repair put buffers into the ring tree's long branches (``eco_slew_33690`` alone takes 87 to 98 ps), so it came out of routing with the ring leaves still 225 ps apart; the second round, on the first's routed and extracted result, brought them to 49.7 ps (level report: ``ring_clk`` insertion 652.9 / 673.2 / 702.6 ps). The core inputs' hold offset was -10.5 ps on the extracted wires in both rounds: the register that ``at_mean_arrival`` named in R17 sat at the mean, so only the 10 ps allowance for sign-off's register applied.
+The third round ran after the second round's sign-off (``runs/signoff-top-r17.txt``: ``SIGNOFF OPEN``, 28 checks passed, levels and removal among them, and only hold at FF open, -0.834 ps from ``u_station_control.response_data[29]`` to the scan input of ``u_station_control.response_status[0]``). Flat timing on that layout (``runs/flat-timing-r17.txt``) failed on the same path alone.
 
 Sign-off and flat timing of the final layouts
 ---------------------------------------------
@@ -69,3 +67,5 @@ Sign-off and flat timing of the final layouts
 * Own checks (``scripts/own_checks.sh``): 7 of 7 pass. Level report (``runs/level-report-r17b.txt``): slice utilization 60.7% and skew 102.1 ps (R16 after its swaps: 140.0 ps), front end 57.4%, SLVT 8.4%, 8.1% and 3.2%, clock-pin slew 14.8 to 23.6 ps at SS, the top's registers at 728.9 / 744.5 / 816.8 ps, the ring's at 652.5 / 672.8 / 702.0 ps.
 
 Not run: ``make signoff`` from a clean checkout as one command; the partitions' stages before their ECO and the top's first two stages were kept because their inputs' content had not changed. Not checked: the ring-domain placement that the ECO's padding stands in for (review row L11).
+
+Pictures of the final layouts, cells as a density map with SRAMs and partitions as blocks (``scripts/layout_picture.py``): ``tdec_top_final_r17.png`` (the top with both partitions drawn in) and ``tdec_slice_final_r17.png``.
