@@ -36,7 +36,7 @@ Delays are in ps at the slow corner unless marked. Before and After are the ``-m
 Level          Port group                Dir    Need   Shortest At FF  Before After Slack
 ============== ========================= ====== ====== ======== ====== ====== ===== ======
 ``tdec_front`` ``dm_valid``, ``dm_data`` input  548    48       15     655    718   -56
-``tdec_front`` ``dm_ready``              output 271    226      121    655    800   139
+``tdec_front`` ``dm_ready``              output 271    226      121    655    800   139       
 ``tdec_front`` ``dec_ready``             input  458    61       29     530    687   64
 ``tdec_front`` ``dec_`` out              output 240    111      60     530    755   215
 ``tdec_front`` ``hd_in``                 input  209    62       27     95     678   323
@@ -127,3 +127,57 @@ Until run R10 the partitions were timed with a BUFx4 driving ``clk``, while the 
 
 From run R16 the slice's ``clk`` pin stands in the middle of its south edge on M5 (``flow/tdec_slice/pins.tcl``), under the root of its own tree, and the top places each slice's tap in the south channel's top row right under the pin (``flow/tdec_top/partition_clocks.tcl``), so that every tap drives a wire of a few microns. The front end's pin stays on its west edge at the port channel, with its tap beside it. The 40 ps budget leaves room for that wire and the pin's own load at every corner.
 
+What each partition assumes of its clock pin, and what the routed top of run R17 gives it (runs/die-pins-r17.txt, runs/level-report-r17b.txt):
+
+============== ====================================== ========================== ===========================
+Partition      Assumed in its constraints and views   Slew at the pin, SS / FF   Arrival from the die pin, SS / FF
+============== ====================================== ========================== ===========================
+``tdec_slice`` 40 ps slew (``clock_pin_slew``); its   22.7 to 23.6 / 13.5 to     371.8 to 383.2 / 228.8 to
+               registers at its own mean, 393.8 ps    14.5 ps                    245.6 ps
+               at SS and 233.3 ps at FF after the pin
+``tdec_front`` 40 ps slew; its registers at its own   14.8 / 8.8 ps              559.7 / 340.8 ps
+               mean, 199.4 ps at SS and 118.2 ps at
+               FF after the pin
+============== ====================================== ========================== ===========================
+
+The slews stay within the 40 ps that each partition was signed off with. The means are those that the constraints name through their reference register (runs/port-delays-final-r17.txt). At SS the slices' registers therefore sit at about 766 to 777 ps after the die pin and the front end's at about 759 ps, against 696.9 ps at the top's reference register, from which the top's port delays count. The top's own registers average 744.5 ps (runs/level-report-r17b.txt), so the partitions' registers are clocked 15 to 33 ps after the top's registers on average, and 62 to 80 ps after the top's reference. Flat timing of the whole engine reads the buses with these arrivals and passes every one (runs/flat-timing-r17b.txt).
+
+Final budgets on the R17 layouts
+--------------------------------
+
+``scripts/port_delays.py --run final`` measured every port group again on the layouts that were signed off in run R17: the slice and the front end after their ECO stages and the top after its third ECO round, each level timed alone with the SPEF that its flow extracted, as for the second budgets (runs/port-delays-final-r17.txt). The budgets are those in force, the second ones, which the R17 layouts were built and signed off with.
+
+For each port group: Budget is the ``-max`` port delay that the partition's constraints give the outside; Inside is what the partition measures after an input pin or before an output pin (the need, as above); the first Margin is what the partition keeps under its budget, the period less 40 ps of uncertainty, the budget and the need; Outside is what the rest of the path measures on the other levels (the top's part, the other partition's need and the world's part at a die pin), taking the worst bus that the group is on; the second Margin is the budget less that. The last two columns are the flat extracted slack of the same bus on the same layouts, setup at SS and hold at FF in ``func``, the least over the partition copies (runs/flat-timing-r17b.txt); flat timing takes all ``dm_`` pins as one bus and all ``dec_`` pins as another, so their rows show that bus's least slack. ``ctl_slice_id`` is tied at the top and has no path. Delays are in ps at SS.
+
+============== ========================= ====== ====== ====== ======= ======= ======= ====== ======
+Level          Port group                Dir    Budget Inside Margin  Outside Margin  Flat   Flat
+                                                                                      SS     FF
+============== ========================= ====== ====== ====== ======= ======= ======= ====== ======
+``tdec_front`` ``dm_valid``, ``dm_data`` input  718    458.1  +33.9   810.9   -92.9   +19.8  +31.8
+``tdec_front`` ``dm_ready``              output 800    149.5  +260.5  659.9   +140.1  +19.8  +31.8
+``tdec_front`` ``dec_ready``             input  687    453.1  +69.9   659.1   +27.9   +42.0  +35.2
+``tdec_front`` ``dec_`` out              output 755    227.8  +227.2  538.8   +216.2  +42.0  +35.2
+``tdec_front`` ``hd_in``                 input  678    176.4  +355.6  315.6   +362.4  +672.3 +35.2
+``tdec_front`` ``ld_out``                output 737    258.1  +214.9  620.8   +116.2  +425.8 +31.9
+``tdec_front`` ``ctl`` in                input  629    183.6  +397.4  244.1   +384.9  +685.9 +67.9
+``tdec_front`` ``rst_n``                 input  434    631.2  +144.8  437.7   -3.7    +36.9  +254.7
+``tdec_front`` ``ctl`` out               output 646    255.9  +308.1  218.9   +427.1  +731.0 +16.6
+``tdec_slice`` ``ld_in``                 input  566    620.4  +23.6   410.6   +155.4  +320.2 +31.9
+``tdec_slice`` ``hd_in``                 input  625    267.8  +317.2  316.9   +308.1  +618.4 +60.3
+``tdec_slice`` ``ld_out``                output 648    406.3  +155.7  624.7   +23.3   +320.2 +96.3
+``tdec_slice`` ``hd_out``                output 586    315.5  +308.5  269.2   +316.8  +618.4 +35.2
+``tdec_slice`` ``xi``                    input  600    265.4  +344.6  344.4   +255.6  +270.2 +23.7
+``tdec_slice`` ``xo_ready``              input  545    464.7  +200.3  392.4   +152.6  +270.2 +23.7
+``tdec_slice`` ``ctl`` in                input  753    257.8  +199.2  528.8   +224.2  +307.7 +60.0
+``tdec_slice`` ``ctl_slice_id``          input  753    235.5  +221.5  tied
+``tdec_slice`` ``rst_n``                 input  453    564.6  +192.4  486.6   -33.6   +114.5 +153.4
+``tdec_slice`` ``xo``                    output 943    190.1  +76.9   896.6   +46.4   +102.9 +0.7
+``tdec_slice`` ``ctl`` out               output 978    149.7  +82.3   838.8   +139.2  +179.1 +8.9
+============== ========================= ====== ====== ====== ======= ======= ======= ====== ======
+
+Every partition keeps a positive margin inside its budget, the least being the slice's ``ld_in`` (+23.6 ps) and the front end's ``dm_`` inputs (+33.9 ps): the partitions meet the budgets that they were given. The outside is over its budget on three groups:
+
+- The demapper stream into the front end, by 92.9 ps: the top's part from the die pin to ``u_front`` takes 185.9 ps against the 93 ps that the second budget left it after the world's 625 ps. Taken alone the parts leave the bus at -59.0 ps, but flat timing passes it at +19.8 ps. The sum takes every level's registers at that level's own mean clock arrival; on the routed top the front end's ``clk`` pin sees the clock 559.7 ps after the die pin at SS (runs/die-pins-r17.txt), so its registers, at its own mean of 199.4 ps, are clocked about 62 ps after the top's reference register at 696.9 ps (Clock pins, above), which the capture side gains.
+- The partitions' ``rst_n``, by 3.7 ps (front end) and 33.6 ps (slice): the top's reset tree from ``u_core_reset`` takes 437.7 and 486.6 ps. The partitions' inside margins cover it; flat timing passes the reset into every partition, least +36.9 ps into ``u_front``.
+
+On hold, the sum of the shortest parts at FF leaves the exchange out at -6.9 ps, and flat timing passes it at +0.7 ps (``u_slice0``), the least hold of the engine. Flat timing judges every bus, and the table's sums are estimates of where each bus would stand if every level's registers sat at its mean clock arrival. The script exits with an error whenever the sum of the parts leaves a bus without slack, as it did here on the demapper stream and the exchange out.

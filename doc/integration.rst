@@ -147,14 +147,17 @@ Every figure below is at SS with propagated clocks.
      - 14.8 ps
      - R17, level report
    * - A partition's ``rst_n`` pin to its registers
-     - 720 ps in a slice, 730 ps in the front end
-     - port delays of R9 on the R6 slice and the R5 front end (port budgets, Second budgets)
-   * - Slew at the ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` die pins
-     - not yet measured
-     -
-   * - The die's ``rst_n`` pin to the registers
-     - not yet measured
-     -
+     - 564.6 ps in a slice, 631.2 ps in the front end: the path through the partition's reset tree to its registers, with their recovery time and their clock's offset from the partition's mean
+     - R17, ``scripts/port_delays.py --run final`` (runs/port-delays-final-r17.txt; port budgets, Final budgets on the R17 layouts)
+   * - Slew at the ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` die pins, each driven by a ``BUFx4_ASAP7_75t_R``
+     - 34.6, 54.0, 33.0 and 41.7 ps (18.6, 33.0, 20.0 and 20.9 ps at FF), at the first cell input on each pin's net
+     - R17, ``scripts/die_pins.tcl`` (runs/die-pins-r17.txt)
+   * - The die's ``rst_n`` pin to the registers that it resets directly (the two registers of ``u_core_reset`` and its ``test_mode`` bypass gate)
+     - 294.8 to 301.2 ps (199.9 to 210.5 ps at FF)
+     - R17, ``scripts/die_pins.tcl``
+   * - The synchronized reset at the partitions' ``rst_n`` pins, from the ``clk`` edge at the die pin
+     - 1,095.8 to 1,231.3 ps (655.4 to 755.9 ps at FF), slew 37.2 to 208.5 ps (the largest at ``u_slice3``)
+     - R17, ``scripts/die_pins.tcl``
 
 Modes
 -----
