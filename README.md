@@ -6,17 +6,6 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Status: signed off at every level on run R17.** `tdec_slice`, `tdec_front` and `tdec_top` each end their full sign-off run with `SIGNOFF PASS`, flat timing of the whole engine passes in `func` and `shift` at SS and FF, and the own checks pass 7 of 7, all on the same layouts. They were built by the flow of `01ac863` from the stages whose inputs changed (the partitions from their ECO stage, the top from its scan stage); `make signoff` from a clean checkout has not yet been run as one command (release 1.0 is not marked). RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
-
-What stands now. Run R17 (runs/r17-swaps-and-reset-hold.rst) rebuilt the partitions from their ECO stage and the top from its scan stage, with the threshold-voltage swaps kept off the clock network, the core inputs' hold timed in the flow as sign-off times it, 15 ps of hold at the partitions' pins, and the register ring's clock leaves balanced in three ECO rounds:
-
-- Slice: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-slice-r17b.txt`): 27 checks, setup +10.2 ps at SS, hold +5.18 ps, 44.28 mW (typical SRAM views: an estimate), utilization 60.7%, skew at its registers 102.1 ps.
-- Front end: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-front-end-r17.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
-- Top: **`SIGNOFF PASS`** on run R17 (flow of `01ac863`, on the partitions' R17 views, `runs/signoff-top-r17b.txt`): 29 checks, levels among them; setup +39.3 ps at SS, hold +1.12 ps, removal at `u_core_reset.stage2` passes, IR 1.33% (9.3 mV) on VSS and 1.26% on VDD against 2.5%, 197.3 mW for the engine (an estimate). Its run on the second ECO round's layout (`runs/signoff-top-r17.txt`) was `SIGNOFF OPEN` on one ring path, hold -0.834 ps.
-- Flat timing of the R17 layouts (`runs/flat-timing-r17b.txt`): FLAT PASS, worst setup +11.2 ps at SS inside `u_slice0`, worst hold +0.7 ps at FF on the exchange out of `u_slice0` into the crossbar; the status bus from `u_front` that failed in R16 passes) and the own checks (`scripts/own_checks.sh`: 7 of 7 pass, utilization 60.7% in the slice, 57.4% in the front end, clock-pin slew 14.8 to 23.6 ps at SS against 40 ps (runs/level-report-r17b.txt)).
-
-Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
-
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit and run |
@@ -33,6 +22,19 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 | Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +0.7 ps on exchange out of `u_slice0` at FF) | `scripts/flat_timing.py` on R17 (runs/flat-timing-r17b.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
+
+## Status
+
+**Status: signed off at every level on run R17.** `tdec_slice`, `tdec_front` and `tdec_top` each end their full sign-off run with `SIGNOFF PASS`, flat timing of the whole engine passes in `func` and `shift` at SS and FF, and the own checks pass 7 of 7, all on the same layouts. They were built by the flow of `01ac863` from the stages whose inputs changed (the partitions from their ECO stage, the top from its scan stage); `make signoff` from a clean checkout has not yet been run as one command (release 1.0 is not marked). RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
+
+What stands now. Run R17 (runs/r17-swaps-and-reset-hold.rst) rebuilt the partitions from their ECO stage and the top from its scan stage, with the threshold-voltage swaps kept off the clock network, the core inputs' hold timed in the flow as sign-off times it, 15 ps of hold at the partitions' pins, and the register ring's clock leaves balanced in three ECO rounds:
+
+- Slice: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-slice-r17b.txt`): 27 checks, setup +10.2 ps at SS, hold +5.18 ps, 44.28 mW (typical SRAM views: an estimate), utilization 60.7%, skew at its registers 102.1 ps.
+- Front end: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-front-end-r17.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
+- Top: **`SIGNOFF PASS`** on run R17 (flow of `01ac863`, on the partitions' R17 views, `runs/signoff-top-r17b.txt`): 29 checks, levels among them; setup +39.3 ps at SS, hold +1.12 ps, removal at `u_core_reset.stage2` passes, IR 1.33% (9.3 mV) on VSS and 1.26% on VDD against 2.5%, 197.3 mW for the engine (an estimate). Its run on the second ECO round's layout (`runs/signoff-top-r17.txt`) was `SIGNOFF OPEN` on one ring path, hold -0.834 ps.
+- Flat timing of the R17 layouts (`runs/flat-timing-r17b.txt`): FLAT PASS, worst setup +11.2 ps at SS inside `u_slice0`, worst hold +0.7 ps at FF on the exchange out of `u_slice0` into the crossbar; the status bus from `u_front` that failed in R16 passes) and the own checks (`scripts/own_checks.sh`: 7 of 7 pass, utilization 60.7% in the slice, 57.4% in the front end, clock-pin slew 14.8 to 23.6 ps at SS against 40 ps (runs/level-report-r17b.txt)).
+
+Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
 ## Known weaknesses
 
@@ -51,6 +53,8 @@ Found by runs or by reasoning, and not yet fixed:
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
+- The scan links' latency is not measured by the bench, which holds `scan_en` low (doc/bus_plan.rst); `scripts/scan_shift.py` shifts a pattern through every chain of the routed levels instead.
+- The port-delay sums, each level timed alone, read the demapper stream at -59.0 ps of setup and the exchange out at -6.9 ps of hold at FF, where flat timing of the same R17 layouts passes them at +19.8 and +0.7 ps (runs/port-delays-final-r17.txt, doc/budgets.rst, Final budgets on the R17 layouts). The partitions' registers are clocked 62 to 80 ps after the top's reference register, which the sums take as zero; the rest of the difference is not analysed.
 
 ## Sizes
 
@@ -117,6 +121,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI took 907 s on the last landing before R15, within the aim of 20 minutes.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 732 s on the landing of R17, within the aim of 20 minutes.
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
