@@ -66,4 +66,28 @@ Both runs' ``record`` check passes: every main figure lies within 2% of the R17 
 Top
 ---
 
-The top started at about 15:15 on the partitions' new views.
+The top started at about 15:15 on the partitions' new views and reached its views at 17:33. Stage times in minutes: synthesis to detailed placement 3.4, clock tree 3.6, global route 14.0 (no overflow), detailed route 36.3 (0 markers), ECO rounds 30.9, 25.1 and 0.6, final 0.8, views 0.6.
+
+The first ECO round padded 23 register-ring clock leaves with 107 delay buffers (R17: 317 over three rounds, on a placement that had put nine ring-side registers in the south channel) and put 16 delay buffers on partition-pin paths; routed, it left hold at FF at -0.8 ps. The second round added one more and ended at setup +36.6 ps and hold +5.0 ps in the flow's timing, and the third found nothing to repair.
+
+Sign-off of the top (runs/signoff-top-release-1.0.txt): ``SIGNOFF FAIL tdec_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults``.
+
+* ``clocks``, 15 of 16 items: ``port_skew/func/SS/clk`` is 70.4 ps against the 62.5 ps bound. One of the four port registers, ``u_crossbar.in_message[3][2]``, the top's last flop on scan chain 3, which drives ``scan_out[3]``, is clocked at 768.0 ps against the mean of 697.6 ps. R17's top, on a different placement of the same flow, passed this item. The flow stitches the top's own flops at the chain ends and places and clocks them with no regard to their port.
+* ``record``, 17 of 18 items: cell area 1,879.3 um2 against the 1,955.5 um2 recorded for R17 (3.9%, against 2%), mostly the 210 ring delay buffers that this build did not need. ``make signoff`` does not record its runs, so runs/signoff.csv still holds R17's rows.
+* Everything else passes: setup +39.7 ps at SS, hold +5.03 ps at FF (R17: +39.3 and +1.12 ps), levels (both partitions' runs on the same GDS), removal, IR, DRC, LVS, equivalence and the RTL comparison, 197.2 mW for the engine (an estimate), wire length 164,990 um.
+
+``make`` stopped after the top's failing sign-off, so ``make sdc-views`` and ``make own-checks`` were run by hand in the same checkout on the same build, with no other change.
+
+Pictures of the release layouts (``scripts/layout_picture.py``, cells as a density map, SRAMs and partitions as blocks): ``tdec_top_release_1.0.png`` with both partitions drawn in, ``tdec_slice_release_1.0.png``, ``tdec_front_release_1.0.png``, and the README's ``layout_small.png``.
+
+Own checks
+----------
+
+OWN_CHECKS_PLACEHOLDER
+
+Against the README
+------------------
+
+The README's targets table took the release figures: the partitions' sign-off figures are the R17 ones within 1.5 ps of setup and 0.04 ps of hold, the top's hold rose from +1.12 to +5.03 ps, and the top is no longer signed off, on two items, both listed in signoff/pending. The release is not signed off at the top.
+
+What went unchecked: the release's sign-off figures are not recorded in runs/signoff.csv; flat timing and the level report are those of the own checks above.

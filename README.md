@@ -6,33 +6,40 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
+**Release 1.0 is commit `46724ae`.** `make -j3 signoff` from a clean checkout of it, with `build/` empty, rebuilt every level to GDS: `tdec_slice` and `tdec_front` end their sign-off with `SIGNOFF PASS`; `tdec_top` ends with `SIGNOFF FAIL` on two items, both in `signoff/pending`: one port register's clock at 70.4 ps from the mean against 62.5 ps, and the record check, whose R17 cell area the release's top undercuts by 3.9% (runs/release-1.0.rst). The release is therefore **not signed off at the top**. Run R17, built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level.
+
 ## Targets and measured results
+
+Figures are those of the release run (`46724ae`, runs/release-1.0.rst) unless marked.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `88fb485`, `signoff run signoff/tdec_top.toml --only design,bench` |
-| Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same run |
-| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same run; `tb/run_bus_latency.py` at `78f2249` (runs/bus-latency.txt) |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +10.2 ps, top +39.3 ps on the partitions' views (R17); flat, whole engine: least +11.2 ps inside `u_slice0`, +19.8 ps on the demapper stream (R17) | R17 sign-off runs: runs/signoff-front-end-r17.txt, runs/signoff-slice-r17b.txt, runs/signoff-top-r17b.txt; flat: runs/flat-timing-r17b.txt |
-| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.18 ps, top +1.12 ps, removal passes (R17); flat at FF: least +0.7 ps, on the exchange out of `u_slice0` | same runs |
-| Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.3 mW (R17; typical SRAM views, SRAMs at 1.5 mW: estimates) | R17 sign-off runs |
-| SLVT share of cells | at most 25% | 8.4% slice, 8.1% front end, 3.2% top (routed, `scripts/level_report.py`) | R17 layouts, runs/level-report-r17.txt |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.192%, slice 0.197% (largest drop in their sign-off runs' voltage files); top 1.26% on VDD (8.8 mV), 1.33% on VSS (9.3 mV), `ir` passes | R17 sign-off runs |
+| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `46724ae`, release sign-off runs (bench) |
+| Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same runs |
+| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same runs; `tb/run_bus_latency.py` in the release's own checks |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: FLAT_SETUP | release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: FLAT_FILE |
+| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: FLAT_HOLD | same runs |
+| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at SS | partitions pass; top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed** | runs/signoff-top-release-1.0.txt |
+| Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs |
+| SLVT share of cells | at most 25% | 8.4% slice, 8.1% front end, 3.3% top (routed, `scripts/level_report.py`) | release own checks, runs/level-report-release-1.0.txt |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +0.7 ps on exchange out of `u_slice0` at FF) | `scripts/flat_timing.py` on R17 (runs/flat-timing-r17b.txt) |
-| Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | `a2660a0`, `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice and front end pass both bars | `a2660a0` to `2e8f639`, `--only mutants` at each level; the front end's again in its R4 run (runs/signoff-front-end-r4.txt) |
+| Exchange buses, flat extracted slack | at least 0 | FLAT_EXCH | `scripts/flat_timing.py` in the release's own checks (FLAT_FILE) |
+| Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | release sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | release sign-off runs |
 
 ## Status
 
-**Status: signed off at every level on run R17.** `tdec_slice`, `tdec_front` and `tdec_top` each end their full sign-off run with `SIGNOFF PASS`, flat timing of the whole engine passes in `func` and `shift` at SS and FF, and the own checks pass 7 of 7, all on the same layouts. They were built by the flow of `01ac863` from the stages whose inputs changed (the partitions from their ECO stage, the top from its scan stage); `make signoff` from a clean checkout has not yet been run as one command (release 1.0 is not marked). RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
+RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
 
-What stands now. Run R17 (runs/r17-swaps-and-reset-hold.rst) rebuilt the partitions from their ECO stage and the top from its scan stage, with the threshold-voltage swaps kept off the clock network, the core inputs' hold timed in the flow as sign-off times it, 15 ps of hold at the partitions' pins, and the register ring's clock leaves balanced in three ECO rounds:
+Release 1.0 (`46724ae`, runs/release-1.0.rst), every level rebuilt from an empty build folder by one command:
 
-- Slice: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-slice-r17b.txt`): 27 checks, setup +10.2 ps at SS, hold +5.18 ps, 44.28 mW (typical SRAM views: an estimate), utilization 60.7%, skew at its registers 102.1 ps.
-- Front end: **`SIGNOFF PASS`** on run R17 (flow of `2359a9b`, `runs/signoff-front-end-r17.txt`): 27 checks, setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
-- Top: **`SIGNOFF PASS`** on run R17 (flow of `01ac863`, on the partitions' R17 views, `runs/signoff-top-r17b.txt`): 29 checks, levels among them; setup +39.3 ps at SS, hold +1.12 ps, removal at `u_core_reset.stage2` passes, IR 1.33% (9.3 mV) on VSS and 1.26% on VDD against 2.5%, 197.3 mW for the engine (an estimate). Its run on the second ECO round's layout (`runs/signoff-top-r17.txt`) was `SIGNOFF OPEN` on one ring path, hold -0.834 ps.
-- Flat timing of the R17 layouts (`runs/flat-timing-r17b.txt`): FLAT PASS, worst setup +11.2 ps at SS inside `u_slice0`, worst hold +0.7 ps at FF on the exchange out of `u_slice0` into the crossbar; the status bus from `u_front` that failed in R16 passes) and the own checks (`scripts/own_checks.sh`: 7 of 7 pass, utilization 60.7% in the slice, 57.4% in the front end, clock-pin slew 14.8 to 23.6 ps at SS against 40 ps (runs/level-report-r17b.txt)).
+- Slice: **`SIGNOFF PASS`**, 28 checks (runs/signoff-slice-release-1.0.txt): setup +11.7 ps at SS, hold +5.14 ps, 44.28 mW (typical SRAM views: an estimate), IR 0.197%.
+- Front end: **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-release-1.0.txt): setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
+- Top: **`SIGNOFF FAIL`**, 28 checks passed, `clocks` and `record` failed (runs/signoff-top-release-1.0.txt): setup +39.7 ps, hold +5.03 ps, levels, removal, IR 1.33%, DRC and LVS pass, 197.2 mW (an estimate). The port register of `scan_out[3]` is clocked 70.4 ps after the mean; the cell area is 3.9% under R17's recorded figure, because this build's register-ring tree needed 107 delay buffers where R17's needed 317.
+- Own checks: OWN_CHECKS_LINE
+
+Run R17 (runs/r17-swaps-and-reset-hold.rst), built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level (runs/signoff-slice-r17b.txt, runs/signoff-front-end-r17.txt, runs/signoff-top-r17b.txt), with FLAT PASS (runs/flat-timing-r17b.txt) and the own checks 7 of 7; the bus plan, budgets and integration notes give its figures.
 
 Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
 
@@ -49,7 +56,8 @@ Found by runs or by reasoning, and not yet fixed:
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
 - The front end passes hold by only 0.23 ps.
-- `make signoff` from a clean checkout has not been run as one command; R17 rebuilt the partitions from their ECO stage and the top from its scan stage.
+- The top's flow stitches its own flops at the ends of the scan chains and places and clocks them with no regard to the port that each drives: in release 1.0 the flop before `scan_out[3]` is clocked 70.4 ps after the mean, over the 62.5 ps bound of the `clocks` check (signoff/pending).
+- The release's sign-off figures are not recorded in runs/signoff.csv (`make signoff` runs without `--record`), so the top's `record` check compares them with R17's.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
