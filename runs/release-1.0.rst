@@ -83,11 +83,15 @@ Pictures of the release layouts (``scripts/layout_picture.py``, cells as a densi
 Own checks
 ----------
 
-OWN_CHECKS_PLACEHOLDER
+``make`` stopped at the top's failing sign-off, so ``make sdc-views`` (18 constraint files written) and ``make own-checks`` ran by hand at 18:02 in the same checkout: ``own checks: 7 passed, 0 failed`` in about 27 minutes.
+
+* Flat timing (runs/flat-timing-release-1.0.txt): FLAT PASS in ``func`` and ``shift`` at SS and FF. Least setup +11.7 ps at SS inside ``u_slice0``, +22.4 ps on the demapper stream; least hold +1.6 ps at FF on the exchange out of ``u_slice3`` into the crossbar (+1.8 ps from ``u_slice0``).
+* Level report (runs/level-report-release-1.0.txt): utilization 60.7% in the slice and 57.4% in the front end, SLVT 8.4%, 8.1% and 3.3%, clock-pin slew 14.8 to 23.3 ps at SS; the top's registers at 726.4 / 745.5 / 819.8 ps, the register ring's at 281.8 / 301.4 / 321.2 ps (R17, after padding: 652.5 / 672.8 / 702.0 ps).
+* The four-state check, the bus latency of the bench's 11 runs, and the scan shift through every chain of the slice, the front end and the top pass.
 
 Against the README
 ------------------
 
-The README's targets table took the release figures: the partitions' sign-off figures are the R17 ones within 1.5 ps of setup and 0.04 ps of hold, the top's hold rose from +1.12 to +5.03 ps, and the top is no longer signed off, on two items, both listed in signoff/pending. The release is not signed off at the top.
+The README's targets table took the release figures: the partitions' sign-off figures are the R17 ones within 1.5 ps of setup and 0.04 ps of hold, the top's hold rose from +1.12 to +5.03 ps, flat hold from +0.7 to +1.6 ps, and the top fails two items, both listed in signoff/pending. The release is not signed off at the top.
 
-What went unchecked: the release's sign-off figures are not recorded in runs/signoff.csv; flat timing and the level report are those of the own checks above.
+What went unchecked: the release's sign-off figures are not recorded in runs/signoff.csv. The bus plan's tracks, the port budgets' final table and the integration notes give R17's layouts, not the release's; the release differs from R17 mainly in the register ring's clock tree.

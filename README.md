@@ -17,14 +17,14 @@ Figures are those of the release run (`46724ae`, runs/release-1.0.rst) unless ma
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `46724ae`, release sign-off runs (bench) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same runs |
 | Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same runs; `tb/run_bus_latency.py` in the release's own checks |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: FLAT_SETUP | release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: FLAT_FILE |
-| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: FLAT_HOLD | same runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream | release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt |
+| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3` | same runs |
 | Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at SS | partitions pass; top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed** | runs/signoff-top-release-1.0.txt |
 | Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs |
 | SLVT share of cells | at most 25% | 8.4% slice, 8.1% front end, 3.3% top (routed, `scripts/level_report.py`) | release own checks, runs/level-report-release-1.0.txt |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | FLAT_EXCH | `scripts/flat_timing.py` in the release's own checks (FLAT_FILE) |
+| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +1.6 ps on the exchange out of `u_slice3` at FF, +1.8 ps from `u_slice0`) | `scripts/flat_timing.py` in the release's own checks (runs/flat-timing-release-1.0.txt) |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | release sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | release sign-off runs |
 
@@ -37,7 +37,7 @@ Release 1.0 (`46724ae`, runs/release-1.0.rst), every level rebuilt from an empty
 - Slice: **`SIGNOFF PASS`**, 28 checks (runs/signoff-slice-release-1.0.txt): setup +11.7 ps at SS, hold +5.14 ps, 44.28 mW (typical SRAM views: an estimate), IR 0.197%.
 - Front end: **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-release-1.0.txt): setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
 - Top: **`SIGNOFF FAIL`**, 28 checks passed, `clocks` and `record` failed (runs/signoff-top-release-1.0.txt): setup +39.7 ps, hold +5.03 ps, levels, removal, IR 1.33%, DRC and LVS pass, 197.2 mW (an estimate). The port register of `scan_out[3]` is clocked 70.4 ps after the mean; the cell area is 3.9% under R17's recorded figure, because this build's register-ring tree needed 107 delay buffers where R17's needed 317.
-- Own checks: OWN_CHECKS_LINE
+- Own checks: 7 of 7 pass (`scripts/own_checks.sh`, run by hand after `make` stopped at the top's sign-off): flat timing FLAT PASS in `func` and `shift` at SS and FF (runs/flat-timing-release-1.0.txt), utilization 60.7% in the slice and 57.4% in the front end, clock-pin slew 14.8 to 23.3 ps at SS, the register ring's clock at 281.8 to 321.2 ps (runs/level-report-release-1.0.txt).
 
 Run R17 (runs/r17-swaps-and-reset-hold.rst), built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level (runs/signoff-slice-r17b.txt, runs/signoff-front-end-r17.txt, runs/signoff-top-r17b.txt), with FLAT PASS (runs/flat-timing-r17b.txt) and the own checks 7 of 7; the bus plan, budgets and integration notes give its figures.
 
@@ -50,7 +50,7 @@ Found by runs or by reasoning, and not yet fixed:
 - The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with 317 delay buffers in three rounds. The ring-domain registers should stay with the stations at placement.
 - The top's ECO stage runs three rounds, because each round times the cells that it adds without their wires until it routes them; the rounds are fixed in `flow/run.py`, not repeated until hold is met.
 - The ECO stage runs its threshold-voltage touch-up only when hold at FF is below 0, not below its 5 ps margin (`flow/eco.tcl`), so the front end's ECO left hold at +0.75 ps in the flow's timing (+0.23 ps in sign-off).
-- Flat timing reads hold on the exchange-out buses from `u_slice0` and `u_slice1` into the top at 0.7 and 2.3 ps at FF on the final R17 layouts, where the top's ECO keeps 15 ps through the views (runs/flat-timing-r17b.txt): the views read those paths about 14 ps better than the flat netlist.
+- Flat timing reads hold on the exchange-out buses into the top at 1.6 ps (`u_slice3`) and 1.8 ps (`u_slice0`) at FF on the release layouts (0.7 and 2.3 ps from `u_slice0` and `u_slice1` in R17), where the top's ECO keeps 15 ps through the views: the views read those paths about 13 ps better than the flat netlist.
 - The slice's clock pin is placed 48 nm wide and narrowed to 24 nm only in the final stage, which joins it to the clock net by hand-placed wire and mends setup by threshold-voltage swaps (review row L7); the ECO stage therefore times the clock net open at the pin. A pin placed 24 nm wide from the pin stage needs a slice rebuild.
 - The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
