@@ -160,6 +160,6 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - L11
      - The placer put nine of the crossing's ring-side registers (``u_crossing.register_write_data``, ``register_index``, ``register_write``) in the south channel under ``u_slice1``, next to the core-side logic that they feed, 150 um from the ring stations. The tree builder rooted the ``ring_clk`` tree beside them, its branches to the stations ran 420 and 520 um in the global route, and the nine were clocked 450 ps before the stations at FF: hold into ``u_crossing.ring_state`` failed by 208 ps at global route (R17), where repair could not delay the paths that the one-period bound from the core clock also holds.
      - medium
-     - Mended in the ECO stage, not at its cause: ``balance_ring_clock`` in ``flow/tdec_top/eco.tcl`` pads every ring leaf to within 50 ps of the latest, in three ECO rounds on each other's routed results (eb27613, 1a21b23, 01ac863). The ring tree then carries 317 delay buffers and its registers' insertion is 652.9 to 702.6 ps at SS. Open: keep the ring-domain registers with the stations at placement, and root the ring tree there.
-     - The R17 top's sign-off (runs/signoff-top-r17b.txt) and flat timing on the same layouts.
+     - Mended in the ECO stage, not at its cause: ``balance_ring_clock`` in ``flow/tdec_top/eco.tcl`` pads every ring leaf to within 50 ps of the latest, in three ECO rounds on each other's routed results (eb27613, 1a21b23, 01ac863). The ring tree then carries 317 delay buffers and its registers' insertion is 652.9 to 702.6 ps at SS. The release 1.0 rebuild of the same flow needed 107 delay buffers on 23 leaves and left the ring's registers at 281.8 to 321.2 ps, so the placement of these registers varies from run to run rather than being held. Open: keep the ring-domain registers with the stations at placement, and root the ring tree there.
+     - The R17 top's sign-off (runs/signoff-top-r17b.txt) and flat timing on the same layouts; release 1.0 (runs/release-1.0.rst, runs/level-report-release-1.0.txt).
 
