@@ -86,6 +86,7 @@ proc balance_ring_clock {report} {
 proc eco_clock_retune {report} {
   set ::tap_step_tag eco_step
   retune_partition_taps $report
+  report_port_registers $report
   balance_ring_clock $report
   # The core inputs' minimum delays again, on the extracted wires
   # (constraints/tdec_top.sdc, flow_core_input_hold)

@@ -360,4 +360,321 @@ proc attach_partition_clocks {pins} {
     }
     puts "  $name/clk at [format %.1f [clock_pin_arrival $name/clk]] ps for [format %.1f $target] ps, $steps delay buffers"
   }
+  # Then the port registers (see center_port_registers)
+  puts "  [center_port_registers stdout 25] port registers moved onto feeds of their own"
+
+}
+
+# Port registers near the mean clock arrival. Sign-off holds the registers on
+# the die's port paths (in func, the top's last flop on each scan chain,
+# which drives scan_out, and the crossbar registers beside them) within 5% of
+# the period, 62.5 ps, of the mean clock arrival of all registers, at every
+# corner. The stitching ends each chain at the east end of its band, next to
+# the scan_out pins, where the register tree has few sinks: release 1.0's
+# tree served the flop that drives scan_out[3], at x = 550 um, from a leaf
+# buffer at x = 443 um through three repeaters that the 60 um wire limit
+# added, and clocked it 78.9 ps after the mean at SS on placement's estimate
+# and 70.4 ps after it on the routed layout. A port register further than the
+# window from the mean at SS is tried on each net above its own, up to the
+# register tree's root, both wired directly and through a new leaf buffer
+# beside it; it keeps the choice whose arrival is nearest the mean with a
+# clock-pin slew at SS under the first bound below, and a slew at the new
+# buffer's input under the second, if that is nearer than its own. Runs on placement's estimate, before timing repair, after the
+# partition clocks are balanced. Returns the count of moved registers.
+set port_register_buffer BUFx12f_ASAP7_75t_L
+set port_register_slew_bound 45
+set port_register_feed_slew_bound 60
+
+# The clock branch above a net: the first gate or port, through buffers
+proc clock_branch_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# The clock port above a net, through buffers and clock gates
+proc clock_source_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Registers of clk, outside the partitions, with a path to or from a data
+# port other than the scan and test controls and the resets, which sign-off's
+# modes fix or whose paths it bounds apart
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen [dict create]
+  # Backward from each output port and forward from each data input, through
+  # combinational cells, to the first registers; a partition ends a walk
+  set work {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$port getIoType] eq "OUTPUT"} {
+      lappend work [list back $net]
+    } elseif {[$port getName] ni {clk ring_clk scan_en test_mode rst_n ring_rst_n}} {
+      lappend work [list forward $net]
+    }
+  }
+  while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item direction net
+    if {[dict exists $seen $direction,[$net getName]]} continue
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isBlock]} continue
+      set master [[$inst getMaster] getName]
+      set output [$iterm isOutputSignal]
+      if {($direction eq "back") != $output} continue
+      if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+        lappend found $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+        if {$direction eq "back" && [$other isInputSignal]} {
+          lappend work [list back [$other getNet]]
+        } elseif {$direction eq "forward" && [$other isOutputSignal]} {
+          lappend work [list forward [$other getNet]]
+        }
+      }
+    }
+  }
+  set names {}
+  foreach inst $found {
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || [clock_source_port [$clock_pin getNet]] ne "clk"} continue
+    lappend names [$inst getName]
+  }
+  return [lsort -unique $names]
+}
+
+# Each register's arrival of clk at SS, midway between early and late as
+# sign-off measures it, by instance name, and the registers' mean
+proc register_arrivals_ss {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means SS]} {
+    error "no clock arrival of clk at SS"
+  }
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    dict set arrivals [[$iterm getInst] getName] [sta::time_sta_ui [dict get $corners SS]]
+  }
+  return [list $arrivals [sta::time_sta_ui [dict get $means SS]]]
+}
+
+# The register's arrival (midway, SS), its clock pin's slew at SS, and the
+# registers' mean, on placement's estimate
+proc port_register_timing {register} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means SS]} {
+    error "no clock arrival of clk at SS"
+  }
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getInst] getName] eq $register} {
+      set slew [get_property $pin slew_max]
+      return [list [sta::time_sta_ui [dict get $corners SS]] $slew [sta::time_sta_ui [dict get $means SS]]]
+    }
+  }
+  error "port register $register has no clock arrival of clk"
+}
+
+# The nets above a net through buffers, nearest first
+proc upstream_nets {net} {
+  set nets {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Hang a register's clock pin on a net, directly or through a feed of its
+# own: repeaters every feed_repeat_distance on the straight line from the
+# net's driver and a leaf buffer beside the register. Returns the new
+# buffers and nets, or NULL where a repeater would sit on a partition.
+proc hang_clock_pin {clock_pin net way name} {
+  global port_register_buffer feed_repeat_distance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$way eq "direct"} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    return {}
+  }
+  lassign [[$clock_pin getInst] getLocation] x y
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+  } else {
+    lassign [[$driver getInst] getLocation] dx dy
+  }
+  set length [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $feed_repeat_distance)))}]
+  set spots {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set spot_x [expr {round($dx + ($x - $dx) * double($index) / $count)}]
+    set spot_y [expr {round($dy + ($y - $dy) * double($index) / $count)}]
+    foreach inst [$block getInsts] {
+      if {![$inst isBlock]} continue
+      set box [$inst getBBox]
+      if {$spot_x >= [$box xMin] && $spot_x <= [$box xMax] && $spot_y >= [$box yMin] && $spot_y <= [$box yMax]} {
+        return NULL
+      }
+    }
+    lappend spots [list $spot_x $spot_y]
+  }
+  $clock_pin disconnect
+  set master [[ord::get_db] findMaster $port_register_buffer]
+  set added {}
+  set feed $net
+  set index 0
+  foreach spot $spots {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set next [odb::dbNet_create $block ${name}_net_$index]
+    $next setSigType CLOCK
+    $buffer setLocation {*}$spot
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $next
+    lappend added $buffer $next
+    set feed $next
+    incr index
+  }
+  $clock_pin connect $feed
+  return $added
+}
+
+# Take a trial feed off again and put the clock pin back on its own net
+proc unhang_clock_pin {clock_pin own added} {
+  $clock_pin disconnect
+  foreach {buffer net} $added {
+    odb::dbInst_destroy $buffer
+  }
+  foreach {buffer net} $added {
+    odb::dbNet_destroy $net
+  }
+  $clock_pin connect $own
+}
+
+# The worst slew at SS at the inputs of a feed's buffers
+proc feed_slew {added} {
+  set worst 0.0
+  foreach {buffer net} $added {
+    set worst [expr {max($worst, [get_property [get_pins [$buffer getName]/A] slew_max])}]
+  }
+  return $worst
+}
+
+proc center_port_registers {report window} {
+  global port_register_slew_bound port_register_feed_slew_bound
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  if {![llength $registers]} {
+    error "no port register of clk found"
+  }
+  set moved 0
+  set trial 0
+  foreach register $registers {
+    set inst [$block findInst $register]
+    set clock_pin [$inst findITerm CLK]
+    set own [$clock_pin getNet]
+    lassign [port_register_timing $register] time slew mean
+    if {abs($time - $mean) <= $window} {
+      puts $report [format "port register %s: %.1f ps at SS (mean %.1f ps), slew %.1f ps, kept on %s" \
+        $register $time $mean $slew [$own getName]]
+      continue
+    }
+    if {[clock_branch_root $own] ne "clk"} {
+      puts $report [format "port register %s: %.1f ps at SS (mean %.1f ps), behind a clock gate, kept" $register $time $mean]
+      puts "WARNING: port register $register stays [format %.1f [expr {$time - $mean}]] ps from the mean at SS"
+      continue
+    }
+    set best [list [expr {abs($time - $mean)}] own $own]
+    foreach net [upstream_nets $own] {
+      set early 0
+      foreach way {direct feed} {
+        set added [hang_clock_pin $clock_pin $net $way port_clock_trial_$trial]
+        incr trial
+        if {$added eq "NULL"} {
+          puts $report "  $register on [$net getName], $way: a repeater would sit on a partition"
+          continue
+        }
+        lassign [port_register_timing $register] trial_time trial_slew
+        set trial_feed [feed_slew $added]
+        puts $report [format "  %s on %s, %s (%d buffers): %.1f ps, slew %.1f ps, at the feed's inputs %.1f ps" \
+          $register [$net getName] $way [expr {[llength $added] / 2}] $trial_time $trial_slew $trial_feed]
+        if {$trial_slew <= $port_register_slew_bound && $trial_feed <= $port_register_feed_slew_bound
+            && abs($trial_time - $mean) < [lindex $best 0]} {
+          set best [list [expr {abs($trial_time - $mean)}] $way $net]
+        }
+        unhang_clock_pin $clock_pin $own $added
+        if {$way eq "feed"} {
+          set early [expr {$trial_time < $mean - $window}]
+        }
+      }
+      # Nets further up only come earlier
+      if {$early} break
+    }
+    lassign $best offset way net
+    if {$way eq "own"} {
+      puts $report [format "port register %s: %.1f ps at SS (mean %.1f ps), slew %.1f ps, no net above does better, kept" \
+        $register $time $mean $slew]
+      puts "WARNING: port register $register stays [format %.1f [expr {$time - $mean}]] ps from the mean at SS"
+      continue
+    }
+    set added [hang_clock_pin $clock_pin $net $way port_clock_feed_$moved]
+    incr moved
+    lassign [port_register_timing $register] now now_slew
+    puts $report [format "port register %s: %.1f ps at SS (mean %.1f ps), slew %.1f ps, moved from %s onto %s, %s of %d buffers: %.1f ps, slew %.1f ps" \
+      $register $time $mean $slew [$own getName] [$net getName] $way [expr {[llength $added] / 2}] $now $now_slew]
+  }
+  return $moved
+}
+
+# Each port register's arrival against the mean at SS, for the record
+proc report_port_registers {report} {
+  lassign [register_arrivals_ss] arrivals mean
+  foreach register [port_registers] {
+    if {![dict exists $arrivals $register]} {
+      error "port register $register has no clock arrival of clk"
+    }
+    puts $report [format "port register %s: %.1f ps at SS, %+.1f ps from the mean of %.1f ps" \
+      $register [dict get $arrivals $register] [expr {[dict get $arrivals $register] - $mean}] $mean]
+  }
 }
