@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L11 were found on the routed layouts, and each of them says where its fix is still open.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L12 were found on the routed layouts, and each of them says where its fix is still open.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,8 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - Mended in the ECO stage, not at its cause: ``balance_ring_clock`` in ``flow/tdec_top/eco.tcl`` pads every ring leaf to within 50 ps of the latest, in three ECO rounds on each other's routed results (eb27613, 1a21b23, 01ac863). The ring tree then carries 317 delay buffers and its registers' insertion is 652.9 to 702.6 ps at SS. The release 1.0 rebuild of the same flow needed 107 delay buffers on 23 leaves and left the ring's registers at 281.8 to 321.2 ps, so the placement of these registers varies from run to run rather than being held. Open: keep the ring-domain registers with the stations at placement, and root the ring tree there.
      - The R17 top's sign-off (runs/signoff-top-r17b.txt) and flat timing on the same layouts; release 1.0 (runs/release-1.0.rst, runs/level-report-release-1.0.txt).
 
+   * - L12
+     - The top's stitching ends each scan chain at the east end of its band of the south channel, next to the ``scan_out`` pins, where the register tree has few sinks. In release 1.0 the tree served the flop that drives ``scan_out[3]`` (``u_crossbar.in_message[3][2]``, at x = 550 um) from a leaf buffer 130 um away through three repeaters that the 60 um clock-wire limit added: placement's estimate after the tree clocked it 78.9 ps after the registers' mean at SS, and sign-off 70.4 ps after it, over the 62.5 ps bound on port registers (runs/signoff-top-release-1.0.txt).
+     - medium
+     - After the partition taps are balanced at the clock tree, each top register on a die port's path that lies more than 25 ps from the mean at SS is tried on every net above its own clock net, wired directly and through a feed of repeaters every 60 um with a leaf buffer beside it, and keeps the choice nearest the mean within 45 ps of slew at its clock pin and 60 ps at the feed's inputs (``center_port_registers`` in ``flow/tdec_top/partition_clocks.tcl``, 0b4b761). In R18 the two east-end registers moved onto feeds of three and four buffers, from 766.6 and 809.2 ps to 717.3 and 719.6 ps against a mean of 722.5 to 724.1 ps, and the top's ECO stage reports every port register's arrival on the extracted wires: the four lie 13.1 ps before to 4.5 ps after the mean.
+     - The R18 top's sign-off, ``clocks`` (runs/r18-port-registers.rst).

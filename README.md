@@ -8,23 +8,25 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 **Release 1.0 is commit `46724ae`.** `make -j3 signoff` from a clean checkout of it, with `build/` empty, rebuilt every level to GDS: `tdec_slice` and `tdec_front` end their sign-off with `SIGNOFF PASS`; `tdec_top` ends with `SIGNOFF FAIL` on two items, both in `signoff/pending`: one port register's clock at 70.4 ps from the mean against 62.5 ps, and the record check, whose R17 cell area the release's top undercuts by 3.9% (runs/release-1.0.rst). The release is therefore **not signed off at the top**. Run R17, built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level.
 
+**After the release, run R18 (commit `0b4b761`, runs/r18-port-registers.rst)** fixed the port register's clock at its cause and rebuilt the top from its clock tree on the release's partitions, which it kept because none of their inputs changed: both partitions `SIGNOFF PASS` again at that commit, and the top's full sign-off passes every check of `clocks` (port skew 13.1 ps) and records its figures; its verdict is `SIGNOFF FAIL` only because the two pending rows had nothing left under them, and they are removed (`6ad5591`). A second top sign-off on the same layout, with the rows removed, is the one that decides; the run table gives its verdict. R18 is not a rebuild from an empty build folder.
+
 ## Targets and measured results
 
-Figures are those of the release run (`46724ae`, runs/release-1.0.rst) unless marked.
+Figures are those of the release run (`46724ae`, runs/release-1.0.rst) unless marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree).
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `46724ae`, release sign-off runs (bench) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same runs |
 | Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same runs; `tb/run_bus_latency.py` in the release's own checks |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream | release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt |
-| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3` | same runs |
-| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at SS | partitions pass; top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed** | runs/signoff-top-release-1.0.txt |
-| Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream. R18: top +44.1 ps; flat least +11.7 ps inside `u_slice3`, demapper +28.6 ps | release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt. R18: runs/signoff-top-r18.txt, runs/flat-timing-r18.txt |
+| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3`. R18: top +4.87 ps; flat least +1.7 ps on the exchange out of `u_slice0` | same runs |
+| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | partitions pass; release top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed**. R18 top: 13.1 ps at SS, 3.6 ps at TT, 4.7 ps at FF: met | runs/signoff-top-release-1.0.txt; R18: runs/signoff-top-r18.txt |
+| Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (R18: 197.27 mW) (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs; R18 top sign-off |
 | SLVT share of cells | at most 25% | 8.4% slice, 8.1% front end, 3.3% top (routed, `scripts/level_report.py`) | release own checks, runs/level-report-release-1.0.txt |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +1.6 ps on the exchange out of `u_slice3` at FF, +1.8 ps from `u_slice0`) | `scripts/flat_timing.py` in the release's own checks (runs/flat-timing-release-1.0.txt) |
+| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +1.6 ps on the exchange out of `u_slice3` at FF, +1.8 ps from `u_slice0`; R18: +1.7 ps from `u_slice0`, +2.2 ps from `u_slice3`) | `scripts/flat_timing.py` in the release's own checks (runs/flat-timing-release-1.0.txt); R18: runs/flat-timing-r18.txt |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | release sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | release sign-off runs |
 
@@ -39,6 +41,12 @@ Release 1.0 (`46724ae`, runs/release-1.0.rst), every level rebuilt from an empty
 - Top: **`SIGNOFF FAIL`**, 28 checks passed, `clocks` and `record` failed (runs/signoff-top-release-1.0.txt): setup +39.7 ps, hold +5.03 ps, levels, removal, IR 1.33%, DRC and LVS pass, 197.2 mW (an estimate). The port register of `scan_out[3]` is clocked 70.4 ps after the mean; the cell area is 3.9% under R17's recorded figure, because this build's register-ring tree needed 107 delay buffers where R17's needed 317.
 - Own checks: 7 of 7 pass (`scripts/own_checks.sh`, run by hand after `make` stopped at the top's sign-off): flat timing FLAT PASS in `func` and `shift` at SS and FF (runs/flat-timing-release-1.0.txt), utilization 60.7% in the slice and 57.4% in the front end, clock-pin slew 14.8 to 23.3 ps at SS, the register ring's clock at 281.8 to 321.2 ps (runs/level-report-release-1.0.txt).
 
+Run R18 (`0b4b761`, runs/r18-port-registers.rst), after the release: the top's registers on die-port paths are moved, at the clock tree, onto clock feeds of their own near the mean arrival (review row L12), and the top is rebuilt from its clock tree on the release's partitions (kept: their inputs are unchanged in content).
+
+- Slice and front end, sign-off repeated at `0b4b761` on the unchanged layouts: **`SIGNOFF PASS`**, 28 checks each, figures as in the release (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt).
+- Top, full sign-off with `--record` (runs/signoff-top-r18.txt): every other check passes and every item of `clocks` passes (port skew 13.1 ps at SS); setup +44.1 ps, hold +4.87 ps, 197.27 mW (an estimate), IR 1.338%, cell area 1,882.9 um2, DRC, LVS and `levels` pass. The verdict is `SIGNOFF FAIL` on `clocks` and `record` only because their rows in `signoff/pending` had nothing left under them; the rows are removed (`6ad5591`), and a second full run on the same layout decides the verdict.
+- Own checks: 7 of 7 pass; flat timing FLAT PASS in `func` and `shift` at SS and FF (runs/flat-timing-r18.txt); level report runs/level-report-r18.txt. `make sdc-views` was not run on R18.
+
 Run R17 (runs/r17-swaps-and-reset-hold.rst), built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level (runs/signoff-slice-r17b.txt, runs/signoff-front-end-r17.txt, runs/signoff-top-r17b.txt), with FLAT PASS (runs/flat-timing-r17b.txt) and the own checks 7 of 7; the bus plan, budgets and integration notes give its figures.
 
 Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
@@ -47,7 +55,7 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 
 Found by runs or by reasoning, and not yet fixed:
 
-- The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with 317 delay buffers in three rounds. The ring-domain registers should stay with the stations at placement.
+- The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with delay buffers (317 in R17, 107 in release 1.0, 120 in R18). The ring-domain registers should stay with the stations at placement.
 - The top's ECO stage runs three rounds, because each round times the cells that it adds without their wires until it routes them; the rounds are fixed in `flow/run.py`, not repeated until hold is met.
 - The ECO stage runs its threshold-voltage touch-up only when hold at FF is below 0, not below its 5 ps margin (`flow/eco.tcl`), so the front end's ECO left hold at +0.75 ps in the flow's timing (+0.23 ps in sign-off).
 - Flat timing reads hold on the exchange-out buses into the top at 1.6 ps (`u_slice3`) and 1.8 ps (`u_slice0`) at FF on the release layouts (0.7 and 2.3 ps from `u_slice0` and `u_slice1` in R17), where the top's ECO keeps 15 ps through the views: the views read those paths about 13 ps better than the flat netlist.
@@ -56,8 +64,8 @@ Found by runs or by reasoning, and not yet fixed:
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
 - The front end passes hold by only 0.23 ps.
-- The top's flow stitches its own flops at the ends of the scan chains and places and clocks them with no regard to the port that each drives: in release 1.0 the flop before `scan_out[3]` is clocked 70.4 ps after the mean, over the 62.5 ps bound of the `clocks` check (signoff/pending).
-- The release's sign-off figures are not recorded in runs/signoff.csv (`make signoff` runs without `--record`), so the top's `record` check compares them with R17's.
+- The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
+- runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
