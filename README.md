@@ -137,6 +137,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 732 s on the landing of R17, within the aim of 20 minutes.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 762 s at commit `4229a46` (the R18 record), within the aim of 20 minutes.
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
