@@ -60,7 +60,7 @@ Sign-off
 - ``tdec_slice``: ``SIGNOFF PASS``, 28 checks (runs/signoff-slice-r18.txt), figures equal to release 1.0's: setup +11.7 ps, hold +5.14 ps, 44.28 mW (an estimate).
 - ``tdec_front``: ``SIGNOFF PASS``, 28 checks (runs/signoff-front-end-r18.txt): setup +19.4 ps, hold +0.23 ps, 15.59 mW (an estimate).
 - ``tdec_top``, full run with ``--record`` (runs/signoff-top-r18.txt): every item of ``clocks`` passes, port skew at SS 13.1 ps (``in_message[3][2]`` at 693.5 ps, mean 706.6 ps; release 1.0: 70.4 ps), 3.6 ps at TT and 4.7 ps at FF; clock-pin slew 48.4 ps at TT. Setup +44.1 ps, hold +4.87 ps, 197.27 mW (an estimate), IR 1.338%, cell area 1,882.9 um2, DRC and LVS pass, ``levels`` passes. The run wrote its 16 figures to runs/signoff.csv. Its verdict is ``SIGNOFF FAIL`` on ``clocks`` and ``record`` only because their two rows in signoff/pending had nothing left under them ("nothing fails under the pending row: remove the row"); the rows were removed (6ad5591). drc took 50 minutes of the run's 70.
-- A second full top sign-off without ``--record``, on the same layout with the rows removed, started at 6ad5591; its result is in the run table when it has ended.
+- A second full top sign-off without ``--record``, on the same layout with the rows removed, at 6ad5591: ``SIGNOFF PASS``, 30 checks passed, ``record`` within 2% of the recorded figures (runs/signoff-top-r18b.txt).
 
 Own checks (``scripts/own_checks.sh`` on the R18 layouts): 7 of 7 pass. Flat timing FLAT PASS in ``func`` and ``shift`` at SS and FF (runs/flat-timing-r18.txt): least setup +11.7 ps inside ``u_slice3``, demapper stream +28.6 ps, least hold +1.7 ps on the exchange out of ``u_slice0`` at FF and +2.2 ps from ``u_slice3``. Level report (runs/level-report-r18.txt): top registers at 732.4 to 812.4 ps late insertion at SS (mean 755.2 ps, skew 80.0 ps; release 1.0: 726.4 to 819.8 ps), register ring 288.5 to 327.3 ps, slice clock pins at 23.1 to 23.4 ps of slew.
 

@@ -125,6 +125,7 @@ R18   0b4b761   ``tdec_top``   ECO (extracted)  +49.0      0          -0.8   -- 
 R18   0b4b761   ``tdec_top``   ECO 2 (extr.)    +49.2      0          +3.7   --        0      631.7 x 210.4
 R18   0b4b761   ``tdec_top``   ECO 3 (extr.)    +49.2      0          +4.9   --        0      631.7 x 210.4
 R18   0b4b761   ``tdec_top``   sign-off         +44.1      --         +4.9   --        fail   631.7 x 210.4
+R18   6ad5591   ``tdec_top``   sign-off         +44.1      --         +4.9   --        pass   631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ====== ================
 
 P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R11 is the R10 top's routing with the flow's own ECO stage (the scan-enable wires taken off); its sign-off row is a partial run of slack, electrical, routing, structure and placement (``signoff-top-r11-partial.txt``). R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period. R11's full sign-off row gives its verdicts as the run printed them (its log was on a machine that was replaced, and runs/signoff-top-r11.txt keeps the verdict lines read at the time). R12 and R13 are the rebuilds with the scan chains restitched along the clock tree and a 5 ps hold margin; the slice's detailed routing of each was stopped (R12 by the loss of the machine, R13 for the sign-off fixes of b4a20bb), and R14, from b4a20bb, was still running when the session landed. The front end's R12 sign-off did not finish; its R13 sign-off failed sdc, clocks and electrical (runs/r12-r13-clock-tree-order.rst). The slice's figures are hold at FF; the front end's R13 ECO hold is at FF (+6.9 ps at SS). Release 1.0 rebuilt every level from an empty build folder by ``make -j3 signoff``; its top sign-off row fails clocks (one port register's clock skew) and record (cell area against R17's record), runs/release-1.0.rst. R18 rebuilt the top from its clock tree at 0b4b761 on release 1.0's partitions, whose stages it kept (inputs unchanged in content) and whose sign-off it repeated; its top sign-off row, run with ``--record``, fails only on the two pending rows that it left empty (runs/r18-port-registers.rst). R15 rebuilt every level from an empty build folder; its first top (40daea9) was stopped in detailed routing with 18 rect-only markers, and the top's sign-off row gives the slack check's verdict and the failure of its grid, routing and LVS checks at the clock taps (runs/r15-rebuild.rst).

@@ -8,7 +8,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 **Release 1.0 is commit `46724ae`.** `make -j3 signoff` from a clean checkout of it, with `build/` empty, rebuilt every level to GDS: `tdec_slice` and `tdec_front` end their sign-off with `SIGNOFF PASS`; `tdec_top` ends with `SIGNOFF FAIL` on two items, both in `signoff/pending`: one port register's clock at 70.4 ps from the mean against 62.5 ps, and the record check, whose R17 cell area the release's top undercuts by 3.9% (runs/release-1.0.rst). The release is therefore **not signed off at the top**. Run R17, built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level.
 
-**After the release, run R18 (commit `0b4b761`, runs/r18-port-registers.rst)** fixed the port register's clock at its cause and rebuilt the top from its clock tree on the release's partitions, which it kept because none of their inputs changed: both partitions `SIGNOFF PASS` again at that commit, and the top's full sign-off passes every check of `clocks` (port skew 13.1 ps) and records its figures; its verdict is `SIGNOFF FAIL` only because the two pending rows had nothing left under them, and they are removed (`6ad5591`). A second top sign-off on the same layout, with the rows removed, is the one that decides; the run table gives its verdict. R18 is not a rebuild from an empty build folder.
+**After the release, run R18 (commit `0b4b761`, runs/r18-port-registers.rst)** fixed the port register's clock at its cause and rebuilt the top from its clock tree on the release's partitions, which it kept because none of their inputs changed: both partitions `SIGNOFF PASS` again at that commit, and the top's full sign-off passes every check of `clocks` (port skew 13.1 ps) and records its figures; its verdict is `SIGNOFF FAIL` only because the two pending rows had nothing left under them, and they are removed (`6ad5591`). A second full top sign-off on the same layout at `6ad5591`, with the rows removed, ends **`SIGNOFF PASS`**, 30 checks (runs/signoff-top-r18b.txt). R18 is not a rebuild from an empty build folder.
 
 ## Targets and measured results
 
@@ -44,7 +44,7 @@ Release 1.0 (`46724ae`, runs/release-1.0.rst), every level rebuilt from an empty
 Run R18 (`0b4b761`, runs/r18-port-registers.rst), after the release: the top's registers on die-port paths are moved, at the clock tree, onto clock feeds of their own near the mean arrival (review row L12), and the top is rebuilt from its clock tree on the release's partitions (kept: their inputs are unchanged in content).
 
 - Slice and front end, sign-off repeated at `0b4b761` on the unchanged layouts: **`SIGNOFF PASS`**, 28 checks each, figures as in the release (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt).
-- Top, full sign-off with `--record` (runs/signoff-top-r18.txt): every other check passes and every item of `clocks` passes (port skew 13.1 ps at SS); setup +44.1 ps, hold +4.87 ps, 197.27 mW (an estimate), IR 1.338%, cell area 1,882.9 um2, DRC, LVS and `levels` pass. The verdict is `SIGNOFF FAIL` on `clocks` and `record` only because their rows in `signoff/pending` had nothing left under them; the rows are removed (`6ad5591`), and a second full run on the same layout decides the verdict.
+- Top, full sign-off with `--record` (runs/signoff-top-r18.txt): every other check passes and every item of `clocks` passes (port skew 13.1 ps at SS); setup +44.1 ps, hold +4.87 ps, 197.27 mW (an estimate), IR 1.338%, cell area 1,882.9 um2, DRC, LVS and `levels` pass. The verdict is `SIGNOFF FAIL` on `clocks` and `record` only because their rows in `signoff/pending` had nothing left under them; the rows are removed (`6ad5591`), and the second full run on the same layout ends `SIGNOFF PASS`, 30 checks (runs/signoff-top-r18b.txt).
 - Own checks: 7 of 7 pass; flat timing FLAT PASS in `func` and `shift` at SS and FF (runs/flat-timing-r18.txt); level report runs/level-report-r18.txt. `make sdc-views` was not run on R18.
 
 Run R17 (runs/r17-swaps-and-reset-hold.rst), built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level (runs/signoff-slice-r17b.txt, runs/signoff-front-end-r17.txt, runs/signoff-top-r17b.txt), with FLAT PASS (runs/flat-timing-r17b.txt) and the own checks 7 of 7; the bus plan, budgets and integration notes give its figures.
