@@ -220,7 +220,7 @@ module tdec_front_prime
   logic [13:0] rows_next_prime;
   logic [13:0] rows_prime;
   logic [13:0] rows_prime_less;
-  logic [9:0]  divisor_shifted;
+  logic [13:0] divisor_shifted;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [13:0] candidate_entry;
   logic [13:0] current_entry;
@@ -244,7 +244,7 @@ module tdec_front_prime
   assign candidate_entry = prime_entry(candidate);
   assign current_entry   = prime_entry(prime_index);
   assign next_entry      = prime_entry(prime_index + 6'd1);
-  assign divisor_shifted = reduce_prime ? ({1'b0, period} << shift) : ({1'b0, candidate_entry[13:5]} << shift);
+  assign divisor_shifted = reduce_prime ? ({5'd0, period} << shift) : ({5'd0, candidate_entry[13:5]} << shift);
 
   // Next exponent of the fetched row, j r modulo p - 1
   assign exponent_next = {1'b0, row_exponent[source_row]} + {1'b0, row_step[source_row]};
@@ -252,7 +252,7 @@ module tdec_front_prime
   assign position_next  = position + 13'd1;
   assign offset_product = {9'd0, owner_offset} * 20'd745;
 
-  assign remainder_next = (remainder >= divisor_shifted) ? (remainder - divisor_shifted) : remainder;
+  assign remainder_next = ({4'd0, remainder} >= divisor_shifted) ? 10'({4'd0, remainder} - divisor_shifted) : remainder;
 
   // Count the sub-block ends at or below the index, which are in ascending order
   always_comb begin

@@ -221,6 +221,9 @@ module tdec_chan_fetch
       step     <= '0;
       done     <= '1;
       consumed <= '0;
+    end else if (abort) begin
+      // A start still in the start line belongs to the stopped half-iteration
+      done <= '1;
     end else if (init) begin
       consumed <= '0;
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
@@ -240,8 +243,6 @@ module tdec_chan_fetch
           done[buffer]     <= !thread_mask[thread] || (windows == 5'd0);
         end
       end
-    end else if (abort) begin
-      done <= '1;
     end else begin
       for (int recursion = 0; recursion < 2; recursion++) begin
         if (extract_valid[recursion] && advance) begin

@@ -266,6 +266,7 @@ module tdec_slice
 
   logic                         apply;
   logic [1:0]                   code;
+  logic [1:0]                   pending_code;
   logic                         pending_tbcc;
   logic                         single;
   logic [8:0]                   length;
@@ -304,6 +305,7 @@ module tdec_slice
     .tail_data          (ld_out_data),
     .apply              (apply),
     .code               (code),
+    .pending_code       (pending_code),
     .pending_tbcc       (pending_tbcc),
     .single             (single),
     .length             (length),
@@ -331,8 +333,14 @@ module tdec_slice
     .tail_second        (tail_second)
   );
 
-  assign mode_3g   = (code == CODE_3G);
-  assign mode_tbcc = (code == CODE_TBCC);
+  // Take the new block's code in the cycle of the start that applies it. The
+  // applied code changes one cycle later, and a slice that stepped by the
+  // earlier block's rule in that cycle would run one cycle apart from the others.
+  logic [1:0] block_code;
+
+  assign block_code = apply ? pending_code : code;
+  assign mode_3g    = (block_code == CODE_3G);
+  assign mode_tbcc  = (block_code == CODE_TBCC);
 
   // ------------------------------------------------------------------
   // Half-iteration state
@@ -438,7 +446,7 @@ module tdec_slice
     .clk       (clk),
     .rst_n     (rst_n),
     .advance   (advance),
-    .abort     (abort_q),
+    .abort     (abort_step),
     .start     (start_line[PREFETCH-1]),
     .last_slot (windows),
     .running   (dummy_running),
@@ -452,7 +460,7 @@ module tdec_slice
     .clk       (clk),
     .rst_n     (rst_n),
     .advance   (advance),
-    .abort     (abort_q),
+    .abort     (abort_step),
     .start     (start_line[PREFETCH+THREADS-1]),
     .last_slot (windows),
     .running   (forward_running),
@@ -466,7 +474,7 @@ module tdec_slice
     .clk       (clk),
     .rst_n     (rst_n),
     .advance   (advance),
-    .abort     (abort_q),
+    .abort     (abort_step),
     .start     (start_line[PREFETCH+2*THREADS-1]),
     .last_slot (windows),
     .running   (backward_running),
@@ -666,7 +674,7 @@ module tdec_slice
     .clk              (clk),
     .rst_n            (rst_n),
     .advance          (advance),
-    .abort            (abort_q),
+    .abort            (abort_step),
     .scan_en          (scan_en),
     .init             (init),
     .interleaved      (interleaved),
@@ -1798,7 +1806,7 @@ module tdec_slice
       xo_data    <= '0;
       skid_valid <= 1'b0;
       skid_data  <= '0;
-    end else if (abort_q) begin
+    end else if (abort_step) begin
       xo_valid   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!xo_valid || message_pop) begin

@@ -15,6 +15,7 @@ module tdec_slice_config
   input  logic                       apply,
 
   output logic [1:0]                 code,
+  output logic [1:0]                 pending_code,
   output logic                       pending_tbcc,
   output logic                       single,
   output logic [8:0]                 length,
@@ -91,6 +92,7 @@ module tdec_slice_config
     end
   end
 
+  assign pending_code = next_code;
   assign pending_tbcc = (next_code == CODE_TBCC);
 
   // Form the binary sources of the QPP constants
