@@ -27,8 +27,9 @@ if {$mode eq "func"} {
   # Hold scan shift and test mode off in functional mode
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
-  # Hold scan shift and test mode on in shift mode
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # Hold test mode on in shift mode. Scan enable stays free, so that its own
+  # paths are timed at the shift period at which it switches.
+  set_case_analysis 1 [get_ports test_mode]
 } else {
   # Hold test mode off in the flow, since it changes only between tests; scan
   # enable stays free so that the shift paths get hold repair
@@ -101,8 +102,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 }
 
-# Scan enable changes only while the clocks run at the 10 ns shift period, so
-# the flow gives its paths eight core cycles; sign-off times them in shift
+# Scan enable changes only while the clocks run at the 10 ns shift period.
+# Shift mode times its paths at that period, and the flow, which runs at the
+# core period, gives them eight core cycles.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]

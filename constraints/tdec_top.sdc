@@ -36,8 +36,9 @@ if {$mode eq "func"} {
   # Hold scan shift and the reset bypass off in functional mode
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
-  # Hold scan shift and the reset bypass on in shift mode
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # Hold the reset bypass on in shift mode. Scan enable stays free, so that
+  # its own paths are timed at the shift period at which it switches.
+  set_case_analysis 1 [get_ports test_mode]
 } else {
   # Hold test mode off in the flow, since it changes only between tests; scan
   # enable stays free so that the shift paths get hold repair
@@ -154,14 +155,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 }
 
-# Scan enable changes only while the clocks run at the 10 ns shift period, so
-# the flow gives its paths eight core cycles; sign-off times them in shift
+# Scan enable changes only while the clocks run at the 10 ns shift period.
+# Shift mode times its paths at that period, and the flow, which runs at the
+# core period, gives them eight core cycles.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
+}
 
-  # The same holds for the ring stations' enables, which the crossing bound
-  # above would otherwise limit to one core period
+# The same holds for the ring stations' enables, which the crossing bound
+# above would otherwise limit to one core period
+if {$mode ne "func"} {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 

@@ -63,9 +63,27 @@ write_timing_model -library_name ${level}_$role $build/views/${level}_$role.lib
 
 # Put back the on-chip variation that write_timing_model leaves out: it sets
 # the derates aside, so its input constraints missed flat timing's by about
-# 16 ps at FF (run R9). Time every input from the clock edge with and without
-# the derates, and shift its constraints by the difference.
-set_input_delay 0 -clock [get_clocks clk] [all_inputs -no_clocks]
+# 16 ps at FF (run R9). Time every input from the edge of the clock that its
+# constraints name, with and without the derates, and shift its constraints
+# by the difference. An input referred to another clock would be timed as a
+# crossing, with no hold check and no capture latency.
+set input_clocks {}
+foreach port [all_inputs -no_clocks] {
+  set ends [find_timing_paths -from $port -path_delay min_max]
+  if {[llength $ends] == 0} continue
+  set clock [get_property [lindex $ends 0] startpoint_clock]
+  if {$clock eq "NULL" || $clock eq ""} {
+    set clock [get_clocks clk]
+  }
+  lappend input_clocks $port $clock
+}
+set counts [dict create]
+foreach {port clock} $input_clocks {
+  set_input_delay 0 -clock $clock $port
+  dict incr counts [get_property $clock name]
+}
+puts "views: inputs by clock: $counts"
+
 proc input_slacks {} {
   set slacks [dict create]
   foreach port [all_inputs -no_clocks] {
