@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=lte_40",
@@ -87,7 +87,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=workload",
-      "+test=drain"
+      "+test=drain",
+      "+test=g3_tbcc_lte_25,g3_tbcc_lte_26,g3_et,g3_primes"
     ]
   },
   "spec": "doc/specification.rst",

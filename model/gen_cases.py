@@ -107,6 +107,37 @@ CASES = {
     ],
     "workload": [Spec(LTE, 6144, CRC_NONE, 6, 1.2, seed) for seed in (11, 12)],
     "drain": [Spec(LTE, 512, CRC_NONE, 1, 1.0, 1, scale=24, intent="residual")],
+    # one size for each of the primes 67, 97, 113, 131, 137, 139, 163, 197, 223, 227 and 241,
+    # the least size that uses it, because the 3G lists take about nine cycles a bit. Only the
+    # decisions from the second iteration on depend on the lists, and they keep errors here.
+    "g3_primes": [Spec(UMTS, k, CRC_NONE, 2, 0.5, 1, intent="residual")
+                  for k in (1241, 1801, 2201, 2561, 2641, 2761, 3161, 3881, 4241, 4481, 4801)],
+    # A 3G block, a TBCC block and an LTE block at full rate from reset, so that slice 0 last
+    # ran TBCC and the other slices 3G when the LTE block starts. In the bench's full-rate run
+    # the 25-bit and 26-bit TBCC blocks put that start on cycles of opposite parity, and the
+    # slices must start in step on either. 40 bits is the shortest 3G block, and 512 bits the
+    # shortest LTE block that uses every slice.
+    "g3_tbcc_lte_25": [
+        Spec(UMTS, 40, CRC_NONE, 1, 4.0, 1),
+        Spec(TBCC, 25, CRC_NONE, 1, 4.0, 1),
+        Spec(LTE, 512, CRC_NONE, 2, 0.5, 1, intent="residual"),
+    ],
+    "g3_tbcc_lte_26": [
+        Spec(UMTS, 40, CRC_NONE, 1, 4.0, 1),
+        Spec(TBCC, 26, CRC_NONE, 1, 4.0, 1),
+        Spec(LTE, 512, CRC_NONE, 2, 0.5, 1, intent="residual"),
+    ],
+    # 3G blocks that pass their CRC in the first iteration, so that early termination stops the
+    # interleaved half-iteration, each with a block of the same size right behind, whose region A
+    # has loaded. 360 bits is one sub-block in slice 0, and 515 bits uses every slice and
+    # CRC-24B. The blocks behind keep errors, so that a wrong channel LLR shows in their
+    # decisions.
+    "g3_et": [
+        Spec(UMTS, 360, CRC_A, 1, 8.0, 1, intent=1),
+        Spec(UMTS, 360, CRC_A, 1, 0.5, 2, intent="fail"),
+        Spec(UMTS, 515, CRC_B, 1, 8.0, 1, intent=1),
+        Spec(UMTS, 515, CRC_B, 1, 0.5, 2, intent="fail"),
+    ],
     "short": [
         Spec(LTE, 40, CRC_NONE, 2, 5.0, 1),
         Spec(UMTS, 40, CRC_NONE, 2, 5.0, 1),
@@ -187,13 +218,13 @@ def generate(out_dir, log=print):
             count += 1
             errors = int(np.count_nonzero(bits != block.bits))
             crc_text = "none" if spec.crc == CRC_NONE else ("pass" if crc_ok else "fail")
-            log(f"{name:10s} {CODE_NAMES[spec.code]:4s} K={spec.k:<5d} iterations={iterations} "
+            log(f"{name:14s} {CODE_NAMES[spec.code]:4s} K={spec.k:<5d} iterations={iterations} "
                 f"crc={crc_text:4s} bit errors={errors}")
             if not meets_intent(spec, errors, iterations, crc_ok):
                 failures.append(f"{name}: {CODE_NAMES[spec.code]} K={spec.k} misses its intent "
                                 f"{spec.intent!r}")
         write_case(out_dir, name, stream, words, count)
-        log(f"{name:10s} wrote {len(stream)} beats, {len(words)} words, {count} blocks")
+        log(f"{name:14s} wrote {len(stream)} beats, {len(words)} words, {count} blocks")
     return failures
 
 

@@ -361,14 +361,22 @@ module tdec_tb;
     wait (!stop_requested);
   endtask
 
-  // Stop a run that hangs
+  // Stop a run that hangs. A run of several cases arms the watchdog again for each, and only
+  // the latest one counts.
+  int watchdog_arms = 0;
+
   task automatic arm_watchdog(longint cycles);
+    int armed;
+    watchdog_arms++;
+    armed = watchdog_arms;
     note($sformatf("watchdog set to %0d cycles", cycles));
     fork
       begin
         #(cycles * period_ns);
-        report_error($sformatf("watchdog expired after %0d cycles, phase: %s", cycles, phase));
-        stop_requested = 1'b1;
+        if (armed == watchdog_arms) begin
+          report_error($sformatf("watchdog expired after %0d cycles, phase: %s", cycles, phase));
+          stop_requested = 1'b1;
+        end
       end
     join_none
   endtask
@@ -448,6 +456,7 @@ module tdec_tb;
     int k;
     int steps;
     longint half;
+    longint lists;
     code = header_code(header);
     k = int'(header[14:2]);
     if (code == 2) begin
@@ -455,7 +464,10 @@ module tdec_tb;
     end
     steps = (k < 512) ? k : ceil_div(k, 16);
     half = (ceil_div(steps, 32) + 1) * 128 * ((code == 1) ? 2 : 1) + 100;
-    return 2 * header_iterations(header) * half + 2 * k + 2 * header_beats(header) + 1000;
+
+    // Allow for the interleaver lists of a new size, about 9 cycles a bit in 3G
+    lists = (code == 1) ? 10 * k : 2 * k;
+    return 2 * header_iterations(header) * half + lists + 2 * header_beats(header) + 1000;
   endfunction
 
   task automatic load_case(string name);
@@ -959,6 +971,7 @@ module tdec_tb;
   // With bypass_resets set, power up with test_mode high, which takes the resets past their
   // synchronizers, and lower it once both resets are released
   bit bypass_resets = 1'b0;
+  longint release_cycle = 0;
 
   task automatic power_up();
     int waited;
@@ -984,6 +997,7 @@ module tdec_tb;
     @(posedge clk);
     #0.3;
     rst_n = 1'b1;
+    release_cycle = cycle;
     waited = 0;
     while (dm_ready !== 1'b1 && waited <= DM_READY_CYCLES) begin
       @(posedge clk);
@@ -1190,6 +1204,9 @@ module tdec_tb;
   //    cycles, so a low xo_ready never meets a push while it holds the xo register, and the skid
   //    never fills.
 
+  // Cycles from the core reset release to the first beat, if not 0
+  int start_after_release = 0;
+
   // Decode a whole case and check every word and the status registers. With held_block set,
   // the region B beats of that block wait until its first natural half-iteration has ended,
   // so that its interleaved half-iteration must wait for them. The block before it must be
@@ -1213,6 +1230,13 @@ module tdec_tb;
     gap_percent = gaps;
     dec_ready_percent = ready;
     note($sformatf("stream %s with %0d%% valid gaps and dec_ready high %0d%% of cycles", name, gaps, ready));
+    if (start_after_release > 0) begin
+      check(cycle < release_cycle + start_after_release,
+            $sformatf("register accesses done %0d cycles after the core reset release", cycle - release_cycle));
+      while (cycle < release_cycle + start_after_release) begin
+        @(posedge clk);
+      end
+    end
     start_stream(0, block_count);
     wait_words(2 * case_cycles(0, block_count) + 5000, name);
     dec_ready_percent = 100;
@@ -1804,6 +1828,42 @@ module tdec_tb;
     end
   endtask
 
+  // Cases streamed at full rate, because what they check depends on the cycle in which a block
+  // starts or stops
+  function automatic bit full_rate_case(string name);
+    return (name == "g3_primes") || (name == "g3_tbcc_lte_25") || (name == "g3_tbcc_lte_26") || (name == "g3_et");
+  endfunction
+
+  // Run the cases of a comma-separated list in turn, each from its own power-up. Each stream
+  // starts a fixed number of cycles after the core reset release, because the register accesses
+  // before it take a number of cycles that depends on the phase of ring_clk, and a case must
+  // start its blocks in the same cycles wherever it stands in the list.
+  localparam int FULL_RATE_START_CYCLES = 1000;
+
+  task automatic run_full_rate(string names);
+    string list [$];
+    int first = 0;
+
+    // Split the names and check them all before the first run
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (list[i]) begin
+      if (!full_rate_case(list[i])) begin
+        abort_run($sformatf("unknown test %s", list[i]));
+      end
+    end
+
+    start_after_release = FULL_RATE_START_CYCLES;
+    foreach (list[i]) begin
+      note($sformatf("case %0d of %0d: %s at full rate", i + 1, list.size(), list[i]));
+      run_case(list[i], 0, 100, 1'b0, -1);
+    end
+  endtask
+
   initial begin
     int seed;
     int gaps;
@@ -1850,7 +1910,7 @@ module tdec_tb;
       "ring_reset":   run_ring_reset((case_override != "") ? case_override : "short");
       "workload":     run_workload("workload");
       "drain":        run_drain("drain");
-      default:        report_error($sformatf("unknown test %s", test_name));
+      default:        run_full_rate(test_name);
     endcase
     finish_run();
   end
