@@ -96,7 +96,7 @@ Timing views
 The top times each partition through its timing views, written from the routed partition one corner a session (``flow/views.tcl``). Two effects that the model writer leaves out are put back:
 
 * The clock and data inputs take slews, not an ideal edge. ``clk`` takes the budget of the partition's constraints (see Clock pins below), and every data input takes the median routed slew at the partitions' pins in run R9 (45 ps at SS, 30 ps at TT, 20 ps at FF).
-* OpenSTA's ``write_timing_model`` sets the design's derates aside while it builds a view, so the input constraints carry none of the partition's own on-chip variation. ``flow/views.tcl`` times every input from the clock edge with and without the derates, and ``scripts/view_ocv.py`` shifts the input's setup and hold constraints by the difference.
+* OpenSTA's ``write_timing_model`` sets the design's derates aside while it builds a view, so the input constraints carry none of the partition's own on-chip variation. ``flow/views.tcl`` times every input from the edge of its own clock (``ring_clk`` for the top's ring inputs and ``scan_in[4]``, ``clk`` for the rest) with and without the derates, and ``scripts/view_ocv.py`` shifts the input's setup and hold constraints by the difference.
 
 ================ ======== =================== ===================
 View             Corner   Setup shift (ps)    Hold shift (ps)

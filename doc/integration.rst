@@ -202,7 +202,7 @@ Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps 
 Scan
 ----
 
-Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front``, ``u_slice0`` and ``u_slice1``, the top's own flops in the middle channel, ``u_slice2`` and ``u_slice3`` to the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
+Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front``, ``u_slice0`` and ``u_slice1``, the top's own flops in the middle channel, ``u_slice2`` and ``u_slice3`` to the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate, which is the period that sign-off times its paths at. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
 
 .. list-table::
    :header-rows: 1
