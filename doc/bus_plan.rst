@@ -113,7 +113,7 @@ The latency bounds come from these rules:
 * The exchange takes exactly three cycles from a slice's ``xo`` register to the destination's ``xi`` register, against the specification's limit of 6 (specification, Exchange latency). The exchange out and in buses are the first and the last of these cycles. The bench's figure ``exchange_latency_cycles`` measures the three cycles as a whole, and reads 3 in the R17 sign-off run (runs/signoff-top-r17b.txt).
 * After the release of ``rst_n``, ``dm_ready`` rises within 8 cycles, and after that of ``ring_rst_n``, ``ring_in_ready`` rises within 4 ``ring_clk`` cycles (specification, Register ring and resets). The specification states no latency for a ring access.
 
-The measured latencies come from ``tb/run_bus_latency.py``, which binds ``tb/tdec_bus_monitor.sv`` into the engine, runs the bench's 11 runs on the RTL, follows each bus from its sending register to its receiving register, and fails on a bus over its bound or with no sample (runs/bus-latency.txt). The bench itself checks what the die's ports show: the release of each reset to its ready, and the exchange in the drain sweep. The script was seen to fail on a bad input: with the LTE exchange-out bound set to 2 cycles in a copy of the bench, 9 of the 11 runs stop with "3 cycles, over its bound of 2" and it prints ``BUS LATENCY FAIL``.
+The measured latencies come from ``tb/run_bus_latency.py``, which binds ``tb/tdec_bus_monitor.sv`` into the engine, runs the bench's 12 runs on the RTL, follows each bus from its sending register to its receiving register, and fails on a bus over its bound or with no sample (runs/bus-latency.txt). The bench itself checks what the die's ports show: the release of each reset to its ready, and the exchange in the drain sweep. The script was seen to fail on a bad input: with the LTE exchange-out bound set to 2 cycles in a copy of the bench, 9 of the then 11 runs stop with "3 cycles, over its bound of 2" and it prints ``BUS LATENCY FAIL``.
 
 * Load and hard decisions take one cycle a hop, so the load reaches ``u_slice0`` to ``u_slice3`` 1 to 4 cycles after ``u_front`` sends it, and each slice's hard decisions reach ``u_front`` 1 to 4 cycles after the slice sends them.
 * The exchange takes 3 cycles in every LTE run and in the drain sweep. In 3G, colliding messages queue in the crossbar, and a message took 4 to 30 cycles; the limit of 6 cycles holds without contention, which only LTE's contention-free interleaver guarantees.
