@@ -256,31 +256,64 @@ foreach {name net} $nets {
 }
 puts $report "nets rerouted [dict size $nets]"
 
-# Take the wires off every scan-enable net too. With their old wires in
-# place, the incremental route stopped with DRT-1231 at an untouched SE pin
-# on the slice (R9) and on the top (R10); on the top with them off, the
-# first pass finished (R10 experiment)
-set enable_nets 0
+# Take the wires off every scan-enable and scan-in net too. With their old
+# wires in place, the incremental route stopped with DRT-1231 at an
+# untouched SE pin on the slice (R9) and on the top (R10), and at an
+# untouched SI pin on the slice (R19)
+set scan_nets 0
 foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set net [$iterm getNet]
-  if {[dict exists $nets [$net getName]]} continue
-  dict set nets [$net getName] $net
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr enable_nets
+  foreach pin {SE SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr scan_nets
+    }
   }
 }
-puts $report "scan-enable nets rerouted $enable_nets"
+puts $report "scan-enable and scan-in nets rerouted $scan_nets"
 global_route -end_incremental
 
 # Fill again and route what lost its wires
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Route again after DRT-1231, with the wire of the named pin's net taken off.
+# The router writes nothing to the database before it ends, so a stopped
+# attempt leaves the other nets as they were.
+set attempts 0
+while true {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  incr attempts
+  if {$attempts > 4 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set pin [lindex [regexp -inline {Pin (\S+) does not have access point} $route_log] 1]
+  set split [string last / $pin]
+  set iterm "NULL"
+  if {$split > 0} {
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    }
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "eco: DRT-1231 at '$pin', whose net has no wire to take off: $message"
+  }
+  puts "eco: DRT-1231 at $pin, routing again without the wire of [[$iterm getNet] getName]"
+  puts $report "routed again without the wire of [[$iterm getNet] getName] (DRT-1231 at $pin)"
+  global_route -start_incremental
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  global_route -end_incremental
+}
 set violations [detailed_route_num_drvs]
 puts $report "violations $violations"
 if {$violations > 0} {
