@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L12 were found on the routed layouts, and each of them says where its fix is still open.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L12 were found on the routed layouts, and each of them says where its fix is still open. Rows P1 to P5 were found after sign-off, by blocks sent at the engine's ports and by reading the constraints and views.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,29 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - medium
      - After the partition taps are balanced at the clock tree, each top register on a die port's path that lies more than 25 ps from the mean at SS is tried on every net above its own clock net, wired directly and through a feed of repeaters every 60 um with a leaf buffer beside it, and keeps the choice nearest the mean within 45 ps of slew at its clock pin and 60 ps at the feed's inputs (``center_port_registers`` in ``flow/tdec_top/partition_clocks.tcl``, 0b4b761). In R18 the two east-end registers moved onto feeds of three and four buffers, from 766.6 and 809.2 ps to 717.3 and 719.6 ps against a mean of 722.5 to 724.1 ps, and the top's ECO stage reports every port register's arrival on the extracted wires: the four lie 13.1 ps before to 4.5 ps after the mean.
      - The R18 top's sign-off, ``clocks`` (runs/r18-port-registers.rst).
+
+   * - P1
+     - A 3G block whose prime is 67, 97, 113, 131, 137, 139, 163, 197, 223, 227 or 241 (k = 1,241 to 1,360, 1,801 to 1,960, 2,201 to 2,280, 2,561 to 2,800, 3,161 to 3,280, 3,881 to 3,960, 4,241 to 4,560 and 4,801 to 4,840) is decoded wrongly from the second iteration: the shared shift-and-subtract remainder of ``tdec_front_prime`` was 10 bits wide, and ``period << shift`` and ``q << shift`` wrapped from q = 37 on, so r(T(i)) was wrong.
+     - high
+     - Divisor and comparison 14 bits wide (ae3461e).
+     - ``g3_primes``: the least size of each of the eleven primes, two iterations, bit-exact (503 of 536 words wrong before the fix).
+   * - P2
+     - An LTE block after a 3G block and a TBCC block fired the crossbar's LTE collision assertion and came out with wrong decisions when its first start fell on an even cycle: at that start the slices that had held 3G waited for the odd phase, and ``u_slice0``, which had held TBCC, stepped at once and ran one cycle ahead for the whole block.
+     - high
+     - The step rule and every other use of the code take the code of the block that a start applies in that start's own cycle (ae3461e).
+     - ``g3_tbcc_lte_25`` and ``g3_tbcc_lte_26``, whose LTE starts fall on opposite phases (the second failed before the fix).
+   * - P3
+     - 3G early termination that stopped the interleaved half-iteration on a cycle without a step cleared the schedule counters a step before the start line, and a stale start bit ran the stopped recursion again ("channel LLR word late" in ``u_slice0`` at 360 bits and ``u_slice1`` at 515 bits).
+     - high
+     - The counters, the channel fetch and the exchange output take the held abort, and the fetch lets an abort override a start still in the start line (ae3461e).
+     - ``g3_et``: 360 and 515-bit blocks that pass their CRC at iteration 1, each with a block of the same size right behind.
+   * - P4
+     - No sign-off mode timed ``scan_en``: ``func`` held it at 0 and ``shift`` at 1, and only the flow gave its paths eight core cycles.
+     - medium
+     - ``shift`` leaves ``scan_en`` free and times its paths at the 10 ns shift period (ea7f7bd).
+     - Every level's sign-off, ``slack`` in ``shift``.
+   * - P5
+     - The top's views timed the ``ring_clk`` inputs against ``clk``, as crossings with no hold check and no capture derate, so the engine's Liberty views read hold at the ring inputs without on-chip variation.
+     - medium
+     - ``flow/views.tcl`` times each input from the clock that its own paths start from (ea7f7bd).
+     - The top's views stage, which prints the inputs it times on each clock.
