@@ -6,50 +6,44 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**Release 1.0 is commit `46724ae`.** `make -j3 signoff` from a clean checkout of it, with `build/` empty, rebuilt every level to GDS: `tdec_slice` and `tdec_front` end their sign-off with `SIGNOFF PASS`; `tdec_top` ends with `SIGNOFF FAIL` on two items, both in `signoff/pending`: one port register's clock at 70.4 ps from the mean against 62.5 ps, and the record check, whose R17 cell area the release's top undercuts by 3.9% (runs/release-1.0.rst). The release is therefore **not signed off at the top**. Run R17, built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level.
+**The current design is that of run R19** (runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift`, and the top's views time each input from its own clock. R19 rebuilt both partitions from an empty build folder at `6a0905c` (flow inputs) with `make -j3 signoff`. Both partition sign-offs end **`SIGNOFF FAIL`** on `clocks` (the slice's port skew at SS, 68.0 ps against 62.5 ps; one front-end register's clock slew at TT, 91.6 ps against 60 ps) and on `record` (figures moved by the constraint change), each listed in `signoff/pending`. The top's global route on the R19 views stopped with congestion, so **the R19 design has no top layout and is not signed off at any level**.
 
-**After the release, run R18 (commit `0b4b761`, runs/r18-port-registers.rst)** fixed the port register's clock at its cause and rebuilt the top from its clock tree on the release's partitions, which it kept because none of their inputs changed: both partitions `SIGNOFF PASS` again at that commit, and the top's full sign-off passes every check of `clocks` (port skew 13.1 ps) and records its figures; its verdict is `SIGNOFF FAIL` only because the two pending rows had nothing left under them, and they are removed (`6ad5591`). A second full top sign-off on the same layout at `6ad5591`, with the rows removed, ends **`SIGNOFF PASS`**, 30 checks (runs/signoff-top-r18b.txt). R18 is not a rebuild from an empty build folder.
+The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
 
 ## Targets and measured results
 
-Figures are those of the release run (`46724ae`, runs/release-1.0.rst) unless marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree).
+Figures marked R19 are from the R19 partitions (`6a0905c`, runs/r19-rtl-repairs.rst), which are not signed off. The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `46724ae`, release sign-off runs (bench) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same runs |
-| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 11 runs (LTE) | same runs; `tb/run_bus_latency.py` in the release's own checks |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream. R18: top +44.1 ps; flat least +11.7 ps inside `u_slice3`, demapper +28.6 ps | release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt. R18: runs/signoff-top-r18.txt, runs/flat-timing-r18.txt |
-| Hold at SS and FF | WNS >= 0 | front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3`. R18: top +4.87 ps; flat least +1.7 ps on the exchange out of `u_slice0` | same runs |
-| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | partitions pass; release top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed**. R18 top: 13.1 ps at SS, 3.6 ps at TT, 4.7 ps at FF: met | runs/signoff-top-release-1.0.txt; R18: runs/signoff-top-r18.txt |
-| Power | estimate | front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (R18: 197.27 mW) (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs; R18 top sign-off |
-| SLVT share of cells | at most 25% | 8.4% slice, 8.1% front end, 3.3% top (routed, `scripts/level_report.py`) | release own checks, runs/level-report-release-1.0.txt |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
+| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 12 runs (LTE) | same runs; R19 RTL: `tb/run_bus_latency.py` at `3cf95e6` (runs/bus-latency.txt) |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | R19: slice +2.2 ps, front end +4.1 ps (`shift`, with `scan_en` timed: +6,205 and +6,665 ps). Release 1.0: front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream. R18: top +44.1 ps; flat least +11.7 ps inside `u_slice3`, demapper +28.6 ps | R19: runs/signoff-slice-r19.txt, runs/signoff-front-end-r19.txt; release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt. R18: runs/signoff-top-r18.txt, runs/flat-timing-r18.txt |
+| Hold at SS and FF | WNS >= 0 | R19: slice +4.52 ps, front end +4.27 ps, in `func` and `shift`. Release 1.0: front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3`. R18: top +4.87 ps; flat least +1.7 ps on the exchange out of `u_slice0` | same runs |
+| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | R19: slice 68.0 ps at SS in `func` (`dummy_at4[23]`): **missed**; TT and FF pass; front end 31.4 ps. Release 1.0: partitions pass; release top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed**. R18 top: 13.1 ps at SS, 3.6 ps at TT, 4.7 ps at FF: met | runs/signoff-top-release-1.0.txt; R18: runs/signoff-top-r18.txt |
+| Power | estimate | R19: front end 15.66 mW, slice 44.80 mW. Release 1.0: front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (R18: 197.27 mW) (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs; R18 top sign-off |
+| SLVT share of logic cells | at most 25% | R19: slice 9.2% (7,475 of 80,882), front end 11.5% (3,690 of 32,145), `scripts/check_vt_share.py` on each `final.v`, taps, fillers and decaps left out. R18: the netlists are no longer on the build machine; their level report counted SLVT cells of every kind, 15,319 (slice), 6,319 (front end) and 1,849 (top), which are 19.4%, 19.9% and 13.8% of sign-off's placed cells with SLVT fillers and decaps still counted | R19 partitions at `6a0905c`; R18 figures from runs/level-report-r18.txt and the R18 sign-off reports |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | R19: front end 0.175%, slice 0.223%. Release 1.0: front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
 | Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +1.6 ps on the exchange out of `u_slice3` at FF, +1.8 ps from `u_slice0`; R18: +1.7 ps from `u_slice0`, +2.2 ps from `u_slice3`) | `scripts/flat_timing.py` in the release's own checks (runs/flat-timing-release-1.0.txt); R18: runs/flat-timing-r18.txt |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | release sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | release sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | R19: top 29 of 30, 16 of 20 (RTL at `421074b`), slice 29 of 30, 15 of 20, front end 27 of 30, 18 of 20. Release 1.0: top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | release sign-off runs |
 
 ## Status
 
-RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Three later RTL changes, each for a failing run: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), and the slice's gated `pipe_clk` runs during reset through an `in_reset` register so that the registers behind it are cleared (the two-state gate-level failure at seed 3, runs/r10; runs/r12-r13-clock-tree-order.rst).
+RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Later RTL changes, each for a failing run or test: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), the slice's gated `pipe_clk` runs during reset (runs/r12-r13-clock-tree-order.rst), and the R19 repairs (`ae3461e`, review rows P1 to P3): 14-bit row-prime reduction in `tdec_front_prime`, the code of a start's own block in the slice's step rule, and the held abort in the slice's counters, channel fetch and exchange output.
 
-Release 1.0 (`46724ae`, runs/release-1.0.rst), every level rebuilt from an empty build folder by one command:
+R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build folder at `6a0905c`:
 
-- Slice: **`SIGNOFF PASS`**, 28 checks (runs/signoff-slice-release-1.0.txt): setup +11.7 ps at SS, hold +5.14 ps, 44.28 mW (typical SRAM views: an estimate), IR 0.197%.
-- Front end: **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-release-1.0.txt): setup +19.4 ps at SS, hold +0.23 ps, 15.59 mW (an estimate).
-- Top: **`SIGNOFF FAIL`**, 28 checks passed, `clocks` and `record` failed (runs/signoff-top-release-1.0.txt): setup +39.7 ps, hold +5.03 ps, levels, removal, IR 1.33%, DRC and LVS pass, 197.2 mW (an estimate). The port register of `scan_out[3]` is clocked 70.4 ps after the mean; the cell area is 3.9% under R17's recorded figure, because this build's register-ring tree needed 107 delay buffers where R17's needed 317.
-- Own checks: 7 of 7 pass (`scripts/own_checks.sh`, run by hand after `make` stopped at the top's sign-off): flat timing FLAT PASS in `func` and `shift` at SS and FF (runs/flat-timing-release-1.0.txt), utilization 60.7% in the slice and 57.4% in the front end, clock-pin slew 14.8 to 23.3 ps at SS, the register ring's clock at 281.8 to 321.2 ps (runs/level-report-release-1.0.txt).
+- Slice: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-slice-r19.txt): setup +2.2 ps at SS, hold +4.52 ps, 44.80 mW (an estimate), IR 0.223%; `clocks` fails on port skew at SS (68.0 ps, 19 of 3,877 port registers early, the tree's skew 141.4 ps), and `record` on timed endpoints and wire length.
+- Front end: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-front-end-r19.txt): setup +4.1 ps, hold +4.27 ps, 15.66 mW (an estimate), IR 0.175%; `clocks` fails on one register's clock slew at TT (91.6 ps, hung by the tree builder on a net of 17 leaf buffers), and `record` as the slice's.
+- Top: global route stopped with congestion (GRT-0116, 484 overflowing edges) on the R19 views; no layout, no sign-off.
+- Not run on R19: flat timing, `make sdc-views` and the own checks other than bus latency (`tb/run_bus_latency.py` passes on the repaired RTL, runs/bus-latency.txt).
 
-Run R18 (`0b4b761`, runs/r18-port-registers.rst), after the release: the top's registers on die-port paths are moved, at the clock tree, onto clock feeds of their own near the mean arrival (review row L12), and the top is rebuilt from its clock tree on the release's partitions (kept: their inputs are unchanged in content).
+R18 (runs/r18-port-registers.rst), on the RTL before the repairs: every level **`SIGNOFF PASS`** (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt, runs/signoff-top-r18b.txt) and FLAT PASS (runs/flat-timing-r18.txt); the partitions are release 1.0's (`46724ae`, runs/release-1.0.rst), whose top failed `clocks` and `record`.
 
-- Slice and front end, sign-off repeated at `0b4b761` on the unchanged layouts: **`SIGNOFF PASS`**, 28 checks each, figures as in the release (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt).
-- Top, full sign-off with `--record` (runs/signoff-top-r18.txt): every other check passes and every item of `clocks` passes (port skew 13.1 ps at SS); setup +44.1 ps, hold +4.87 ps, 197.27 mW (an estimate), IR 1.338%, cell area 1,882.9 um2, DRC, LVS and `levels` pass. The verdict is `SIGNOFF FAIL` on `clocks` and `record` only because their rows in `signoff/pending` had nothing left under them; the rows are removed (`6ad5591`), and the second full run on the same layout ends `SIGNOFF PASS`, 30 checks (runs/signoff-top-r18b.txt).
-- Own checks: 7 of 7 pass; flat timing FLAT PASS in `func` and `shift` at SS and FF (runs/flat-timing-r18.txt); level report runs/level-report-r18.txt. `make sdc-views` was not run on R18.
-
-Run R17 (runs/r17-swaps-and-reset-hold.rst), built by the same flow from stages of earlier runs, was `SIGNOFF PASS` at every level (runs/signoff-slice-r17b.txt, runs/signoff-front-end-r17.txt, runs/signoff-top-r17b.txt), with FLAT PASS (runs/flat-timing-r17b.txt) and the own checks 7 of 7; the bus plan, budgets and integration notes give its figures.
-
-Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`.
 
 ## Known weaknesses
 
@@ -63,11 +57,12 @@ Found by runs or by reasoning, and not yet fixed:
 - The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
-- The front end passes hold by only 0.23 ps.
+- No flow step holds a partition's port registers near its mean clock arrival, or moves a register off a clock net that drives clock buffers: the R19 slice missed port skew at SS and the R19 front end missed clock slew at one register, both at their clock trees.
+- The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
-- runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`.
+- runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`, so the first passing R19 runs need `--record` for the figures that the constraint change moved.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
-- The eleven bench runs take 27.4 s one after another on an idle machine (under the 40 s that sign-off allows), but 42 to 55 s when sign-off starts them together on a loaded machine.
+- The twelve bench runs take 73 s in all when sign-off starts them together (R19), over the 40 s that sign-off aims at, which makes its gate-level simulation and mutant runs slow (the top's mutants took 1,594 s on three jobs); most of it is the 3G lists of `g3_primes`, about 9 cycles a bit for eleven sizes.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
 - The scan links' latency is not measured by the bench, which holds `scan_en` low (doc/bus_plan.rst); `scripts/scan_shift.py` shifts a pattern through every chain of the routed levels instead.
 - The port-delay sums, each level timed alone, read the demapper stream at -59.0 ps of setup and the exchange out at -6.9 ps of hold at FF, where flat timing of the same R17 layouts passes them at +19.8 and +0.7 ps (runs/port-delays-final-r17.txt, doc/budgets.rst, Final budgets on the R17 layouts). The partitions' registers are clocked 62 to 80 ps after the top's reference register, which the sums take as zero; the rest of the difference is not analysed.
@@ -107,7 +102,7 @@ The slice is 2.6 times its planned size. Most of it is the per-thread channel-LL
 
 `make -j3 signoff` builds the two partitions side by side, the top once both have their views, and each level's sign-off once its layout is done; the front end's sign-off waits for the slice's route, since the slice's detailed routing and ECO take up to 34 GB of the machine's 47. After all three sign-off runs, `make sdc-views` copies each level's effective constraints from its sign-off run into `build/LEVEL/views/LEVEL_MODE_CORNER.sdc` (modes `func` and `shift`, corners slow, typical and fast), with the mean clock arrival resolved to a reference register, so that they stand without the sign-off command's helpers.
 
-After detailed routing, each level has an ECO stage, `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps and its register ring's clock leaves again, times its core inputs' hold as sign-off does, and keeps 15 ps of hold at the partitions' pins; the top runs it three times, each round on the last one's routed result): it extracts the routed database, takes the wires off every scan-enable net, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched, and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run. `flow/run.py LEVEL --early-views` writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
+After detailed routing, each level has an ECO stage, `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps and its register ring's clock leaves again, times its core inputs' hold as sign-off does, and keeps 15 ps of hold at the partitions' pins; the top runs it three times, each round on the last one's routed result): it extracts the routed database, takes the wires off every scan-enable and scan-in net, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched (again without a pin's wire, at most four times, if the router stops with DRT-1231 at that pin), and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run; the current build does not use it, and it last ran at `53ed84e` (R10). `flow/run.py LEVEL --early-views` (`flow/early_views.tcl`, last run at `96de43f`, R7) writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
 
 `make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `15_views`, first run in R15), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
 
