@@ -108,6 +108,66 @@ foreach entry $detached {
   puts "  [[$pin getInst] getName]/clk on [[$best getNet] getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
+# Move each register that the tree builder left on a branch net, one that
+# also drives clock buffers, to the nearest leaf net. The R19 front end's tree
+# hung one register on a BUFx8 net of 17 leaf buffers, 18 um from its driver,
+# and its clock slew at TT came out at 91.6 ps against 60.
+proc branch_registers {} {
+  set leaf_drivers {}
+  set strays {}
+  set nets [list [[ord::get_db_block] findNet clk]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set buffers 0
+    set registers {}
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        incr buffers
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match DFF* $master] || [string match SDF* $master]} {
+        lappend registers $sink
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength $registers] == 0} continue
+    if {$buffers == 0} {
+      lappend leaf_drivers [$driver getInst] $net
+    } elseif {$net ne [[ord::get_db_block] findNet clk]} {
+      lappend strays {*}$registers
+    }
+  }
+  foreach pin $strays {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach {inst net} $leaf_drivers {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf net found for [[$pin getInst] getName]"
+    }
+    set from [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $best
+    puts "  [[$pin getInst] getName]/[[$pin getMTerm] getName] from branch $from to leaf [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  }
+  puts "cts: [llength $strays] registers moved from branch nets to leaf nets"
+}
+if {$level ne "tdec_top"} {
+  branch_registers
+}
+
 # Restitch the partitions' chains along the tree
 if {$level ne "tdec_top"} {
   source $project_root/flow/scan_chains.tcl
