@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
 # Derive the core width at the common height
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set sites [expr {int(ceil($core_area / $partition_core_height / $site_width))}]
+
+# Keep the outline of the RTL freeze, which later RTL changes must keep.
+# Derived from the R19 netlists, the slice grew one site and the front end
+# three, which moved every partition and the top's die edge.
+if {[info exists frozen_core_sites]} {
+  set sites $frozen_core_sites
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$partition_core_height + 2 * $core_margin}]

@@ -10,3 +10,6 @@ set scan_exclude {}
 # against the 60 ps limit (run R13, clocks); the leaf driver gave 40 ps and
 # the leaf's own wire the rest
 set clock_leaf_args {-sink_clustering_size 16 -sink_clustering_max_diameter 20}
+
+# Core width of the RTL freeze outline (88fb485), 51.732 um
+set frozen_core_sites 958
