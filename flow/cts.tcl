@@ -125,9 +125,10 @@ proc branch_registers {} {
       set inst [$sink getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
-        incr buffers
+        # The tree builder's dummy loads drive nothing
         set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+          incr buffers
           lappend nets $output
         }
       } elseif {[string match DFF* $master] || [string match SDF* $master]} {
