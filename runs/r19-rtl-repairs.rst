@@ -127,6 +127,13 @@ The top
 
 The top started on these views at about 15:40. Its global route stopped with GRT-0116 after 4.6 minutes, with 484 overflowing edges (M2 89, M3 260, M4 39, M5 11, M6 85); release 1.0's top, on the same floorplan, routed with none. The cause was not analysed in this run, so the top has no R19 layout and no R19 sign-off.
 
+After R19
+---------
+
+The partition floorplans derived each core's width from the current netlist at 56%, although the specification keeps the RTL-freeze outline for later RTL changes. On the R19 netlists the slice came out one site wider (136.458 um against 136.404 um) and the front end three (54.054 um against 53.892 um), which moved every partition and the top's east die edge by 0.384 um. The congestion of the top's global route lay in the south-east corner of ``u_slice3`` (x = 600 to 631 um, y = 0 to 40 um), on the nets of the tie cells of its unused ``hd_in_data`` pins; whether the shifted outline is its cause was not shown. From ``59a422c`` each partition keeps the freeze outline (slice 2,486 sites, front end 958), at which the R19 netlists fill 56.0% and 56.2%.
+
+From ``010fa4d`` and ``495bc1e`` the partitions' clock-tree stage moves every register that the tree builder left on a branch net of the ungated tree to the nearest leaf net. On the R19 front end's routed database it finds exactly ``u_reader.queue[5][21]``, and on the R19 slice's clock-tree database none. The first version took the tree builder's dummy loads for clock buffers and moved 2,510 of the front end's registers; that run was stopped in global routing.
+
 Not run
 -------
 

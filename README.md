@@ -39,6 +39,7 @@ R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build fold
 - Slice: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-slice-r19.txt): setup +2.2 ps at SS, hold +4.52 ps, 44.80 mW (an estimate), IR 0.223%; `clocks` fails on port skew at SS (68.0 ps, 19 of 3,877 port registers early, the tree's skew 141.4 ps), and `record` on timed endpoints and wire length.
 - Front end: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-front-end-r19.txt): setup +4.1 ps, hold +4.27 ps, 15.66 mW (an estimate), IR 0.175%; `clocks` fails on one register's clock slew at TT (91.6 ps, hung by the tree builder on a net of 17 leaf buffers), and `record` as the slice's.
 - Top: global route stopped with congestion (GRT-0116, 484 overflowing edges) on the R19 views; no layout, no sign-off.
+- After R19, `59a422c` keeps each partition's RTL-freeze outline, which the R19 floorplans had widened by one site (slice) and three (front end), and `495bc1e` moves registers that the tree builder leaves on branch nets of a partition's clock tree to a leaf net (runs/r19-rtl-repairs.rst, After R19). No level has been signed off with them yet.
 - Not run on R19: flat timing, `make sdc-views` and the own checks other than bus latency (`tb/run_bus_latency.py` passes on the repaired RTL, runs/bus-latency.txt).
 
 R18 (runs/r18-port-registers.rst), on the RTL before the repairs: every level **`SIGNOFF PASS`** (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt, runs/signoff-top-r18b.txt) and FLAT PASS (runs/flat-timing-r18.txt); the partitions are release 1.0's (`46724ae`, runs/release-1.0.rst), whose top failed `clocks` and `record`.
@@ -132,6 +133,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 762 s at commit `4229a46` (the R18 record), within the aim of 20 minutes.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 1,014 s at commit `495bc1e`, with a front-end flow running beside it on the same machine (924 s at `421074b`), within the aim of 20 minutes; the longer bench run adds most of the difference from the 762 s of R18's record.
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
