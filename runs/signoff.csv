@@ -2,18 +2,18 @@ name,figure,value
 tdec_front,bench_decode_mbps,241
 tdec_front,bench_exchange_latency_cycles,3
 tdec_front,bench_half_iteration_cycles,1697
-tdec_front,cell_area_um2,4372.48
+tdec_front,cell_area_um2,4391.44
 tdec_front,core_area_um2,10070.7
 tdec_front,die_area_um2,10607.6
 tdec_front,excepted_endpoints,0
 tdec_front,exceptions,2
-tdec_front,hold_slack_ns,0.000231
+tdec_front,hold_slack_ns,0.004629
 tdec_front,period_ns,1.25
-tdec_front,power_mw,15.5887
-tdec_front,setup_slack_ns,0.019399
-tdec_front,synth_cells,29476
-tdec_front,timed_endpoints,18896
-tdec_front,wire_length_um,183064
+tdec_front,power_mw,15.5925
+tdec_front,setup_slack_ns,0.044317
+tdec_front,synth_cells,29583
+tdec_front,timed_endpoints,22348
+tdec_front,wire_length_um,177360
 tdec_slice,bench_decode_mbps,241
 tdec_slice,bench_exchange_latency_cycles,3
 tdec_slice,bench_half_iteration_cycles,1697
