@@ -134,7 +134,14 @@ The partition floorplans derived each core's width from the current netlist at 5
 
 From ``010fa4d`` and ``495bc1e`` the partitions' clock-tree stage moves every register that the tree builder left on a branch net of the ungated tree to the nearest leaf net. On the R19 front end's routed database it finds exactly ``u_reader.queue[5][21]``, and on the R19 slice's clock-tree database none. The first version took the tree builder's dummy loads for clock buffers and moved 2,510 of the front end's registers; that run was stopped in global routing.
 
+R20: the front end on the freeze outline
+----------------------------------------
+
+``flow/run.py tdec_front`` at ``495bc1e`` kept synthesis and ran every later stage: floorplan at 53.892 um (56.2%), clock tree with no register on a branch net, global route 2.6 minutes, detailed route 20.5, ECO 15.5 (34 changed cells, 3,554 scan nets rerouted, no violation; setup +43.2 ps at SS and hold +4.63 ps at FF in the flow's timing), final and views 2.3.
+
+Its first sign-off, with ``--record``, passed every check and recorded its figures, and failed only on the two front-end rows of ``signoff/pending``, which had nothing left under them (runs/signoff-front-end-r20.txt): setup +44.3 ps at SS, hold +4.63 ps at FF, clock slew at TT 54.1 ps, port skew 24.6 ps, clock skew 42.5 ps, 15.59 mW (an estimate), IR drop 0.179%, utilization 58.1% as sign-off counts it, SLVT 11.6% of logic cells (3,705 of 31,949). The rows are removed (``a66df7f``), and the second sign-off on the same layout at that commit ends ``SIGNOFF PASS tdec_front: 28 passed`` (runs/signoff-front-end-r20b.txt), with the same figures and ``record`` within 2% of them.
+
 Not run
 -------
 
-The top's flow past global routing, its sign-off, flat timing, ``make sdc-views`` and the rest of the own checks on R19. The partitions' layouts are not signed off, so the last layouts signed off at every level remain R18's, on the RTL before these repairs.
+The top's flow past global routing, its sign-off, flat timing, ``make sdc-views`` and the rest of the own checks. The slice has no layout on the freeze outline beyond detailed placement, and no flow step yet holds its port registers near the mean, so the last layouts signed off at every level remain R18's, on the RTL before these repairs.

@@ -6,25 +6,25 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**The current design is that of run R19** (runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift`, and the top's views time each input from its own clock. R19 rebuilt both partitions from an empty build folder at `6a0905c` (flow inputs) with `make -j3 signoff`. Both partition sign-offs end **`SIGNOFF FAIL`** on `clocks` (the slice's port skew at SS, 68.0 ps against 62.5 ps; one front-end register's clock slew at TT, 91.6 ps against 60 ps) and on `record` (figures moved by the constraint change), each listed in `signoff/pending`. The top's global route on the R19 views stopped with congestion, so **the R19 design has no top layout and is not signed off at any level**.
+**The current design is that of run R19** (runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift`, and the top's views time each input from its own clock. R19 rebuilt both partitions from an empty build folder at `6a0905c` (flow inputs) with `make -j3 signoff`. Both partition sign-offs end **`SIGNOFF FAIL`** on `clocks` (the slice's port skew at SS, 68.0 ps against 62.5 ps; one front-end register's clock slew at TT, 91.6 ps against 60 ps) and on `record` (figures moved by the constraint change), each listed in `signoff/pending`. The top's global route on the R19 views stopped with congestion. After R19 the partitions keep their RTL-freeze outline and a partition's clock tree leaves no register on a branch net; run R20 rebuilt the front end so at `495bc1e`, and it is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r20b.txt, at `a66df7f`). The slice and the top have no layout of the current design, so **the current design is not signed off at the slice or the top**.
 
 The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
 
 ## Targets and measured results
 
-Figures marked R19 are from the R19 partitions (`6a0905c`, runs/r19-rtl-repairs.rst), which are not signed off. The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
+Figures marked R20 are from the front end rebuilt at `495bc1e`, and those marked R19 from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
 | Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `46724ae`, release sign-off runs (bench) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same runs |
 | Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 12 runs (LTE) | same runs; R19 RTL: `tb/run_bus_latency.py` at `3cf95e6` (runs/bus-latency.txt) |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | R19: slice +2.2 ps, front end +4.1 ps (`shift`, with `scan_en` timed: +6,205 and +6,665 ps). Release 1.0: front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream. R18: top +44.1 ps; flat least +11.7 ps inside `u_slice3`, demapper +28.6 ps | R19: runs/signoff-slice-r19.txt, runs/signoff-front-end-r19.txt; release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt. R18: runs/signoff-top-r18.txt, runs/flat-timing-r18.txt |
-| Hold at SS and FF | WNS >= 0 | R19: slice +4.52 ps, front end +4.27 ps, in `func` and `shift`. Release 1.0: front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3`. R18: top +4.87 ps; flat least +1.7 ps on the exchange out of `u_slice0` | same runs |
-| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | R19: slice 68.0 ps at SS in `func` (`dummy_at4[23]`): **missed**; TT and FF pass; front end 31.4 ps. Release 1.0: partitions pass; release top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed**. R18 top: 13.1 ps at SS, 3.6 ps at TT, 4.7 ps at FF: met | runs/signoff-top-release-1.0.txt; R18: runs/signoff-top-r18.txt |
-| Power | estimate | R19: front end 15.66 mW, slice 44.80 mW. Release 1.0: front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (R18: 197.27 mW) (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs; R18 top sign-off |
-| SLVT share of logic cells | at most 25% | R19: slice 9.2% (7,475 of 80,882), front end 11.5% (3,690 of 32,145), `scripts/check_vt_share.py` on each `final.v`, taps, fillers and decaps left out. R18: the netlists are no longer on the build machine; their level report counted SLVT cells of every kind, 15,319 (slice), 6,319 (front end) and 1,849 (top), which are 19.4%, 19.9% and 13.8% of sign-off's placed cells with SLVT fillers and decaps still counted | R19 partitions at `6a0905c`; R18 figures from runs/level-report-r18.txt and the R18 sign-off reports |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | R19: front end 0.175%, slice 0.223%. Release 1.0: front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | R20: front end +44.3 ps (`shift`, with `scan_en` timed: +6,557 ps). R19: slice +2.2 ps, front end +4.1 ps (`shift`: +6,205 and +6,665 ps). Release 1.0: front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream. R18: top +44.1 ps; flat least +11.7 ps inside `u_slice3`, demapper +28.6 ps | R20: runs/signoff-front-end-r20.txt and runs/signoff-front-end-r20b.txt; R19: runs/signoff-slice-r19.txt, runs/signoff-front-end-r19.txt; release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt. R18: runs/signoff-top-r18.txt, runs/flat-timing-r18.txt |
+| Hold at SS and FF | WNS >= 0 | R20: front end +4.63 ps. R19: slice +4.52 ps, front end +4.27 ps, in `func` and `shift`. Release 1.0: front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3`. R18: top +4.87 ps; flat least +1.7 ps on the exchange out of `u_slice0` | same runs |
+| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | R20: front end 24.6 ps. R19: slice 68.0 ps at SS in `func` (`dummy_at4[23]`): **missed**; TT and FF pass; front end 31.4 ps. Release 1.0: partitions pass; release top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed**. R18 top: 13.1 ps at SS, 3.6 ps at TT, 4.7 ps at FF: met | runs/signoff-top-release-1.0.txt; R18: runs/signoff-top-r18.txt |
+| Power | estimate | R20: front end 15.59 mW. R19: front end 15.66 mW, slice 44.80 mW. Release 1.0: front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (R18: 197.27 mW) (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs; R18 top sign-off |
+| SLVT share of logic cells | at most 25% | R20: front end 11.6% (3,705 of 31,949). R19: slice 9.2% (7,475 of 80,882), front end 11.5% (3,690 of 32,145), `scripts/check_vt_share.py` on each `final.v`, taps, fillers and decaps left out. R18: the netlists are no longer on the build machine; their level report counted SLVT cells of every kind, 15,319 (slice), 6,319 (front end) and 1,849 (top), which are 19.4%, 19.9% and 13.8% of sign-off's placed cells with SLVT fillers and decaps still counted | R20 front end at `495bc1e`, R19 partitions at `6a0905c`; R18 figures from runs/level-report-r18.txt and the R18 sign-off reports |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | R20: front end 0.179%. R19: front end 0.175%, slice 0.223%. Release 1.0: front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
 | Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
 | Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +1.6 ps on the exchange out of `u_slice3` at FF, +1.8 ps from `u_slice0`; R18: +1.7 ps from `u_slice0`, +2.2 ps from `u_slice3`) | `scripts/flat_timing.py` in the release's own checks (runs/flat-timing-release-1.0.txt); R18: runs/flat-timing-r18.txt |
 | Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | release sign-off runs |
@@ -39,7 +39,9 @@ R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build fold
 - Slice: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-slice-r19.txt): setup +2.2 ps at SS, hold +4.52 ps, 44.80 mW (an estimate), IR 0.223%; `clocks` fails on port skew at SS (68.0 ps, 19 of 3,877 port registers early, the tree's skew 141.4 ps), and `record` on timed endpoints and wire length.
 - Front end: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-front-end-r19.txt): setup +4.1 ps, hold +4.27 ps, 15.66 mW (an estimate), IR 0.175%; `clocks` fails on one register's clock slew at TT (91.6 ps, hung by the tree builder on a net of 17 leaf buffers), and `record` as the slice's.
 - Top: global route stopped with congestion (GRT-0116, 484 overflowing edges) on the R19 views; no layout, no sign-off.
-- After R19, `59a422c` keeps each partition's RTL-freeze outline, which the R19 floorplans had widened by one site (slice) and three (front end), and `495bc1e` moves registers that the tree builder leaves on branch nets of a partition's clock tree to a leaf net (runs/r19-rtl-repairs.rst, After R19). No level has been signed off with them yet.
+- After R19, `59a422c` keeps each partition's RTL-freeze outline, which the R19 floorplans had widened by one site (slice) and three (front end), and `495bc1e` moves registers that the tree builder leaves on branch nets of a partition's clock tree to a leaf net (runs/r19-rtl-repairs.rst, After R19).
+- Front end, R20, rebuilt from its floorplan at `495bc1e`: its sign-off with `--record` (runs/signoff-front-end-r20.txt) passed every check, setup +44.3 ps, hold +4.63 ps, clock slew at TT 54.1 ps, 15.59 mW (an estimate), IR 0.179%, and failed only on its two pending rows, which had nothing left under them and are removed; the second run on the same layout at `a66df7f` is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r20b.txt).
+- Slice: built on the freeze outline only to detailed placement; its port registers still need a flow step that holds them near the mean at the clock tree.
 - Not run on R19: flat timing, `make sdc-views` and the own checks other than bus latency (`tb/run_bus_latency.py` passes on the repaired RTL, runs/bus-latency.txt).
 
 R18 (runs/r18-port-registers.rst), on the RTL before the repairs: every level **`SIGNOFF PASS`** (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt, runs/signoff-top-r18b.txt) and FLAT PASS (runs/flat-timing-r18.txt); the partitions are release 1.0's (`46724ae`, runs/release-1.0.rst), whose top failed `clocks` and `record`.
@@ -58,7 +60,7 @@ Found by runs or by reasoning, and not yet fixed:
 - The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
-- No flow step holds a partition's port registers near its mean clock arrival, or moves a register off a clock net that drives clock buffers: the R19 slice missed port skew at SS and the R19 front end missed clock slew at one register, both at their clock trees.
+- No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS at its clock tree (19 registers up to 68.0 ps early). The next slice build needs it.
 - The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
 - runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`, so the first passing R19 runs need `--record` for the figures that the constraint change moved.
@@ -133,6 +135,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 1,014 s at commit `495bc1e`, with a front-end flow running beside it on the same machine (924 s at `421074b`), within the aim of 20 minutes; the longer bench run adds most of the difference from the 762 s of R18's record.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 1,014 s at commit `495bc1e`, with a front-end flow running beside it on the same machine (924 s at `421074b`), within the aim of 20 minutes.
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
