@@ -141,6 +141,11 @@ R20: the front end on the freeze outline
 
 Its first sign-off, with ``--record``, passed every check and recorded its figures, and failed only on the two front-end rows of ``signoff/pending``, which had nothing left under them (runs/signoff-front-end-r20.txt): setup +44.3 ps at SS, hold +4.63 ps at FF, clock slew at TT 54.1 ps, port skew 24.6 ps, clock skew 42.5 ps, 15.59 mW (an estimate), IR drop 0.179%, utilization 58.1% as sign-off counts it, SLVT 11.6% of logic cells (3,705 of 31,949). The rows are removed (``a66df7f``), and the second sign-off on the same layout at that commit ends ``SIGNOFF PASS tdec_front: 28 passed`` (runs/signoff-front-end-r20b.txt), with the same figures and ``record`` within 2% of them.
 
+The slice's early port registers
+--------------------------------
+
+Read on the R19 slice's routed database with its extracted parasitics at SS (the registers' mean 416.7 ps), the earliest leaf nets all belong to the tree behind the pipeline's clock gate, ``pipe_clk`` (``clknet_leaf_50`` to ``clknet_leaf_71_pipe_clk``, 349.1 to 356.4 ps, 10 to 23 registers each), and the latest to the channel fetch's gated unit clocks (up to 489.6 ps). The tree builder balances each gated tree apart from the others, so the whole ``pipe_clk`` tree, which holds the port registers that miss, arrives about 65 ps early. The fix that this points to is a delay at the root of the ``pipe_clk`` tree, sized at the clock stage from the two means; it is not yet written.
+
 Not run
 -------
 
