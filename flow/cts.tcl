@@ -184,6 +184,61 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Delay each listed gated tree to the registers' mean at SS. The tree builder
+# balances every gated tree apart from the rest, and the R19 slice's pipe_clk
+# tree, which holds most of its port registers, arrived about 65 ps before
+# the mean, over the 62.5 ps port-skew bound.
+proc gated_tree_offset {gate} {
+  set root [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+  set nets [dict create]
+  set work [list $root]
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    dict set nets [$net getName] 1
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend work $output
+      }
+    }
+  }
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $nets [[$iterm getNet] getName]]} continue
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $corners SS]]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register behind $gate"
+  }
+  return [list [expr {[sta::time_sta_ui [dict get $means SS]] - $sum / $count}] $count]
+}
+if {[info exists ::clock_balanced_gates]} {
+  detailed_placement
+  foreach gate $::clock_balanced_gates {
+    lassign [gated_tree_offset $gate] offset count
+    set start $offset
+    set added 0
+    while {$offset > 10 && $added < 8} {
+      lassign [[[ord::get_db_block] findInst $gate] getLocation] x y
+      insert_buffer -buffer_cell $clock_root_buffer -net [get_nets -of_objects [get_pins $gate/GCLK]] \
+        -buffer_name clk_gate_delay_$added -net_name clk_gate_delay_$added \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr added
+      lassign [gated_tree_offset $gate] offset count
+    }
+    puts [format "cts: %s, %d registers, %.1f ps before the mean at SS, %d delay buffers, now %.1f ps" \
+      $gate $count $start $added $offset]
+  }
+  detailed_placement
+}
 report_corners cts_before_repair
 
 # Repair setup, then hold at both corners, and legalize
