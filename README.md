@@ -41,7 +41,7 @@ R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build fold
 - Top: global route stopped with congestion (GRT-0116, 484 overflowing edges) on the R19 views; no layout, no sign-off.
 - After R19, `59a422c` keeps each partition's RTL-freeze outline, which the R19 floorplans had widened by one site (slice) and three (front end), and `495bc1e` moves registers that the tree builder leaves on branch nets of a partition's clock tree to a leaf net (runs/r19-rtl-repairs.rst, After R19).
 - Front end, R20, rebuilt from its floorplan at `495bc1e`: its sign-off with `--record` (runs/signoff-front-end-r20.txt) passed every check, setup +44.3 ps, hold +4.63 ps, clock slew at TT 54.1 ps, 15.59 mW (an estimate), IR 0.179%, and failed only on its two pending rows, which had nothing left under them and are removed; the second run on the same layout at `a66df7f` is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r20b.txt).
-- Slice: built on the freeze outline only to detailed placement; its port registers still need a flow step that holds them near the mean at the clock tree.
+- Slice: built on the freeze outline at the latest commit only to its clock tree, where the new delay at the root of the `pipe_clk` tree (runs/r19-rtl-repairs.rst, The slice's early port registers) took that tree from 37.1 ps before the registers' mean at SS to 0.4 ps on placement's estimate, with three BUFx12f buffers. Whether it holds the port registers within 62.5 ps on the routed slice is not yet known.
 - Not run on R19: flat timing, `make sdc-views` and the own checks other than bus latency (`tb/run_bus_latency.py` passes on the repaired RTL, runs/bus-latency.txt).
 
 R18 (runs/r18-port-registers.rst), on the RTL before the repairs: every level **`SIGNOFF PASS`** (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt, runs/signoff-top-r18b.txt) and FLAT PASS (runs/flat-timing-r18.txt); the partitions are release 1.0's (`46724ae`, runs/release-1.0.rst), whose top failed `clocks` and `record`.
@@ -60,7 +60,7 @@ Found by runs or by reasoning, and not yet fixed:
 - The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
-- No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The next slice build needs a delay at that tree's root.
+- No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`), checked so far on placement's estimate only.
 - The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
 - runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`, so the first passing R19 runs need `--record` for the figures that the constraint change moved.
