@@ -41,7 +41,7 @@ R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build fold
 - Top: global route stopped with congestion (GRT-0116, 484 overflowing edges) on the R19 views; no layout, no sign-off.
 - After R19, `59a422c` keeps each partition's RTL-freeze outline, which the R19 floorplans had widened by one site (slice) and three (front end), and `495bc1e` moves registers that the tree builder leaves on branch nets of a partition's clock tree to a leaf net (runs/r19-rtl-repairs.rst, After R19).
 - Front end, R20, rebuilt from its floorplan at `495bc1e`: its sign-off with `--record` (runs/signoff-front-end-r20.txt) passed every check, setup +44.3 ps, hold +4.63 ps, clock slew at TT 54.1 ps, 15.59 mW (an estimate), IR 0.179%, and failed only on its two pending rows, which had nothing left under them and are removed; the second run on the same layout at `a66df7f` is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r20b.txt).
-- Slice: built on the freeze outline at the latest commit only to its clock tree, where the new delay at the root of the `pipe_clk` tree (runs/r19-rtl-repairs.rst, The slice's early port registers) took that tree from 37.1 ps before the registers' mean at SS to 0.4 ps on placement's estimate, with three BUFx12f buffers. Whether it holds the port registers within 62.5 ps on the routed slice is not yet known.
+- Slice: built on the freeze outline at `300efbc` only to its clock tree, where the new delay at the root of the `pipe_clk` tree (runs/r19-rtl-repairs.rst, The slice's early port registers) took that tree from 37.1 ps before the registers' mean at SS to 0.4 ps on placement's estimate, with three BUFx12f buffers. Whether it holds the port registers within 62.5 ps on the routed slice is not yet known.
 - Not run on R19: flat timing, `make sdc-views` and the own checks other than bus latency (`tb/run_bus_latency.py` passes on the repaired RTL, runs/bus-latency.txt).
 
 R18 (runs/r18-port-registers.rst), on the RTL before the repairs: every level **`SIGNOFF PASS`** (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt, runs/signoff-top-r18b.txt) and FLAT PASS (runs/flat-timing-r18.txt); the partitions are release 1.0's (`46724ae`, runs/release-1.0.rst), whose top failed `clocks` and `record`.
