@@ -144,7 +144,7 @@ Its first sign-off, with ``--record``, passed every check and recorded its figur
 The slice's early port registers
 --------------------------------
 
-Read on the R19 slice's routed database with its extracted parasitics at SS (the registers' mean 416.7 ps), the earliest leaf nets all belong to the tree behind the pipeline's clock gate, ``pipe_clk`` (``clknet_leaf_50`` to ``clknet_leaf_71_pipe_clk``, 349.1 to 356.4 ps, 10 to 23 registers each), and the latest to the channel fetch's gated unit clocks (up to 489.6 ps). The tree builder balances each gated tree apart from the others, so the whole ``pipe_clk`` tree, which holds the port registers that miss, arrives about 65 ps early. The clock stage now puts delay buffers between the pipeline's clock gate and its tree until the tree's mean lies within 10 ps of the registers' mean at SS (``clock_balanced_gates`` in the slice's settings). On the slice's clock-tree stage at the freeze outline it found the ``pipe_clk`` tree's 1,360 registers 37.1 ps before the mean on placement's estimate and added three BUFx12f buffers, leaving 0.4 ps; the slice has not been routed with it.
+Read on the R19 slice's routed database with its extracted parasitics at SS (the registers' mean 416.7 ps), the earliest leaf nets all belong to the tree behind the pipeline's clock gate, ``pipe_clk`` (``clknet_leaf_50`` to ``clknet_leaf_71_pipe_clk``, 349.1 to 356.4 ps, 10 to 23 registers each), and the latest to the channel fetch's gated unit clocks (up to 489.6 ps). The tree builder balances each gated tree apart from the others, so the whole ``pipe_clk`` tree, which holds the port registers that miss, arrives about 65 ps early. The clock stage now puts delay buffers between the pipeline's clock gate and its tree until the tree's mean lies within 10 ps of the registers' mean at SS (``clock_balanced_gates`` in the slice's settings). On the slice's clock-tree stage at the freeze outline it found the ``pipe_clk`` tree's 1,360 registers 37.1 ps before the mean on placement's estimate and added three BUFx12f buffers, leaving 0.4 ps. The stage ended after 8.4 minutes at setup +8.7 ps at SS and hold +4.3 ps at FF on placement's estimate (``build/tdec_slice/reports/cts.txt``); the slice has not been routed with it.
 
 Not run
 -------
