@@ -37,7 +37,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
   # Hold the reset bypass on in shift mode. Scan enable stays free, so that
-  # its own paths are timed at the shift period at which it switches.
+  # its own paths into both clocks' flops are timed at the shift period at
+  # which it switches.
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # Hold test mode off in the flow, since it changes only between tests; scan
@@ -83,7 +84,10 @@ proc flow_core_input_hold {} {
     set offset [expr {min($offset, -10.0 + [sta::time_sta_ui [expr {$mean - [dict get $arrivals $corner]}]])}]
   }
   set_input_delay -clock clk -reference_pin $pin -min $offset \
-    [get_ports {rst_n dm_valid dm_data* dec_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+    [get_ports {rst_n dm_valid dm_data* dec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  # Scan enable keeps its second delay, referred to ring_clk: -add_delay
+  # replaces only the delay with the same clock and reference pin
+  set_input_delay -clock clk -reference_pin $pin -min $offset -add_delay [get_ports scan_en]
   return $offset
 }
 
@@ -157,16 +161,25 @@ if {$mode eq "shift"} {
 
 # Scan enable changes only while the clocks run at the 10 ns shift period.
 # Shift mode times its paths at that period, and the flow, which runs at the
-# core period, gives them eight core cycles.
+# core period, gives them eight core cycles (eight ring_clk cycles into the
+# ring_clk flops), with hold at the edge of the launch.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
-# The same holds for the ring stations' enables, which the crossing bound
-# above would otherwise limit to one core period
+# Scan enable also reaches the ring_clk flops of chain 4. It is timed into
+# them against ring_clk, as scan_in[4] is, from a second delay referred to
+# that clock, so that their setup and hold are checked in shift and repaired
+# in the flow. Each reference times the registers of its own clock. The two
+# cross pairs would time the same edge of the port a second time, as a
+# crossing against the other clock's registers, and are false paths.
 if {$mode ne "func"} {
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set scan_en_max [expr {$mode eq "shift" ? 2500 : 625}]
+  set_input_delay {*}$ring -max $scan_en_max -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # The flow's minimum input delays (see flow_core_input_hold)

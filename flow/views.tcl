@@ -63,54 +63,87 @@ write_timing_model -library_name ${level}_$role $build/views/${level}_$role.lib
 
 # Put back the on-chip variation that write_timing_model leaves out: it sets
 # the derates aside, so its input constraints missed flat timing's by about
-# 16 ps at FF (run R9). Time every input from the edge of the clock that its
+# 16 ps at FF (run R9). Time every input from the edge of each clock that its
 # constraints name, with and without the derates, and shift its constraints
-# by the difference. An input referred to another clock would be timed as a
-# crossing, with no hold check and no capture latency.
+# by the difference, the larger one where an input has two clocks (the top's
+# scan_en). An input referred to another clock would be timed as a crossing,
+# with no hold check and no capture latency.
 set input_clocks {}
 foreach port [all_inputs -no_clocks] {
-  set ends [find_timing_paths -from $port -path_delay min_max]
-  if {[llength $ends] == 0} continue
-  set clock [get_property [lindex $ends 0] startpoint_clock]
-  if {$clock eq "NULL" || $clock eq ""} {
-    set clock [get_clocks clk]
+  set clocks {}
+  foreach end [find_timing_paths -from $port -path_delay min_max] {
+    set clock [get_property $end startpoint_clock]
+    if {$clock eq "NULL" || $clock eq ""} {
+      set clock [get_clocks clk]
+    }
+    if {[get_property $clock name] ni [lmap c $clocks {get_property $c name}]} {
+      lappend clocks $clock
+    }
   }
-  lappend input_clocks $port $clock
+  if {[llength $clocks]} {
+    lappend input_clocks $port $clocks
+  }
 }
 set counts [dict create]
-foreach {port clock} $input_clocks {
-  set_input_delay 0 -clock $clock $port
-  dict incr counts [get_property $clock name]
+foreach {port clocks} $input_clocks {
+  set add {}
+  foreach clock $clocks {
+    set_input_delay 0 -clock $clock {*}$add $port
+    set add -add_delay
+    dict incr counts [get_property $clock name]
+  }
 }
 puts "views: inputs by clock: $counts"
 
-proc input_slacks {} {
+# {port {clock {setup hold}}}: the worst slack of each input into the
+# registers of each of its clocks, "none" where there is no path
+proc input_slacks {input_clocks} {
   set slacks [dict create]
-  foreach port [all_inputs -no_clocks] {
-    set values {}
-    foreach kind {slack_max slack_min} {
-      set slack [get_property $port $kind]
-      lappend values [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "none"}]
+  foreach {port clocks} $input_clocks {
+    foreach clock $clocks {
+      set values {}
+      foreach kind {max min} {
+        set paths [find_timing_paths -from $port -to $clock -path_delay $kind]
+        set slack none
+        if {[llength $paths]} {
+          set value [get_property [lindex $paths 0] slack]
+          if {[string is double -strict $value] && abs($value) < 1e6} {
+            set slack $value
+          }
+        }
+        lappend values $slack
+      }
+      dict set slacks [get_name $port] [get_property $clock name] $values
     }
-    dict set slacks [get_name $port] $values
   }
   return $slacks
 }
-set derated [input_slacks]
+set derated [input_slacks $input_clocks]
 set_timing_derate -early 1
 set_timing_derate -late 1
-set plain [input_slacks]
+set plain [input_slacks $input_clocks]
 set deltas [open $build/views/${level}_${role}.ocv w]
-dict for {port values} $derated {
-  lassign $values setup hold
-  lassign [dict get $plain $port] plain_setup plain_hold
-  if {($setup eq "none") != ($plain_setup eq "none") || ($hold eq "none") != ($plain_hold eq "none")} {
-    error "views: $port is timed only with or only without the derates"
+dict for {port by_clock} $derated {
+  set setup_delta ""
+  set hold_delta ""
+  dict for {clock values} $by_clock {
+    lassign $values setup hold
+    lassign [dict get $plain $port $clock] plain_setup plain_hold
+    if {($setup eq "none") != ($plain_setup eq "none") || ($hold eq "none") != ($plain_hold eq "none")} {
+      error "views: $port is timed against $clock only with or only without the derates"
+    }
+    if {$setup ne "none"} {
+      set delta [expr {$plain_setup - $setup}]
+      set setup_delta [expr {$setup_delta eq "" ? $delta : max($setup_delta, $delta)}]
+    }
+    if {$hold ne "none"} {
+      set delta [expr {$plain_hold - $hold}]
+      set hold_delta [expr {$hold_delta eq "" ? $delta : max($hold_delta, $delta)}]
+    }
   }
-  if {$setup eq "none" && $hold eq "none"} continue
-  set setup_delta [expr {$setup eq "none" ? 0 : $plain_setup - $setup}]
-  set hold_delta [expr {$hold eq "none" ? 0 : $plain_hold - $hold}]
-  puts $deltas [format "%s %.3f %.3f" $port $setup_delta $hold_delta]
+  if {$setup_delta eq "" && $hold_delta eq ""} continue
+  puts $deltas [format "%s %.3f %.3f" $port [expr {$setup_delta eq "" ? 0 : $setup_delta}] \
+    [expr {$hold_delta eq "" ? 0 : $hold_delta}]]
 }
 close $deltas
 exec python3 $project_root/scripts/view_ocv.py $build/views/${level}_$role.lib $build/views/${level}_${role}.ocv >@ stdout 2>@ stderr
