@@ -48,17 +48,19 @@ Bits    Field
 1:0     ``code``: 0 LTE turbo, 1 3G turbo, 2 TBCC; 3 is reserved and treated as 0
 14:2    ``k``: block size in bits (LTE 40 to 6144 in the QPP table, 3G 40 to 5114, TBCC 24 to 256)
 16:15   ``crc``: 0 none, 1 CRC-24A, 2 CRC-24B; 3 is treated as 0
-20:17   ``max_iter``: iterations, 1 to 15; 0 is treated as 1
+20:17   ``max_iter``: iterations, 1 to 15 (0 is treated as 1), ignored for TBCC
 127:21  Ignored
 ======= ======================================================================
 
-Region A beats (turbo): for each slice in order, ``ceil(q/10)`` beats, where ``q`` is the number of steps that the slice holds (see the specification). Beat ``w`` of a slice carries steps ``10w`` to ``10w+9`` of that slice. Step ``m`` of the beat uses bits ``12m+5:12m`` for the systematic LLR and ``12m+11:12m+6`` for the parity 1 LLR. Unused steps of the last beat must be zero. A slice that holds no steps gets no beat.
+Region A beats (turbo): for each slice in order, ``ceil(q/10)`` beats, where ``q`` is the number of steps that the slice holds (see the specification). Beat ``w`` of a slice carries steps ``10w`` to ``10w+9`` of that slice. Step ``m`` of the beat uses bits ``12m+5:12m`` for the systematic LLR and ``12m+11:12m+6`` for the parity 1 LLR. A slice that holds no steps gets no beat.
 
 Tail beat (turbo): twelve 6-bit LLRs at bits ``6n+5:6n``, in the order ``x(K)``, ``z(K)``, ``x(K+1)``, ``z(K+1)``, ``x(K+2)``, ``z(K+2)`` for the first encoder and the same six for the second encoder. Bits 127:72 are ignored.
 
 Region B beats (turbo): for each slice in order, ``ceil(q/21)`` beats. Beat ``w`` of a slice carries the parity 2 LLRs of interleaved steps ``21w`` to ``21w+20`` of that slice, step ``m`` at bits ``6m+5:6m``.
 
 TBCC blocks have a header, ``ceil(k/7)`` region A beats and no tail or region B beats. Step ``m`` of a beat uses bits ``18m+17:18m``, with the LLRs of the three coded bits (generators 133, 171 and 165 octal) from the low end.
+
+Every bit of a region A, region B or TBCC beat that carries no LLR, unused steps included, must be zero.
 
 Every LLR is a 6-bit two's-complement value of ``log(P(1)/P(0))``, so a positive LLR favours a one.
 
@@ -103,7 +105,7 @@ Bits    Header field
 15:0    ``addr``: register word address within the station
 ======= ============================================================================
 
-A request with ``hop`` 0 goes to the control station and one with ``hop`` 1 to the status station. A request with a larger ``hop`` leaves with ``hop`` lowered by two. Responses and idle packets pass unchanged. A station that takes a request sends the response in its place, as a header with ``kind`` 3, ``hop`` 0, the request's ``tag`` and ``addr``, and ``status`` in bits 29:28 (0 done, 1 core in reset, 2 no such register), followed by the read data (zero for a write). A station holds ``ring_in_ready`` low from the request's data flit until its response has left. The data flit of a write request carries the write data. A packet that a ring reset cuts is lost whole. A station never sends half a packet, and the first flit after the release is taken as a header.
+A request with ``hop`` 0 goes to the control station and one with ``hop`` 1 to the status station. A request with a larger ``hop`` leaves with ``hop`` lowered by two. Responses and idle packets pass unchanged. A station that takes a request sends the response in its place, as a header with ``kind`` 3, ``status`` in bits 29:28 (0 done, 1 core in reset, 2 no such register), bits 27:24 zero, and the request's ``tag`` and ``addr``, followed by the read data (zero for a write). A station holds ``ring_in_ready`` low from the request's data flit until its response has left. The data flit of a write request carries the write data. On either ring port, a data flit may follow its header after idle cycles (valid low). A packet that a ring reset cuts is lost whole. A station never sends half a packet, and the first flit after the release is taken as a header.
 
 Registers
 ~~~~~~~~~
@@ -116,16 +118,18 @@ Station       Address Name   Reset Fields
 control (0)   0x0     CTRL   0x1   bit 0 ``et_enable``: early termination on a passed CRC
 control (0)   0x1     DRAIN  0x3   bits 3:0 ``drain``: cycles from the last exchange value sent to the next half-iteration start
 control (0)   0x2     CLEAR  0x0   write 1 to bit 0 to clear ``late``, to bit 1 to clear the counters; reads 0
-status (1)    0x0     STATUS 0x0   bit 0 ``late`` (sticky), bit 1 ``busy`` (a block is being decoded), bits 7:4 ``dec_iter`` of the last block (0 for TBCC)
-status (1)    0x1     BLOCKS 0x0   blocks decoded, 32-bit wrapping counter
-status (1)    0x2     FAILS  0x0   turbo blocks whose CRC failed after their last iteration, 32-bit wrapping counter
+status (1)    0x0     STATUS 0x0   bit 0 ``late`` (sticky), bit 1 ``busy`` (a block is being decoded, from its first start until it ends), bits 7:4 ``dec_iter`` of the last block (0 for TBCC). A turbo block ends at the end of its interleaved half-iteration of iteration ``max_iter``, once the CRC of that iteration is known, or earlier on early termination, when any interleaved half-iteration that this stops has ended. A TBCC block ends when its slice finishes. The front end checks the CRC of iteration ``max_iter`` as it sends the block's output, so holding ``dec_ready`` low can delay the end of a turbo block with a CRC.
+status (1)    0x1     BLOCKS 0x0   blocks decoded, each counted when it ends (see ``busy``), 32-bit wrapping counter
+status (1)    0x2     FAILS  0x0   turbo blocks whose CRC failed after their last iteration, each counted when it ends (see ``busy``), 32-bit wrapping counter
 status (1)    0x3     ID     --    constant 0x7DEC0004: engine code and ``THREADS``
-status (1)    0x4     HALF   0x0   bits 15:0: longest half-iteration since the counters were cleared, in cycles from one start to the next start within a block
+status (1)    0x4     HALF   0x0   bits 15:0: longest turbo half-iteration that has ended since the counters were cleared, in cycles from its start until its last value is delivered and ``DRAIN`` has passed. The last half-iteration of a block counts, and a wait between half-iterations, such as for region B, does not. Saturates at 0xFFFF.
 ============= ======= ====== ===== ===================================================================
 
-A TBCC block does not count in FAILS, and its CRC result shows only on ``dec_crc_ok``.
+Bits that the table does not name read as 0, and writes to them are ignored. A TBCC block does not count in FAILS, and its CRC result shows only on ``dec_crc_ok``.
 
 An access to any other address completes with status 2 and read data 0, and a write to a read-only register is ignored with status 0.
+
+A request for the status station that follows one for the control station enters only after that one's response has left, so it sees its effect. A request for the control station that follows one for the status station may take effect first.
 
 Front-end partition: ``tdec_front``
 -----------------------------------
