@@ -81,7 +81,7 @@ real backward, last window        stored backward metrics at the start of the ne
 real backward, block end          tail metrics (below)
 ================================= ===================================================================================
 
-The dummy backward recursion starts from zero on every window, the last window of a sub-block included. The forward edge metrics of a sub-block are its forward metrics after its last step, and its backward edge metrics are the backward metrics at its first step, after the real backward recursion has finished window 0. Both are kept in stored form. Slice ``s`` holds steps ``floor(s K / 4)`` to ``floor((s+1) K / 4) - 1`` in both orders, and its beats number the steps from that start. In the first iteration every metric that would come from the previous iteration is zero. An iteration is a natural half-iteration followed by an interleaved one, and each order keeps its own edge metrics. The tail metrics of an encoder are computed from its six tail LLRs ``x(K+t)`` and ``z(K+t)``. For every state ``s`` the tail steps that return the encoder from ``s`` to state 0 give ``raw(s) = sum(u(t) x(K+t) + p(t) z(K+t), t = 0..2)``. The tail metric is ``raw(s) - max(raw)``, in stored form.
+The dummy backward recursion starts from zero on every window, the last window of a sub-block included. The forward edge metrics of a sub-block are its forward metrics after its last step, and its backward edge metrics are the backward metrics at its first step, after the real backward recursion has finished window 0. Both are kept in stored form. Slice ``s`` holds steps ``floor(s K / 4)`` to ``floor((s+1) K / 4) - 1`` in both orders when ``K`` is 512 or more, and its beats number the steps from that start. Slice 0 holds every step of a shorter block, and the other slices hold none. In the first iteration every metric that would come from the previous iteration is zero. An iteration is a natural half-iteration followed by an interleaved one, and each order keeps its own edge metrics. The tail metrics of an encoder are computed from its six tail LLRs ``x(K+t)`` and ``z(K+t)``. For every state ``s`` the tail steps that return the encoder from ``s`` to state 0 give ``raw(s) = sum(u(t) x(K+t) + p(t) z(K+t), t = 0..2)``. The tail metric is ``raw(s) - max(raw)``, in stored form.
 
 Iterations and early termination
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,10 +161,10 @@ Each domain's reset is synchronized into the other domain. The two resets have t
 ============================ =====================================================================================
 Event                        Effect
 ============================ =====================================================================================
-``rst_n`` low                Every core register is reset, ``dm_ready`` and ``dec_valid`` are low, and a block in flight is lost. The ring keeps running, and every request for a register completes at once with status 1 (core in reset) and data 0. The crossing's request and acknowledge are cleared on both sides.
-``rst_n`` released           The core starts empty, with registers at their reset values. ``dm_ready`` rises within 8 cycles. A ring request that starts within 4 ``ring_clk`` cycles of the release may still complete with status 1; every later one is carried out.
+``rst_n`` low                Every core register is reset, ``dm_ready`` and ``dec_valid`` are low, and a block in flight is lost. The ring keeps running, and every request for a register completes without a core access, with status 1 (core in reset) and data 0. With ``ring_out_ready`` high and no packet ahead of it, its response header leaves within 6 ``ring_clk`` cycles of its data flit. ``clk`` may stop while ``rst_n`` is low. The crossing's request and acknowledge are cleared on both sides.
+``rst_n`` released           The core starts empty, with registers at their reset values. ``dm_ready`` is high by the 8th rising edge of ``clk`` after the release at the latest. A ring request whose data flit enters within 4 ``ring_clk`` cycles of the release may still complete with status 1, and every later one is carried out.
 ``ring_rst_n`` low           The ring stations are reset, ``ring_in_ready`` and ``ring_out_valid`` are low, and a packet in flight is lost. The crossing's request and acknowledge are cleared on both sides. Decoding goes on.
-``ring_rst_n`` released      ``ring_in_ready`` rises within 4 ``ring_clk`` cycles. An access in the first cycle that ``ring_in_ready`` is high is carried out normally.
+``ring_rst_n`` released      ``ring_in_ready`` is high by the 4th rising edge of ``ring_clk`` after the release at the latest. An access in the first cycle that ``ring_in_ready`` is high is carried out normally.
 ============================ =====================================================================================
 
 A ring request that a core reset overtakes is either answered with status 1 and never carried out, or carried out and answered with status 0. This holds however close together core resets follow each other, because the core reset also clears the ring side's copy of the core's alive flag at once. The ring side then sees every core reset, and the core side takes no request until the ring side has lowered its own flag after the last one. The 4-cycle window after a release counts from the last release.
