@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R17. Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
+Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R18, whose top was rebuilt from its clock tree on the partitions of release 1.0. Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
 
 Outline and pins
 ----------------
@@ -138,8 +138,8 @@ Every figure below is at SS with propagated clocks.
      - 200.5 to 234.9 ps, mean 215.3 ps, skew 34.4 ps
      - R17, level report
    * - ``ring_clk`` pin to the ring registers
-     - 652.5 to 702.0 ps, mean 672.8 ps, skew 49.5 ps, after the ECO stage's delay buffers on the ring tree's leaves (design review, L11)
-     - R17, level report
+     - 288.5 to 327.3 ps, mean 309.1 ps, skew 38.9 ps, after the ECO stage's delay buffers on the ring tree's leaves (design review, L11)
+     - R18, level report (runs/level-report-r18.txt)
    * - Slew at the slices' ``clk`` pins
      - 22.7 to 23.6 ps (budget 40 ps)
      - R17, level report
@@ -202,7 +202,7 @@ Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps 
 Scan
 ----
 
-Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front``, ``u_slice0`` and ``u_slice1``, the top's own flops in the middle channel, ``u_slice2`` and ``u_slice3`` to the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate, which is the period that sign-off times its paths at. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
+Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front`` and ``u_slice0`` to ``u_slice3``, and then through the top's own flops, which lie in the south channel, to their ``scan_out`` pins on the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate, which is the period that sign-off times its paths at. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
 
 .. list-table::
    :header-rows: 1
@@ -310,16 +310,16 @@ Sign-off state
      - State
      - Run
    * - Front end
-     - ``SIGNOFF PASS`` with 27 checks
-     - R17, runs/signoff-front-end-r17.txt
+     - ``SIGNOFF PASS`` with 28 checks
+     - R18, runs/signoff-front-end-r18.txt
    * - Slice
-     - ``SIGNOFF PASS`` with 27 checks
-     - R17, runs/signoff-slice-r17b.txt
+     - ``SIGNOFF PASS`` with 28 checks
+     - R18, runs/signoff-slice-r18.txt
    * - Top
-     - ``SIGNOFF PASS`` with 29 checks, levels among them (setup +39.3 ps at SS, hold +1.12 ps at FF)
-     - R17, runs/signoff-top-r17b.txt
+     - ``SIGNOFF PASS`` with 30 checks, levels among them (setup +44.1 ps at SS, hold +4.87 ps at FF)
+     - R18, runs/signoff-top-r18b.txt
    * - Engine, flat
-     - ``FLAT PASS`` in ``func`` and ``shift`` at SS and FF: every inter-partition bus and every path inside the partitions (least setup +11.2 ps, least hold +0.7 ps)
-     - R17, runs/flat-timing-r17b.txt
+     - ``FLAT PASS`` in ``func`` and ``shift`` at SS and FF: every inter-partition bus and every path inside the partitions (least setup +11.7 ps, least hold +1.7 ps)
+     - R18, runs/flat-timing-r18.txt
 
 The faults found on the routed layouts, with their fixes or the reason for none, are in the design review table, and the buses' slack, latency and tracks are in the bus plan.
