@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L12 were found on the routed layouts, and each of them says where its fix is still open. Rows P1 to P5 were found after sign-off, by blocks sent at the engine's ports and by reading the constraints and views.
+The architecture was reviewed before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a case that failed on the plan as it then stood, the fix that the specification now carries, and the test or run that covers it. Rows D1 to D5 were found later, on the plan with the first fixes in. Rows S1 and S2 came up while the specification was written, and rows S3 and S4 in the first bench and mutant runs. Rows L1 to L12 were found on the routed layouts, and each of them says where its fix is still open. Rows P1 to P6 were found after sign-off, by blocks sent at the engine's ports and by reading the constraints and views.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,8 @@ The architecture was reviewed before the RTL was written, by working concrete ca
      - medium
      - ``flow/views.tcl`` times each input from the clock that its own paths start from (ea7f7bd).
      - The top's views stage, which prints the inputs it times on each clock.
+   * - P6
+     - ``scan_en`` reaches the 328 ``ring_clk`` flops of chain 4, but its input delay was referred to ``clk`` only. Its paths into them were a crossing, with hold cut and setup held to a 10 ns bound, so no mode checked their hold and the flow repaired none.
+     - medium
+     - ``constraints/tdec_top.sdc`` gives ``scan_en`` a second delay referred to ``ring_clk`` in ``shift`` and in the flow, and makes the two cross pairs through it false paths (ae48845).
+     - The top's sign-off in ``shift``, whose ``slack`` check times the ``ring_clk`` group from ``scan_en`` for setup and hold.

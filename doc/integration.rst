@@ -186,9 +186,9 @@ Each level has one constraints file in ``constraints/`` (``tdec_top.sdc``, ``tde
      - ``shift``
      - 10 ns
      - 10 ns
+     - free
      - 1
-     - 1
-     - every port 2.5 ns
+     - every port 2.5 ns, ``scan_en`` against each clock
    * - Flow only
      - not set
      - 1.25 ns
@@ -197,12 +197,12 @@ Each level has one constraints file in ``constraints/`` (``tdec_top.sdc``, ``tde
      - 0
      - as in ``func``, with 8 cycles for the paths from ``scan_en``
 
-Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks, with 5% on-chip variation (derates of 0.95 and 1.05). The two clocks are asynchronous, and only the crossing's synchronizers and the data that their request qualifies pass between them, so every path between the clocks is bounded at one core period (1.25 ns) and has no hold check. In ``shift``, where ``test_mode`` passes ``rst_n`` straight into the ring side's core-alive synchronizer, that path is bounded at one shift period. The partitions' files also carry their port budgets (port budgets, Second budgets).
+Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks, with 5% on-chip variation (derates of 0.95 and 1.05). The two clocks are asynchronous, and only the crossing's synchronizers and the data that their request qualifies pass between them, so every path between the clocks is bounded at one core period (1.25 ns) and has no hold check. ``scan_en`` is the exception, because it reaches the flops of both clocks. It has a delay referred to each clock, and it is timed for setup and hold into each clock's own flops against that clock. The two pairs that cross between the clocks through it are false paths. In ``shift``, where ``test_mode`` passes ``rst_n`` straight into the ring side's core-alive synchronizer, that path is bounded at one shift period. The partitions' files also carry their port budgets (port budgets, Second budgets).
 
 Scan
 ----
 
-Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front`` and ``u_slice0`` to ``u_slice3``, and then through the top's own flops, which lie in the south channel, to their ``scan_out`` pins on the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate, which is the period that sign-off times its paths at. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
+Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front`` and ``u_slice0`` to ``u_slice3``, and then through the top's own flops, which lie in the south channel, to their ``scan_out`` pins on the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate. Sign-off times its paths at that period, into the ``clk`` flops against ``clk`` and into the ``ring_clk`` flops of chain 4 against ``ring_clk``. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
 
 .. list-table::
    :header-rows: 1

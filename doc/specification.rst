@@ -245,7 +245,7 @@ Clock             ``func``   ``shift``  Use
 ``ring_clk``      10 ns      10 ns      Register ring stations and the ring side of the crossing
 ================= ========== ========== =================================================================
 
-The two clocks are asynchronous. The only paths between them are the request, acknowledge and reset synchronizers of the crossing and the held data that the request qualifies. In ``shift`` both clocks run at 100 MHz with ``test_mode`` held at 1. ``scan_en`` is high while a pattern shifts and low for the capture, and it changes only while the clocks run at 100 MHz, so its paths are timed in ``shift`` at that period, and by the flow at eight core cycles.
+The two clocks are asynchronous. The only paths between them are the request, acknowledge and reset synchronizers of the crossing and the held data that the request qualifies. In ``shift`` both clocks run at 100 MHz with ``test_mode`` held at 1. ``scan_en`` is high while a pattern shifts and low for the capture, and it changes only while the clocks run at 100 MHz, so its paths are timed in ``shift`` at that period, and by the flow at eight core cycles. Its paths into each clock's flops are timed against that clock.
 
 Every partition builds its own clock tree from its ``clk`` pin: the front end's is on its west edge at the port channel, a slice's in the middle of its south edge over the south channel, so that the top drives each pin from a tap a few microns away. The top tree drives the five partition ``clk`` pins and the top's own registers, and it is balanced with the insertion delays that the partitions' timing views give, so that the registers on partition ports lie within the port skew limit of the mean clock arrival. SRAM clock pins join the register tree of their partition.
 
