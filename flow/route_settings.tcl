@@ -1,7 +1,7 @@
 # Settings of the stages after placement
 
 # Threads of each level, pinned so that runs repeat
-array set route_threads {tdec_slice 12 tdec_front 6 tdec_top 4}
+array set route_threads {tdec_slice 12 tdec_front 6 tdec_top 12}
 
 # Clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
