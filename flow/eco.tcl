@@ -207,11 +207,36 @@ if {[llength $cap_pins] > 0} {
 if {[dict size $net_iterms] > 0} {
   split_far_loads $net_iterms
 }
+# Repair with the global routes read from the database. Where those miss a
+# pin of a net, repair stops with RSZ-0074 (slice, R21, at a scan-in net):
+# route every net globally again, as the global route stage does, and repeat.
+# The detailed wires stay, and only the nets that lose them are routed again.
+proc eco_repair_timing {args} {
+  global layer_adjustments
+  if {![catch {repair_timing {*}$args} message]} {
+    return
+  }
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  puts "eco: repair_timing $args stopped: $message"
+  puts "eco: routing every net globally again"
+  global_route -end_incremental
+  foreach {layer adjustment} $layer_adjustments {
+    if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -congestion_iterations 100
+  global_route -start_incremental
+  repair_timing {*}$args
+}
+
 if {$need_setup} {
-  repair_timing -setup -setup_margin 0
+  eco_repair_timing -setup -setup_margin 0
 }
 if {$need_hold} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+  eco_repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
 # A level may add hold margin of its own where its views are less exact
 # than its own cells (the top, at the partitions' pins: flow/tdec_top/eco.tcl)
