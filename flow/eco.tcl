@@ -207,12 +207,11 @@ if {[llength $cap_pins] > 0} {
 if {[dict size $net_iterms] > 0} {
   split_far_loads $net_iterms
 }
-# Repair with the global routes read from the database. Where those miss a
-# pin of a net, repair stops with RSZ-0074 (slice, R21, at a scan-in net):
-# route every net globally again, as the global route stage does, and repeat.
-# The detailed wires stay, and only the nets that lose them are routed again.
+# Repair with the global routes read from the database. Where those reach
+# fewer pins of a net than it has, rebuffering stops with RSZ-0074 (slice,
+# R21, at a scan-in net, also after a new global route): repeat the repair
+# without buffering, with sizing, swaps and buffer removal only.
 proc eco_repair_timing {args} {
-  global layer_adjustments
   if {![catch {repair_timing {*}$args} message]} {
     return
   }
@@ -220,16 +219,8 @@ proc eco_repair_timing {args} {
     error $message
   }
   puts "eco: repair_timing $args stopped: $message"
-  puts "eco: routing every net globally again"
-  global_route -end_incremental
-  foreach {layer adjustment} $layer_adjustments {
-    if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-  }
-  global_route -congestion_iterations 100
-  global_route -start_incremental
-  repair_timing {*}$args
+  puts "eco: repeating it with -skip_buffering"
+  repair_timing {*}$args -skip_buffering
 }
 
 if {$need_setup} {
