@@ -6,13 +6,13 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**The current design is that of run R19** (runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift`, and the top's views time each input from its own clock. R19 rebuilt both partitions from an empty build folder at `6a0905c` (flow inputs) with `make -j3 signoff`. Both partition sign-offs end **`SIGNOFF FAIL`** on `clocks` (the slice's port skew at SS, 68.0 ps against 62.5 ps; one front-end register's clock slew at TT, 91.6 ps against 60 ps) and on `record` (figures moved by the constraint change), each listed in `signoff/pending`. The top's global route on the R19 views stopped with congestion. After R19 the partitions keep their RTL-freeze outline and a partition's clock tree leaves no register on a branch net; run R20 rebuilt the front end so at `495bc1e`, and it is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r20b.txt, at `a66df7f`). The slice and the top have no layout of the current design, so **the current design is not signed off at the slice or the top**.
+**The current design is that of run R21** (runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R21 rebuilt both partitions from synthesis at `ae48845`. The front end is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), with the same layout as R20. The slice's ECO stage was still routing when this page was written, and the top has no layout on the R21 views yet, so **the current design is not signed off at the slice or the top**.
 
 The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
 
 ## Targets and measured results
 
-Figures marked R20 are from the front end rebuilt at `495bc1e`, and those marked R19 from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
+Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuild at `ae48845` gave the same layout and sign-off figures (runs/signoff-front-end-r21.txt), and those marked R19 from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -33,6 +33,12 @@ Figures marked R20 are from the front end rebuilt at `495bc1e`, and those marked
 ## Status
 
 RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Later RTL changes, each for a failing run or test: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), the slice's gated `pipe_clk` runs during reset (runs/r12-r13-clock-tree-order.rst), and the R19 repairs (`ae3461e`, review rows P1 to P3): 14-bit row-prime reduction in `tdec_front_prime`, the code of a start's own block in the slice's step rule, and the held abort in the slice's counters, channel fetch and exchange output.
+
+R21 (runs/r21-rebuild.rst), both partitions rebuilt from synthesis at `ae48845`:
+
+- Front end: **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), the layout and figures of R20.
+- Slice: the clock stage delayed the `pipe_clk` tree by three buffers (37.1 ps early to 0.4 ps on placement's estimate); global route with no overflow, detailed route with one marker that the final stage removes. Its ECO stage stopped at its first setup repair with RSZ-0074 and now repeats such a repair without buffering (`a6d5b01`): setup +0.68 ps and hold +5.03 ps in the flow's timing before its reroute. The reroute was still running when this page was written; no slice sign-off yet.
+- Top: not yet built on the R21 views. `scan_en` now has a second delay referred to `ring_clk` (`ae48845`), which the top's sign-off in `shift` will time.
 
 R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build folder at `6a0905c`:
 
