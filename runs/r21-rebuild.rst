@@ -1,5 +1,5 @@
 R21: both partitions rebuilt on the repaired RTL, scan enable into the ring domain
-=================================================================================
+==================================================================================
 
 R21 rebuilds both partitions from synthesis with the R19 RTL repairs, the freeze outline, the clock-tree stage's branch registers and ``pipe_clk`` root delay, and then the top on their views. It also times ``scan_en`` into the top's ``ring_clk`` flops.
 
