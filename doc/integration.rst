@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R18, whose top was rebuilt from its clock tree on the partitions of release 1.0. Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
+Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R18, whose top was rebuilt from its clock tree on the partitions of release 1.0. The R18 layout carries the RTL from before the R19 repairs (README, Status). Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
 
 Outline and pins
 ----------------
@@ -41,13 +41,13 @@ Two engines share one register ring when ``ring_out`` of the first drives ``ring
      - Run
    * - Die
      - 631.68 x 210.43 um
-     - R17, runs/level-report-r17b.txt
+     - R18, runs/level-report-r18.txt
    * - Channel widths
      - port 11.90 um, between neighbours 2.17 to 2.22 um, middle 11.82 um, south 11.90 um
-     - R17, runs/level-report-r17b.txt
+     - R18, runs/level-report-r18.txt
    * - Supply pin shapes on M9
      - 25 for each rail
-     - R17, runs/signoff-top-r17b.txt
+     - R18, runs/signoff-top-r18b.txt
 
 Supplies and power
 ------------------
@@ -65,19 +65,19 @@ Supplies and power
    * - ``tdec_slice``
      - 4
      - 44.28 each
-     - R17 (runs/signoff-slice-r17b.txt)
+     - R18 (runs/signoff-slice-r18.txt)
    * - ``tdec_front``
      - 1
      - 15.59
-     - R17 (runs/signoff-front-end-r17.txt)
+     - R18 (runs/signoff-front-end-r18.txt)
    * - ``tdec_top``, its own cells
      - 1
      - 4.6
-     - the engine's figure less its partitions', from the same runs
+     - R18, the engine's figure less its partitions', from the same runs
    * - Engine
      - 1
-     - 197.3
-     - R17 (runs/signoff-top-r17b.txt)
+     - 197.27
+     - R18 (runs/signoff-top-r18b.txt)
 
 IR drop
 -------
@@ -94,18 +94,18 @@ The specification's limit of 3% per rail is shared out as 0.5% inside a partitio
      - Run
    * - ``tdec_front``
      - 0.5%
-     - 0.192% on VDD (1.34 mV), 0.184% on VSS (1.29 mV)
-     - R17, read from the voltage files of its sign-off run (build/signoff/tdec_front/ir/), whose ``ir`` check passes (runs/signoff-front-end-r17.txt)
+     - 0.192% (1.34 mV), and the ``ir`` check passes
+     - R18, runs/signoff-front-end-r18.txt
    * - ``tdec_slice``
      - 0.5%
-     - 0.197% on VDD (1.38 mV), 0.194% on VSS (1.36 mV)
-     - R17, the same way (runs/signoff-slice-r17b.txt)
+     - 0.197% (1.38 mV), and the ``ir`` check passes
+     - R18, runs/signoff-slice-r18.txt
    * - ``tdec_top``
      - 2.5%
-     - 1.26% on VDD (8.8 mV), 1.33% on VSS (9.3 mV), worst beside the front end's clock tap; the ``ir`` check passes
-     - R17, read from the voltage files of its sign-off run (runs/signoff-top-r17b.txt)
+     - 1.338% (9.37 mV), and the ``ir`` check passes
+     - R18, runs/signoff-top-r18b.txt
 
-The partitions' sign-off runs print no drop figure; the figures above are the largest drop in the voltage files that those runs write, against the 0.7 V supply.
+Each level's sign-off run prints a single drop figure for the level rather than one for each rail, and gives it against the 0.7 V supply.
 
 Clocks and resets
 -----------------
@@ -126,38 +126,26 @@ Every figure below is at SS with propagated clocks.
      - Value
      - Run
    * - ``clk`` pin to the top's registers
-     - 728.9 to 816.8 ps, mean 744.5 ps, skew 87.9 ps
-     - R17, level report (runs/level-report-r17b.txt)
+     - 732.4 to 812.4 ps, mean 755.2 ps, skew 80.0 ps
+     - R18, level report (runs/level-report-r18.txt)
    * - ``clk`` pin to the partitions' ``clk`` pins
-     - 371.8 to 559.7 ps
-     - R17, level report
+     - 379.2 to 577.2 ps
+     - R18, level report (runs/level-report-r18.txt)
    * - Slice ``clk`` pin to its registers
-     - 374.3 to 476.3 ps, mean 424.8 ps, skew 102.1 ps
-     - R17, level report
+     - 374.2 to 476.5 ps, mean 424.8 ps, skew 102.3 ps
+     - R18, level report (runs/level-report-r18.txt)
    * - Front-end ``clk`` pin to its registers
      - 200.5 to 234.9 ps, mean 215.3 ps, skew 34.4 ps
-     - R17, level report
+     - R18, level report (runs/level-report-r18.txt)
    * - ``ring_clk`` pin to the ring registers
      - 288.5 to 327.3 ps, mean 309.1 ps, skew 38.9 ps, after the ECO stage's delay buffers on the ring tree's leaves (design review, L11)
      - R18, level report (runs/level-report-r18.txt)
    * - Slew at the slices' ``clk`` pins
-     - 22.7 to 23.6 ps (budget 40 ps)
-     - R17, level report
+     - 22.7 to 23.4 ps (budget 40 ps)
+     - R18, level report (runs/level-report-r18.txt)
    * - Slew at the front end's ``clk`` pin
      - 14.8 ps
-     - R17, level report
-   * - A partition's ``rst_n`` pin to its registers
-     - 564.6 ps in a slice, 631.2 ps in the front end: the path through the partition's reset tree to its registers, with their recovery time and their clock's offset from the partition's mean
-     - R17, ``scripts/port_delays.py --run final`` (runs/port-delays-final-r17.txt; port budgets, Final budgets on the R17 layouts)
-   * - Slew at the ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` die pins, each driven by a ``BUFx4_ASAP7_75t_R``
-     - 34.6, 54.0, 33.0 and 41.7 ps (18.6, 33.0, 20.0 and 20.9 ps at FF), at the first cell input on each pin's net
-     - R17, ``scripts/die_pins.tcl`` (runs/die-pins-r17.txt)
-   * - The die's ``rst_n`` pin to the registers that it resets directly (the two registers of ``u_core_reset`` and its ``test_mode`` bypass gate)
-     - 294.8 to 301.2 ps (199.9 to 210.5 ps at FF)
-     - R17, ``scripts/die_pins.tcl``
-   * - The synchronized reset at the partitions' ``rst_n`` pins, from the ``clk`` edge at the die pin
-     - 1,095.8 to 1,231.3 ps (655.4 to 755.9 ps at FF), slew 37.2 to 208.5 ps (the largest at ``u_slice3``)
-     - R17, ``scripts/die_pins.tcl``
+     - R18, level report (runs/level-report-r18.txt)
 
 Modes
 -----
@@ -204,32 +192,7 @@ Scan
 
 Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front`` and ``u_slice0`` to ``u_slice3``, and then through the top's own flops, which lie in the south channel, to their ``scan_out`` pins on the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate. Sign-off times its paths at that period, into the ``clk`` flops against ``clk`` and into the ``ring_clk`` flops of chain 4 against ``ring_clk``. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 22 38
-
-   * - Chain
-     - Clock
-     - Flops
-     - Run
-   * - Engine, chains 0 to 3
-     - ``clk``
-     - 12,424 to 12,426
-     - R17, ``scripts/scan_shift.py`` through ``scripts/own_checks.sh`` (runs/r17-swaps-and-reset-hold.rst)
-   * - Engine, chain 4
-     - ``ring_clk``
-     - 328
-     - R17, the same run
-   * - Slice, each of its 4
-     - ``clk``
-     - 2,708
-     - R17, the same run
-   * - Front end, each of its 4
-     - ``clk``
-     - 1,137 or 1,138
-     - R17, the same run
-
-Every chain of the R17 top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions, and every chain of each R17 partition passes it alone.
+On the R18 layouts every chain of the top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions, and every chain of each partition passes it alone (``scripts/own_checks.sh``, runs/r18-port-registers.rst).
 
 Hand-off views
 --------------
