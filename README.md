@@ -113,7 +113,7 @@ The slice is 2.6 times its planned size. Most of it is the per-thread channel-LL
 
 After detailed routing, each level has an ECO stage, `flow/eco.tcl` (the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps and its register ring's clock leaves again, times its core inputs' hold as sign-off does, and keeps 15 ps of hold at the partitions' pins; the top runs it three times, each round on the last one's routed result): it extracts the routed database, takes the wires off every scan-enable and scan-in net, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, reroutes only the nets it touched (again without a pin's wire, at most four times, if the router stops with DRT-1231 at that pin), and then mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run; the current build does not use it, and it last ran at `53ed84e` (R10). `flow/run.py LEVEL --early-views` (`flow/early_views.tcl`, last run at `96de43f`, R7) writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
 
-`make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `15_views`, first run in R15), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
+`make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `16_views`), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
 
 In run R15 (eight threads a level, 15 cores), the slice took 26 minutes from synthesis to global route, 76 minutes of detailed routing and 76 minutes of ECO; the front end took 9 minutes to global route, 16 of detailed routing and 13 of ECO; the top took 10 minutes to its clock tree, 26 of global route, 39 of detailed routing and 25 of ECO. Sign-off took about 25 minutes a partition on four to six cores; at the top its drc check runs last and longest. In run R17 the slice's ECO stage took 70.5 minutes and the front end's 15.6; the top took 1.8 minutes of global placement, 3.7 of clock tree, 29.0 of global route, 32.4 of detailed routing and 30.2, 29.9 and 36.2 for its three ECO rounds, and its sign-off about 35 minutes, of which drc took 34 (runs/signoff-top-r17.txt).
 
