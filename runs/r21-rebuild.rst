@@ -33,3 +33,44 @@ The run
 The slice's clock stage put three BUFx12f buffers at the root of the ``pipe_clk`` tree (1,360 registers, 37.1 ps before the registers' mean at SS, then 0.4 ps on placement's estimate). Its global route had no overflow and took 40.1 minutes with the front end's routing beside it (R19: 24.2), and ended at setup -11.9 ps at SS (an SRAM write-data pin) and hold -2.5 ps. Detailed routing took 96.4 minutes (R19: 82.4) and left one marker, the spacing of the 48 nm clock pin to the pin of ``ctl_busy``, which the final stage removes by narrowing the clock pin (review row L7).
 
 The ECO stage read setup -19.3 ps at SS and hold -5.2 ps at FF on the extracted wires. Its first setup repair stopped with RSZ-0074, and the stage was changed and run again on the same routed database (``--keep 13_detail_route``, which keeps the three route stages although ``cd509c6`` changed ``flow/route_settings.tcl``, an input of theirs, only in the top's thread count). Without buffering, setup repair reached +0.68 ps with 3 resized cells and hold repair +5.03 ps with 62.
+
+After the repair, the stage took the wires off every changed, scan-in and scan-enable net and routed them again. Its detailed route stopped after its second iteration with DRT-1231 at ``u_forward_array.stage_metrics[82]/RESETN``, a reset pin that the stage had not touched, and routed again without the wire of its net (``net13251``, 59 reset pins). That second route came down from 24,117 markers to 1,786 in five iterations and then stayed at 1,783 for eight more (3.7 minutes each). It was not converging, so it was stopped after 13 iterations, 2 hours 34 minutes into the stage. The router writes its marker report only when it ends, so the markers' kind and place were not seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - ``tdec_front``, every stage after synthesis
+     - 49
+     - +43.2
+     - +4.63
+     - the ECO stage's figures, equal to R20's
+   * - ``tdec_slice`` clock tree
+     - 8.3
+     - +8.7
+     - +4.3
+     - three delay buffers at the ``pipe_clk`` root
+   * - ``tdec_slice`` global route
+     - 40.1
+     - -11.9
+     - -2.5
+     - no overflow
+   * - ``tdec_slice`` detailed route
+     - 96.4
+     - --
+     - --
+     - one marker (clock pin to ``ctl_busy`` pin)
+   * - ``tdec_slice`` ECO
+     - stopped after 154
+     - -19.3, then +0.68 after repair
+     - -5.2, then +5.03 after repair
+     - second detailed route held at 1,783 markers
+
+Not run
+-------
+
+The slice's final and views stages, its sign-off, the top's flow and sign-off, flat timing, ``make sdc-views`` and the own checks on R21. The last layouts signed off at every level remain R18's, on the RTL before the R19 repairs.

@@ -6,7 +6,7 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**The current design is that of run R21** (runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R21 rebuilt both partitions from synthesis at `ae48845`. The front end is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), with the same layout as R20. The slice's ECO stage was still routing when this page was written, and the top has no layout on the R21 views yet, so **the current design is not signed off at the slice or the top**.
+**The current design is that of run R21** (runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R21 rebuilt both partitions from synthesis at `ae48845`. The front end is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), with the same layout as R20. The slice's ECO stage was stopped, because its second detailed route after DRT-1231 held at 1,783 markers for eight iterations, so the slice has no R21 layout and the top none on R21 views: **the current design is not signed off at the slice or the top**.
 
 The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
 
@@ -37,8 +37,8 @@ RTL freeze is declared at commit `88fb485`, and the outline is fixed from its ne
 R21 (runs/r21-rebuild.rst), both partitions rebuilt from synthesis at `ae48845`:
 
 - Front end: **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), the layout and figures of R20.
-- Slice: the clock stage delayed the `pipe_clk` tree by three buffers (37.1 ps early to 0.4 ps on placement's estimate); global route with no overflow, detailed route with one marker that the final stage removes. Its ECO stage stopped at its first setup repair with RSZ-0074 and now repeats such a repair without buffering (`a6d5b01`): setup +0.68 ps and hold +5.03 ps in the flow's timing before its reroute. The reroute was still running when this page was written; no slice sign-off yet.
-- Top: not yet built on the R21 views. `scan_en` now has a second delay referred to `ring_clk` (`ae48845`), which the top's sign-off in `shift` will time.
+- Slice: the clock stage delayed the `pipe_clk` tree by three buffers (37.1 ps early to 0.4 ps on placement's estimate); global route with no overflow, detailed route with one marker that the final stage removes. Its ECO stage stopped at its first setup repair with RSZ-0074 and now repeats such a repair without buffering (`a6d5b01`): setup +0.68 ps and hold +5.03 ps in the flow's timing before its reroute. The reroute then stopped with DRT-1231 at an untouched reset pin, and its second attempt held at 1,783 markers from its fifth to its thirteenth iteration and was stopped; no slice layout or sign-off.
+- Top: not built on R21 views. `scan_en` now has a second delay referred to `ring_clk` (`ae48845`), which the top's sign-off in `shift` will time.
 
 R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build folder at `6a0905c`:
 
@@ -67,7 +67,8 @@ Found by runs or by reasoning, and not yet fixed:
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
 - No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`), checked so far on placement's estimate only.
-- The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured.
+- The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured. In R21 the slice's ECO reroute stopped with DRT-1231 at an untouched reset pin, and the second attempt held at 1,783 markers (runs/r21-rebuild.rst); the cause is not yet known.
+- Repair in the ECO stage can stop with RSZ-0074, where the global routes that it reads from the database reach fewer pins of a net than it has (the R21 slice); the stage then repairs without buffering.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
 - runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`, so the first passing R19 runs need `--record` for the figures that the constraint change moved.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
