@@ -70,6 +70,8 @@ After the repair, the stage took the wires off every changed, scan-in and scan-e
      - -5.2, then +5.03 after repair
      - second detailed route held at 1,783 markers
 
+A diagnostic copy of the stage (not a flow run: the same database, code of ``a6d5b01`` with the reset net ``net13251``'s wire taken off beside the scan nets before the first route, and the router capped at 5 iterations) repaired the same 66 cells, took the wires off 139 changed and 7,285 scan nets, and routed with no DRT-1231: 10,227, 1,924, 1,723, 40 and 6 markers. The 6 left are the clock pin's spacing to ``ctl_busy``, three spacing, end-of-line and short markers of two signal nets against the M3 supply rails, and two recheck markers of one net. In the flow's timing it ended at setup -2.8 ps, then +4.34 ps after 20 swaps, and hold at FF -6.76 ps, which 219 swaps did not move, with 3 pins over their slew limit. The stall therefore lies in the stage's second route after DRT-1231, not in the repair, and the slice's hold after the reroute also needs work.
+
 Not run
 -------
 

@@ -67,7 +67,7 @@ Found by runs or by reasoning, and not yet fixed:
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
 - No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`), checked so far on placement's estimate only.
-- The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured. In R21 the slice's ECO reroute stopped with DRT-1231 at an untouched reset pin, and the second attempt held at 1,783 markers (runs/r21-rebuild.rst); the cause is not yet known.
+- The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured. In R21 the slice's ECO reroute stopped with DRT-1231 at an untouched reset pin, and the second attempt held at 1,783 markers. A diagnostic copy that took that reset net's wire off before the first route came down to 6 markers in 5 iterations, but left hold at FF at -6.76 ps (runs/r21-rebuild.rst).
 - Repair in the ECO stage can stop with RSZ-0074, where the global routes that it reads from the database reach fewer pins of a net than it has (the R21 slice); the stage then repairs without buffering.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
 - runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`, so the first passing R19 runs need `--record` for the figures that the constraint change moved.
