@@ -6,63 +6,14 @@
 source [file dirname [info script]]/load_corners.tcl
 set_propagated_clock [all_clocks]
 
-# Hold is repaired to this margin at the extracted parasitics (ps), since flat
-# timing reads hold inside a block a few ps worse than the block alone
-set eco_hold_margin 5
+source [file dirname [info script]]/eco_lib.tcl
 
-# Extract the routed wires as the final stage does, in a session of its own
-# on the database as written (extraction drops the router's patch wires from
-# the database in memory), and time with them
-proc read_routed_parasitics {odb spef} {
-  global corners project_root
-  set stage_in $::env(STAGE_IN)
-  set ::env(STAGE_IN) $odb
-  set ::env(SPEF_OUT) $spef
-  exec openroad -no_init -no_splash -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
-  set ::env(STAGE_IN) $stage_in
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Pins over their slew limit at one scene, parsed from the checker's report;
-# a line that is not understood stops the stage
-proc slew_violators {scene {check slew}} {
-  sta::redirect_string_begin
-  report_check_types -max_$check -violators -scenes $scene -digits 6
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+$)} $line]} continue
-    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-      continue
-    }
-    error "eco: cannot read the slew report line '$line'"
-  }
-  return [lsort -unique $pins]
-}
-
-# Worst slacks in ps and the count of pins over their slew limit
-proc eco_figures {} {
-  set figures [dict create]
-  foreach scene {SS FF} {
-    foreach {key kind} {setup max hold min} {
-      set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]]
-      dict set figures ${scene}_${key}_ps [format %.2f $slack]
-    }
-    dict set figures ${scene}_slew_pins [llength [slew_violators $scene]]
-    dict set figures ${scene}_cap_pins [llength [slew_violators $scene capacitance]]
-  }
-  return $figures
-}
-
-read_routed_parasitics $::env(STAGE_IN) $build/eco_before.spef
+set stage $::env(STAGE)
+read_routed_parasitics $::env(STAGE_IN) $build/${stage}_before.spef
 set before [eco_figures]
 puts "eco: before $before"
 
-set report [open $build/reports/eco_changes.txt w]
+set report [open $build/reports/${stage}_changes.txt w]
 puts $report "before $before"
 
 set block [ord::get_db_block]
@@ -272,91 +223,36 @@ foreach {name net} $nets {
 }
 puts $report "nets rerouted [dict size $nets]"
 
-# Take the wires off every scan-enable and scan-in net too. With their old
-# wires in place, the incremental route stopped with DRT-1231 at an
-# untouched SE pin on the slice (R9) and on the top (R10), and at an
-# untouched SI pin on the slice (R19)
+# In the first round, take the wires off every scan-enable and scan-in net
+# too. With their old wires in place, the incremental route stopped with
+# DRT-1231 at an untouched SE pin on the slice (R9) and on the top (R10), and
+# at an untouched SI pin on the slice (R19). A later round changes a few
+# cells, and leaves a DRT-1231 to the route step's retry.
 set scan_nets 0
-foreach inst [$block getInsts] {
-  foreach pin {SE SI} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[dict exists $nets [$net getName]]} continue
-    dict set nets [$net getName] $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr scan_nets
+if {![regexp {_eco[0-9]+$} $stage]} {
+  foreach inst [$block getInsts] {
+    foreach pin {SE SI} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[dict exists $nets [$net getName]]} continue
+      dict set nets [$net getName] $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr scan_nets
+      }
     }
   }
 }
 puts $report "scan-enable and scan-in nets rerouted $scan_nets"
 global_route -end_incremental
 
-# Fill again and route what lost its wires
+# Fill again, and hand the database to the route step (flow/eco_route.tcl),
+# which flow/run.py runs in a session of its own, and then to the timing and
+# swap step (flow/eco_finish.tcl)
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
-
-# Route again after DRT-1231, with the wire of the named pin's net taken off.
-# The router writes nothing to the database before it ends, so a stopped
-# attempt leaves the other nets as they were.
-set attempts 0
-while true {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  incr attempts
-  if {$attempts > 4 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set pin [lindex [regexp -inline {Pin (\S+) does not have access point} $route_log] 1]
-  set split [string last / $pin]
-  set iterm "NULL"
-  if {$split > 0} {
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    }
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "eco: DRT-1231 at '$pin', whose net has no wire to take off: $message"
-  }
-  puts "eco: DRT-1231 at $pin, routing again without the wire of [[$iterm getNet] getName]"
-  puts $report "routed again without the wire of [[$iterm getNet] getName] (DRT-1231 at $pin)"
-  global_route -start_incremental
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-  global_route -end_incremental
-}
-set violations [detailed_route_num_drvs]
-puts $report "violations $violations"
-if {$violations > 0} {
-  puts "WARNING: the ECO's routing left $violations violations, see $build/reports/eco_route_drc.rpt"
-}
-
-# Write the result, then time it with its new wires
-write_db $::env(STAGE_OUT)
-read_routed_parasitics $::env(STAGE_OUT) $build/eco_after.spef
-set after [eco_figures]
-puts "eco: after $after"
-puts $report "after $after"
-
-# Touch-up by threshold-voltage swaps on the routed result, which needs no
-# routing: a new net's wire, which the repairs above could not see, can leave
-# a path short (the front end's dm_valid enable in R9)
-if {[dict get $after SS_setup_ps] < 0 || [dict get $after FF_setup_ps] < 0 || [dict get $after FF_hold_ps] < 0} {
-  source $project_root/flow/vt_swap.tcl
-  swap_setup 6
-  swap_hold $eco_hold_margin 4
-  foreach swap $swaps {
-    puts $report "swap [join $swap { | }]"
-  }
-  write_db $::env(STAGE_OUT)
-  set after [eco_figures]
-  puts "eco: after swaps $after"
-  puts $report "after swaps $after"
-}
 close $report
-report_corners eco
+write_db $build/${stage}_unrouted.odb

@@ -22,6 +22,8 @@ DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 COMMON = ["flow/load.tcl", "flow/settings.tcl"]
 ROUTE_COMMON = ["flow/load_corners.tcl", "flow/settings.tcl", "flow/route_settings.tcl"]
 ROUTE_STAGES = ["cts", "global_route", "detail_route", "eco", "final"]
+# The ECO stage's repair, route and timing steps, each in a session of its own
+ECO_SCRIPTS = ["flow/eco.tcl", "flow/eco_lib.tcl", "flow/eco_route.tcl", "flow/eco_finish.tcl", "flow/vt_swap.tcl"]
 PARTITION_STAGES = [
     ("1_synth", None),
     ("2_scan", ["flow/scan.tcl"]),
@@ -36,7 +38,11 @@ PARTITION_STAGES = [
     ("11_cts", ["flow/cts.tcl", "flow/scan_chains.tcl"]),
     ("12_global_route", ["flow/global_route.tcl"]),
     ("13_detail_route", ["flow/detail_route.tcl"]),
-    ("14_eco", ["flow/eco.tcl", "flow/vt_swap.tcl"]),
+    ("14_eco", ECO_SCRIPTS),
+    # A second round of the same ECO on the first round's routed and
+    # extracted result, which times the first round's new wires: R21's
+    # slice left hold at FF at -6.8 ps after its reroute (runs/r21)
+    ("14_eco2", ECO_SCRIPTS),
     ("15_final", ["flow/final.tcl", "flow/gds.py", "flow/vt_swap.tcl"]),
     ("16_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
 ]
@@ -56,7 +62,7 @@ STAGES = {
         ("10_cts", ["flow/cts.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("11_global_route", ["flow/tdec_top/global_route.tcl", "flow/tdec_top/partition_clocks.tcl"]),
         ("12_detail_route", ["flow/detail_route.tcl"]),
-        ("13_eco", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
+        ("13_eco", ["flow/tdec_top/eco.tcl"] + ECO_SCRIPTS + ["flow/tdec_top/partition_clocks.tcl"]),
         # A second and a third round of the same ECO, each on the last
         # round's routed and extracted result. Each round times the cells
         # that it adds without wires until it routes them: in R17 the first
@@ -64,8 +70,8 @@ STAGES = {
         # slew buffers on the ring clock's long branches came out of routing
         # with hold at FF at -48.3 ps, the second's at -0.8 ps, and the third
         # round, with nothing left to pad, at +5.1 ps.
-        ("14_eco2", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
-        ("14_eco3", ["flow/tdec_top/eco.tcl", "flow/eco.tcl", "flow/vt_swap.tcl", "flow/tdec_top/partition_clocks.tcl"]),
+        ("14_eco2", ["flow/tdec_top/eco.tcl"] + ECO_SCRIPTS + ["flow/tdec_top/partition_clocks.tcl"]),
+        ("14_eco3", ["flow/tdec_top/eco.tcl"] + ECO_SCRIPTS + ["flow/tdec_top/partition_clocks.tcl"]),
         ("15_final", ["flow/final.tcl", "flow/gds.py", "flow/vt_swap.tcl"]),
         ("16_views", ["flow/views.tcl", "scripts/view_ocv.py", "scripts/abstract_power_pins.py"]),
     ],
@@ -120,6 +126,40 @@ def synthesize(level, build, env):
         (build / "1_synth.v").write_text(netlist)
         shutil.copy(work / "reports" / "asap7" / level / "base" / "synth_stat.txt", build / "reports" / "synth_stat.txt")
     return code
+
+
+def eco_stage(name, build, command, env):
+    """The ECO stage: the repair step writes NAME_unrouted.odb, or the stage's
+    output where it has nothing to repair; the route step routes it, and is
+    started again with the net of a pin without access point (DRT-1231) freed
+    of its wire, at most four times; the last step times and swaps."""
+    unrouted, routed = build / f"{name}_unrouted.odb", build / f"{name}_routed.odb"
+    marker = build / f"{name}_drt1231.txt"
+    for path in (unrouted, routed, marker):
+        path.unlink(missing_ok=True)
+    code = run_logged(command, build / "logs" / f"{name}.log", env)
+    output = Path(env["STAGE_OUT"])
+    if code != 0 or output.exists():
+        return code
+    if not unrouted.exists():
+        print(f"  {name}: the repair step wrote neither {output.name} nor {unrouted.name}", flush=True)
+        return 1
+    freed = []
+    route = [command[0], *command[1:-1], str(ROOT / "flow/eco_route.tcl")]
+    for attempt in range(5):
+        marker.unlink(missing_ok=True)
+        code = run_logged(route, build / "logs" / f"{name}_route{attempt}.log",
+                          dict(env, STAGE_IN=str(unrouted), STAGE_OUT=str(routed), ECO_FREE_NETS=" ".join(freed)))
+        if code == 3 and marker.exists() and attempt < 4:
+            net, pin = marker.read_text().split()
+            print(f"  {name}: DRT-1231 at {pin}; routing again from {unrouted.name} without the wire of {net}", flush=True)
+            freed.append(net)
+            continue
+        break
+    if code != 0 or not routed.exists():
+        return code or 1
+    finish = [command[0], *command[1:-1], str(ROOT / "flow/eco_finish.tcl")]
+    return run_logged(finish, build / "logs" / f"{name}_finish.log", dict(env, STAGE_IN=str(routed)))
 
 
 def main():
@@ -227,6 +267,8 @@ def main():
                                                   dict(stage_env, CORNER=corner, TDEC_IDEAL_DRIVE="1"))
                     if code == 0:
                         (build / "views" / "EARLY").unlink(missing_ok=True)
+                elif "_eco" in name and scripts[0] != "flow/eco_swap.tcl":
+                    code = eco_stage(name, build, command, stage_env)
                 else:
                     code = run_logged(command, build / "logs" / f"{name}.log", stage_env)
             minutes = (time.time() - started) / 60
