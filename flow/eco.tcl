@@ -19,7 +19,13 @@ puts $report "before $before"
 set block [ord::get_db_block]
 set slew_pins [lsort -unique [concat [slew_violators SS] [slew_violators FF]]]
 set cap_pins [lsort -unique [concat [slew_violators SS capacitance] [slew_violators FF capacitance]]]
-set need_hold [expr {[dict get $before FF_hold_ps] < $eco_hold_margin || [dict get $before SS_hold_ps] < $eco_hold_margin}]
+# The first round repairs hold whenever it is under the margin. A later
+# round (STAGE_ecoN) repairs only a miss that the last round's reroute left,
+# and then to the margin as well: each reroute of a routed block can stop with
+# DRT-1231 at an untouched pin (the front end's second round, R22, with one
+# cell changed), which costs the route step a restart.
+set hold_floor [expr {[regexp {_eco[0-9]+$} $stage] ? 0 : $eco_hold_margin}]
+set need_hold [expr {[dict get $before FF_hold_ps] < $hold_floor || [dict get $before SS_hold_ps] < $hold_floor}]
 set need_setup [expr {[dict get $before SS_setup_ps] < 0 || [dict get $before FF_setup_ps] < 0}]
 
 if {[llength $slew_pins] == 0 && [llength $cap_pins] == 0 && !$need_hold && !$need_setup} {
