@@ -33,7 +33,7 @@ if {[llength $slew_pins] == 0 && [llength $cap_pins] == 0 && !$need_hold && !$ne
   close $report
   report_corners eco
   write_db $::env(STAGE_OUT)
-  return
+  exit
 }
 
 # Remember every instance's master, so that only changed cells are legalized
@@ -229,29 +229,30 @@ foreach {name net} $nets {
 }
 puts $report "nets rerouted [dict size $nets]"
 
-# In the first round, take the wires off every scan-enable and scan-in net
-# too. With their old wires in place, the incremental route stopped with
-# DRT-1231 at an untouched SE pin on the slice (R9) and on the top (R10), and
-# at an untouched SI pin on the slice (R19). A later round changes a few
-# cells, and leaves a DRT-1231 to the route step's retry.
+# Take the wires off every scan-enable net and, in the first round, every
+# scan-in net too. With their old wires in place, the incremental route
+# stopped with DRT-1231 at an untouched SE pin on the slice (R9) and on the
+# top (R10), at an untouched SI pin on the slice (R19), and in the second
+# round, which had kept the scan-enable wires, at an untouched SE pin of each
+# partition (R22). The route step restarts without the wire of any other
+# such pin's net (DRT-1231 at a reset pin of the slice in R21's first round).
+set scan_pins [expr {[regexp {_eco[0-9]+$} $stage] ? {SE} : {SE SI}}]
 set scan_nets 0
-if {![regexp {_eco[0-9]+$} $stage]} {
-  foreach inst [$block getInsts] {
-    foreach pin {SE SI} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[dict exists $nets [$net getName]]} continue
-      dict set nets [$net getName] $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr scan_nets
-      }
+foreach inst [$block getInsts] {
+  foreach pin $scan_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr scan_nets
     }
   }
 }
-puts $report "scan-enable and scan-in nets rerouted $scan_nets"
+puts $report "scan nets rerouted ($scan_pins pins) $scan_nets"
 global_route -end_incremental
 
 # Fill again, and hand the database to the route step (flow/eco_route.tcl),

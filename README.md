@@ -59,7 +59,7 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 Found by runs or by reasoning, and not yet fixed:
 
 - The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with delay buffers (317 in R17, 107 in release 1.0, 120 in R18). The ring-domain registers should stay with the stations at placement.
-- The top's ECO stage runs three rounds, because each round times the cells that it adds without their wires until it routes them; the rounds are fixed in `flow/run.py`, not repeated until hold is met.
+- The ECO stage runs two rounds at each partition and three at the top, because each round times the cells that it adds without their wires until it routes them; the rounds are fixed in `flow/run.py`, not repeated until hold is met, and a later round leaves hold between 0 and the 5 ps margin as it finds it.
 - The ECO stage runs its threshold-voltage touch-up only when hold at FF is below 0, not below its 5 ps margin (`flow/eco_finish.tcl`), so the front end's ECO left hold at +0.75 ps in the flow's timing (+0.23 ps in sign-off).
 - Flat timing reads hold on the exchange-out buses into the top at 1.6 ps (`u_slice3`) and 1.8 ps (`u_slice0`) at FF on the release layouts (0.7 and 2.3 ps from `u_slice0` and `u_slice1` in R17), where the top's ECO keeps 15 ps through the views: the views read those paths about 13 ps better than the flat netlist.
 - The slice's clock pin is placed 48 nm wide and narrowed to 24 nm only in the final stage, which joins it to the clock net by hand-placed wire and mends setup by threshold-voltage swaps (review row L7); the ECO stage therefore times the clock net open at the pin. A pin placed 24 nm wide from the pin stage needs a slice rebuild.
@@ -112,7 +112,7 @@ The slice is 2.6 times its planned size. Most of it is the per-thread channel-LL
 
 `make -j3 signoff` builds the two partitions side by side, the top once both have their views, and each level's sign-off once its layout is done; the front end's sign-off waits for the slice's route, since the slice's detailed routing and ECO take up to 34 GB of the machine's 47. After all three sign-off runs, `make sdc-views` copies each level's effective constraints from its sign-off run into `build/LEVEL/views/LEVEL_MODE_CORNER.sdc` (modes `func` and `shift`, corners slow, typical and fast), with the mean clock arrival resolved to a reference register, so that they stand without the sign-off command's helpers.
 
-After detailed routing, each level has an ECO stage in three steps, each in a session of its own, which `flow/run.py` runs in turn (each partition runs the stage twice, `14_eco` and `14_eco2`, and the top three times, each round on the last one's routed and extracted result; the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps and its register ring's clock leaves again, times its core inputs' hold as sign-off does, and keeps 15 ps of hold at the partitions' pins). The repair step, `flow/eco.tcl`, extracts the routed database, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit, legalizes only new and resized cells, and takes the wires off every net that they touch and, in the first round, every scan-enable and scan-in net. The route step, `flow/eco_route.tcl`, routes them; where the router stops with DRT-1231 at a pin whose net kept its wire, `flow/run.py` starts the step again from the repair step's database with that net's wire taken off as well, at most four times. The last step, `flow/eco_finish.tcl`, times the extracted result and mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run; the current build does not use it, and it last ran at `53ed84e` (R10). `flow/run.py LEVEL --early-views` (`flow/early_views.tcl`, last run at `96de43f`, R7) writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
+After detailed routing, each level has an ECO stage in three steps, each in a session of its own, which `flow/run.py` runs in turn (each partition runs the stage twice, `14_eco` and `14_eco2`, and the top three times, each round on the last one's routed and extracted result; the top's `flow/tdec_top/eco.tcl` first balances its partition clock taps and its register ring's clock leaves again, times its core inputs' hold as sign-off does, and keeps 15 ps of hold at the partitions' pins). The repair step, `flow/eco.tcl`, extracts the routed database, repairs setup, hold to 5 ps and the fast corner's input-pin slew limit (in a later round only where the last reroute left a miss, to the same margins), legalizes only new and resized cells, and takes the wires off every net that they touch and, in the first round, every scan-enable and scan-in net. The route step, `flow/eco_route.tcl`, routes them; where the router stops with DRT-1231 at a pin whose net kept its wire, `flow/run.py` starts the step again from the repair step's database with that net's wire taken off as well, at most four times. The last step, `flow/eco_finish.tcl`, times the extracted result and mends what is left of setup and hold by threshold-voltage swaps, which need no routing (`flow/vt_swap.tcl`). `flow/eco_swap.tcl` (swaps only) is kept for `--swap-eco`, which stamps the run; the current build does not use it, and it last ran at `53ed84e` (R10). `flow/run.py LEVEL --early-views` (`flow/early_views.tcl`, last run at `96de43f`, R7) writes a partition's views from its global route so that the top can start before the partition's detailed routing ends; `--keep STAGE` keeps a top built on them once the final views replace them, and `--skip STAGE` passes an ECO stage's input on unchanged, with a stamp that a later run does not accept. Both say so in the run's output.
 
 `make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `16_views`), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
 
