@@ -18,6 +18,15 @@ Changes
    * - hold at FF -6.76 ps after the diagnostic's reroute, which 219 swaps did not move
      - the reroute of 7,285 scan nets and the new cells' wires change the paths that the repair had timed without them; the worst, ``forward_at8[5]``, has 138 ps of skew between launch and capture
      - each partition runs the ECO twice (``14_eco``, ``14_eco2``), as the top runs it three times; only the first round takes the scan nets' wires off (``7f3db9c``)
+   * - the front end's second round changed one cell for hold at +4.63 ps (under the 5 ps margin, no miss), and its reroute stopped with DRT-1231 at an untouched scan-enable pin
+     - each reroute of a routed block risks DRT-1231, which costs the route step a restart
+     - a later round repairs hold only where the last round's reroute left a miss, and then to the margin (``053c218``)
+   * - the slice's second round (336 hold buffers) stopped with DRT-1231 at an untouched scan-enable pin, as the front end's had
+     - the later rounds kept the scan-enable nets' old wires
+     - every round takes the wires off every scan-enable net, the first round off every scan-in net too (``1364de9``)
+   * - a round with nothing to repair failed at the partitions (``return`` outside a procedure)
+     - ``flow/eco.tcl`` is the partitions' stage script itself, and the top's sources it
+     - the path ends with ``exit`` (``1364de9``)
 
 The run
 -------
