@@ -229,14 +229,15 @@ foreach {name net} $nets {
 }
 puts $report "nets rerouted [dict size $nets]"
 
-# Take the wires off every scan-enable net and, in the first round, every
-# scan-in net too. With their old wires in place, the incremental route
-# stopped with DRT-1231 at an untouched SE pin on the slice (R9) and on the
-# top (R10), at an untouched SI pin on the slice (R19), and in the second
-# round, which had kept the scan-enable wires, at an untouched SE pin of each
-# partition (R22). The route step restarts without the wire of any other
-# such pin's net (DRT-1231 at a reset pin of the slice in R21's first round).
-set scan_pins [expr {[regexp {_eco[0-9]+$} $stage] ? {SE} : {SE SI}}]
+# Take the wires off every scan-enable and scan-in net in the first round,
+# and off every scan-enable and asynchronous reset or set net in a later one.
+# With their old wires in place, the incremental route stopped with DRT-1231
+# at an untouched SE pin on the slice (R9) and on the top (R10), at an
+# untouched SI pin on the slice (R19), and in the second round at an
+# untouched SE pin of each partition and then at a RESETN pin of the slice
+# (R22). The route step restarts without the wire of any other such pin's net
+# (a RESETN pin in the slice's first round in R21 and R22).
+set scan_pins [expr {[regexp {_eco[0-9]+$} $stage] ? {SE RESETN SETN} : {SE SI}}]
 set scan_nets 0
 foreach inst [$block getInsts] {
   foreach pin $scan_pins {
