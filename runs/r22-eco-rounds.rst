@@ -31,9 +31,23 @@ Changes
 The run
 -------
 
-RUN_TEXT
+``flow/run.py LEVEL --keep 13_detail_route --to 16_views`` started both partitions at ``7f3db9c`` at 02:29, the slice on 12 route threads and the front end on 6 beside it. ``--keep`` kept the stages up to detailed routing of R21, which ``cd509c6`` had made stale only by the top's thread count in ``flow/route_settings.tcl``. While the two route steps ran together, a watcher script outside the flow paused the slice's route session for four minutes at 41 GB of the machine's 47, and later the front end's run was held between its rounds until the slice's first round ended.
+
+The slice's first round repaired as in R21 (setup -19.3 ps at SS to +0.68 ps by 3 cells after RSZ-0074, hold -5.2 ps at FF to +5.03 ps by 62 buffers), took the wires off 139 changed and 7,285 scan-enable and scan-in nets, and routed. After two iterations the router stopped with DRT-1231 at ``u_forward_array.stage_metrics[82]$_DFFE_PN0P_/RESETN``, as in R21, and the route step started again from the repair step's database with that pin's net (``net13251``) off as well: 10,227, 1,924, 1,723 markers, and none at iteration 53. In the flow's timing the round ended at setup -2.80 ps, +4.34 ps after 20 swaps, and hold at FF -6.76 ps, which 219 hold swaps did not move, with three leaf clock-buffer inputs of the ``pipe_clk`` tree over the fast corner's slew limit. The round took 151.5 minutes.
+
+The worst hold path after it, ``forward_stage[63]`` to ``forward_at8[5]``, has its capture clock at 337.0 ps and its launch at 199.2 ps at FF, and its scan mux drives 10.8 fF to the flop; the next two are ``ld_out_data[17]`` (-1.02 ps) and an SRAM write-data pin (-0.60 ps).
+
+The front end's first round put 34 hold buffers on hold at FF -1.74 ps, took the wires off 68 changed and 3,554 scan nets, and routed with no marker in 21 minutes (6 threads beside the slice); it ended at setup +43.2 ps and hold +4.63 ps. Its second round at ``7f3db9c`` repaired one cell for hold under the 5 ps margin, and its route stopped with DRT-1231 at ``u_collect.queue[12][7]$_DFFE_PP_/SE``, a scan-enable pin of an untouched register with no new cell beside it; the run was stopped there. At ``053c218`` the round found nothing to repair and failed at its ``return``; at ``1364de9`` it passed its input on, and the final and views stages followed. Its sign-off at ``1364de9`` is ``SIGNOFF PASS tdec_front: 27 passed`` (runs/signoff-front-end-r22.txt; ``record`` not applicable with ``--record``): setup +44.3 ps, hold +4.63 ps, port skew 24.6 ps, 15.59 mW (an estimate), IR 0.179%, the figures that runs/signoff.csv held for R20. SLVT: 3,705 of 31,949 logic cells (11.6%, ``scripts/check_vt_share.py`` on ``final.v``).
+
+The slice's second round at ``053c218`` repaired hold at FF from -6.76 ps with 336 buffers (138 endpoints under the margin) and split the three slew pins' net (``clknet_3_5_0_pipe_clk``, 12 leaf buffers behind a BUFx12f); its route, with the scan-enable wires kept, stopped with DRT-1231 at ``u_backward_list.g_holder[1].holder_value[56]$_DFF_P_/SE`` after 25 minutes and was stopped by hand. At ``1364de9`` the same repair took the wires off 633 changed and 223 scan-enable nets; after two iterations (5,803 and 1,363 markers, 45 minutes) the router stopped with DRT-1231 at ``backward_at3[18]$_DFF_PN0_/RESETN``, and the run was stopped before its restart. At ``584f7cc`` the round also takes the wires off every reset and set net: 633 changed nets and 4,060 scan-enable, reset and set nets.
+
+At ``584f7cc`` the route took seven iterations with no DRT-1231 (7,119, 1,465, 1,186, 17, 2, 2 and 0 markers), and the round took 62.7 minutes. In the flow's timing it ended at setup +3.94 ps at SS, hold +10.42 ps at SS and -5.16 ps at FF, which 164 hold swaps did not move, and no pin over its slew limit. The ECO stage times the slice's clock net open at its clock pin (README, Known weaknesses); the final stage, after narrowing the pin and joining it to the net, read setup +3.9 ps at SS and hold +6.7 ps at SS and +3.9 ps at FF, and made no swap (2.7 minutes). SLVT: 7,643 of 80,932 logic cells (9.4%, ``scripts/check_vt_share.py`` on ``final.v``).
+
+The slice's sign-off with ``--record`` started at 07:54 at ``584f7cc``, beside the top's flow; when this record was written it had passed lock, placement, size, structure, grid, design, lvs, crossings, equiv, parasitics, electrical, slack, corners, bench, coverage, power, routing, exceptions, clocks, constrained, sdc, ir, macros and rtl, and gatesim, drc and mutants were still running. Picture of the final layout: runs/tdec_slice_r22.png (``scripts/layout_picture.py`` on ``final.odb``).
+
+The top started on the R22 views at 07:54 (``flow/run.py tdec_top --to 16_views``, 12 route threads); its clock-tree stage took 3.2 minutes, and its global route was running when this record was written.
 
 Not run
 -------
 
-NOT_RUN
+The slice's and the top's sign-off verdicts, the top's flow past global routing, flat timing, ``make sdc-views`` and the own checks on R22. The last layouts signed off at every level remain R18's, on the RTL before the R19 repairs.

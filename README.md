@@ -6,13 +6,13 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**The current design is that of run R21** (runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R21 rebuilt both partitions from synthesis at `ae48845`. The front end is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), with the same layout as R20. The slice's ECO stage was stopped, because its second detailed route after DRT-1231 held at 1,783 markers for eight iterations, so the slice has no R21 layout and the top none on R21 views: **the current design is not signed off at the slice or the top**.
+**The current design is that of run R22** (runs/r22-eco-rounds.rst; R21's partitions, runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R22 kept R21's partition stages up to detailed routing and ran the ECO stage, now three sessions a round and two rounds a partition. The front end is **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt), with the layout and figures of R20 and R21. The slice's R22 layout (routed with no marker, setup +3.9 ps and hold +3.9 ps in the flow's final timing) is in sign-off. **The current design is not signed off at the slice or the top.**
 
 The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
 
 ## Targets and measured results
 
-Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuild at `ae48845` gave the same layout and sign-off figures (runs/signoff-front-end-r21.txt), and those marked R19 from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
+Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuild at `ae48845` and R22 ECO rounds at `1364de9` gave the same layout and sign-off figures (runs/signoff-front-end-r21.txt, runs/signoff-front-end-r22.txt; R22's SLVT share is 11.6% as well), and those marked R19 from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -33,6 +33,12 @@ Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuil
 ## Status
 
 RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Later RTL changes, each for a failing run or test: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), the slice's gated `pipe_clk` runs during reset (runs/r12-r13-clock-tree-order.rst), and the R19 repairs (`ae3461e`, review rows P1 to P3): 14-bit row-prime reduction in `tdec_front_prime`, the code of a start's own block in the slice's step rule, and the held abort in the slice's counters, channel fetch and exchange output.
+
+R22 (runs/r22-eco-rounds.rst), R21's partitions from their detailed routing on, with the ECO stage in three sessions a round and two rounds a partition:
+
+- Front end: **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt, at `1364de9`): setup +44.3 ps, hold +4.63 ps, port skew 24.6 ps, 15.59 mW (an estimate), IR 0.179%, SLVT 11.6% of logic cells; the layout of R20 and R21. Its second ECO round had nothing to repair.
+- Slice: first ECO round routed with no marker after one restart of its route step (DRT-1231 at an untouched reset pin), ending at setup +4.34 ps at SS and hold -6.76 ps at FF in the flow's timing; the second round (336 hold buffers and one slew buffer on the `pipe_clk` tree, at `584f7cc`) routed with no marker, and the final stage, which joins the clock pin, read setup +3.9 ps at SS and hold +3.9 ps at FF. SLVT 9.4% of logic cells (7,643 of 80,932). Its sign-off with `--record` had passed every check up to `rtl`, `clocks` included, when this record was written; gate-level simulation, DRC and mutants were still running, so no verdict is given here. Picture: runs/tdec_slice_r22.png.
+- Top: not built on R22 views.
 
 R21 (runs/r21-rebuild.rst), both partitions rebuilt from synthesis at `ae48845`:
 
@@ -67,10 +73,10 @@ Found by runs or by reasoning, and not yet fixed:
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
 - No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`), checked so far on placement's estimate only.
-- The ECO stage takes the wires off every scan-enable and scan-in net and reroutes them. The R19 slice's ECO stage took 83.2 minutes (release 1.0: 62.1), and its wire length came out 4.3% over R17's; how much of that the reroute adds was not measured. In R21 the slice's ECO reroute stopped with DRT-1231 at an untouched reset pin, and the second attempt held at 1,783 markers. A diagnostic copy that took that reset net's wire off before the first route came down to 6 markers in 5 iterations, but left hold at FF at -6.76 ps (runs/r21-rebuild.rst).
+- The ECO stage takes the wires off every scan-enable and scan-in net in its first round, and every scan-enable, reset and set net in a later one, and reroutes them, because the incremental detailed route otherwise stops with DRT-1231 at untouched pins of those nets; the cause inside the router is not known. Each such stop costs the route step a restart: in R22 the slice's first round stopped so after 35 minutes and took 151.5 minutes in all, and two attempts at its second round stopped after 25 and 45 minutes (runs/r22-eco-rounds.rst). How much of the wire length the reroutes add was not measured.
 - Repair in the ECO stage can stop with RSZ-0074, where the global routes that it reads from the database reach fewer pins of a net than it has (the R21 slice); the stage then repairs without buffering.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
-- runs/signoff.csv holds the R18 top's figures (recorded) and R17's partitions' figures; `make signoff` runs without `--record`, so the first passing R19 runs need `--record` for the figures that the constraint change moved.
+- runs/signoff.csv holds the R18 top's figures, the front end's of R22 and the slice's of R17, each recorded by a run with `--record`; `make signoff` runs without it, so the first passing slice and top runs on the repaired RTL need `--record` for the figures that the constraint change moved.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The twelve bench runs take 73 s in all when sign-off starts them together (R19), over the 40 s that sign-off aims at, which makes its gate-level simulation and mutant runs slow (the top's mutants took 1,594 s on three jobs); most of it is the 3G lists of `g3_primes`, about 9 cycles a bit for eleven sizes.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
