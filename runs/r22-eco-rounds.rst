@@ -43,11 +43,11 @@ The slice's second round at ``053c218`` repaired hold at FF from -6.76 ps with 3
 
 At ``584f7cc`` the route took seven iterations with no DRT-1231 (7,119, 1,465, 1,186, 17, 2, 2 and 0 markers), and the round took 62.7 minutes. In the flow's timing it ended at setup +3.94 ps at SS, hold +10.42 ps at SS and -5.16 ps at FF, which 164 hold swaps did not move, and no pin over its slew limit. The ECO stage times the slice's clock net open at its clock pin (README, Known weaknesses); the final stage, after narrowing the pin and joining it to the net, read setup +3.9 ps at SS and hold +6.7 ps at SS and +3.9 ps at FF, and made no swap (2.7 minutes). SLVT: 7,643 of 80,932 logic cells (9.4%, ``scripts/check_vt_share.py`` on ``final.v``).
 
-The slice's sign-off with ``--record`` started at 07:54 at ``584f7cc``, beside the top's flow; when this record was written it had passed lock, placement, size, structure, grid, design, lvs, crossings, equiv, parasitics, electrical, slack, corners, bench, coverage, power, routing, exceptions, clocks, constrained, sdc, ir, macros and rtl, and gatesim, drc and mutants were still running. Picture of the final layout: runs/tdec_slice_r22.png (``scripts/layout_picture.py`` on ``final.odb``).
+The slice's sign-off with ``--record`` started at 07:54 at ``584f7cc``, beside the top's flow, and is ``SIGNOFF PASS tdec_slice: 27 passed`` in 32 minutes (runs/signoff-slice-r22.txt; ``record`` not applicable with ``--record``): setup +3.9 ps at SS, hold +4.83 ps, port skew 57.6 ps (limit 62.5 ps), clock slew 49.9 ps, 44.81 mW (an estimate), IR 0.232%, DRC 0, shift setup +6,281 ps. Picture of the final layout: runs/tdec_slice_r22.png (``scripts/layout_picture.py`` on ``final.odb``).
 
 The top started on the R22 views at 07:54 (``flow/run.py tdec_top --to 16_views``, 12 route threads); its clock-tree stage took 3.2 minutes, and its global route was running when this record was written.
 
 Not run
 -------
 
-The slice's and the top's sign-off verdicts, the top's flow past global routing, flat timing, ``make sdc-views`` and the own checks on R22. The last layouts signed off at every level remain R18's, on the RTL before the R19 repairs.
+The top's sign-off, the top's flow past global routing, flat timing, ``make sdc-views`` and the own checks on R22. The last layouts signed off at every level remain R18's, on the RTL before the R19 repairs.

@@ -17,18 +17,18 @@ tdec_front,wire_length_um,177360
 tdec_slice,bench_decode_mbps,241
 tdec_slice,bench_exchange_latency_cycles,3
 tdec_slice,bench_half_iteration_cycles,1697
-tdec_slice,cell_area_um2,10926.2
+tdec_slice,cell_area_um2,11122.2
 tdec_slice,core_area_um2,26133.3
 tdec_slice,die_area_um2,26848.4
 tdec_slice,excepted_endpoints,0
 tdec_slice,exceptions,2
-tdec_slice,hold_slack_ns,0.005179
+tdec_slice,hold_slack_ns,0.004831
 tdec_slice,period_ns,1.25
-tdec_slice,power_mw,44.2782
-tdec_slice,setup_slack_ns,0.010212
-tdec_slice,synth_cells,63696
-tdec_slice,timed_endpoints,45943
-tdec_slice,wire_length_um,504390
+tdec_slice,power_mw,44.8143
+tdec_slice,setup_slack_ns,0.003942
+tdec_slice,synth_cells,63675
+tdec_slice,timed_endpoints,53465
+tdec_slice,wire_length_um,523162
 tdec_top,bench_decode_mbps,241
 tdec_top,bench_exchange_latency_cycles,3
 tdec_top,bench_half_iteration_cycles,1697

@@ -6,13 +6,13 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**The current design is that of run R22** (runs/r22-eco-rounds.rst; R21's partitions, runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R22 kept R21's partition stages up to detailed routing and ran the ECO stage, now three sessions a round and two rounds a partition. The front end is **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt), with the layout and figures of R20 and R21. The slice's R22 layout (routed with no marker, setup +3.9 ps and hold +3.9 ps in the flow's final timing) is in sign-off. **The current design is not signed off at the slice or the top.**
+**The current design is that of run R22** (runs/r22-eco-rounds.rst; R21's partitions, runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R22 kept R21's partition stages up to detailed routing and ran the ECO stage, now three sessions a round and two rounds a partition. The front end is **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt), with the layout and figures of R20 and R21. The slice is **`SIGNOFF PASS`**, 27 checks (runs/signoff-slice-r22.txt, at `584f7cc`). The top has not been built on the R22 views to the end. **The current design is not signed off at the top.**
 
 The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
 
 ## Targets and measured results
 
-Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuild at `ae48845` and R22 ECO rounds at `1364de9` gave the same layout and sign-off figures (runs/signoff-front-end-r21.txt, runs/signoff-front-end-r22.txt; R22's SLVT share is 11.6% as well), and those marked R19 from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
+Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuild at `ae48845` and R22 ECO rounds at `1364de9` gave the same layout and sign-off figures (runs/signoff-front-end-r21.txt, runs/signoff-front-end-r22.txt; R22's SLVT share is 11.6% as well), the R22 slice (`584f7cc`, runs/signoff-slice-r22.txt) is signed off with setup +3.9 ps at SS, hold +4.83 ps, port skew 57.6 ps (limit 62.5 ps), clock slew 49.9 ps, 44.81 mW (an estimate), IR 0.232%, DRC 0, SLVT 9.4%, and those marked R19 are from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ RTL freeze is declared at commit `88fb485`, and the outline is fixed from its ne
 R22 (runs/r22-eco-rounds.rst), R21's partitions from their detailed routing on, with the ECO stage in three sessions a round and two rounds a partition:
 
 - Front end: **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt, at `1364de9`): setup +44.3 ps, hold +4.63 ps, port skew 24.6 ps, 15.59 mW (an estimate), IR 0.179%, SLVT 11.6% of logic cells; the layout of R20 and R21. Its second ECO round had nothing to repair.
-- Slice: first ECO round routed with no marker after one restart of its route step (DRT-1231 at an untouched reset pin), ending at setup +4.34 ps at SS and hold -6.76 ps at FF in the flow's timing; the second round (336 hold buffers and one slew buffer on the `pipe_clk` tree, at `584f7cc`) routed with no marker, and the final stage, which joins the clock pin, read setup +3.9 ps at SS and hold +3.9 ps at FF. SLVT 9.4% of logic cells (7,643 of 80,932). Its sign-off with `--record` had passed every check up to `rtl`, `clocks` included, when this record was written; gate-level simulation, DRC and mutants were still running, so no verdict is given here. Picture: runs/tdec_slice_r22.png.
+- Slice: first ECO round routed with no marker after one restart of its route step (DRT-1231 at an untouched reset pin), ending at setup +4.34 ps at SS and hold -6.76 ps at FF in the flow's timing; the second round (336 hold buffers and one slew buffer on the `pipe_clk` tree, at `584f7cc`) routed with no marker, and the final stage, which joins the clock pin, read setup +3.9 ps at SS and hold +3.9 ps at FF. SLVT 9.4% of logic cells (7,643 of 80,932). Its sign-off with `--record` is **`SIGNOFF PASS`**, 27 checks (runs/signoff-slice-r22.txt): setup +3.9 ps at SS, hold +4.83 ps, port skew 57.6 ps (limit 62.5 ps), clock slew 49.9 ps, 44.81 mW (an estimate), IR 0.232%, DRC 0; the R19 port-skew miss is gone. Picture: runs/tdec_slice_r22.png.
 - Top: not built on R22 views.
 
 R21 (runs/r21-rebuild.rst), both partitions rebuilt from synthesis at `ae48845`:
