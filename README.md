@@ -72,11 +72,11 @@ Found by runs or by reasoning, and not yet fixed:
 - The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
 - The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
 - The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
-- No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`), checked so far on placement's estimate only.
+- No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`); the R22 slice passes port skew at 57.6 ps against 62.5 ps, a margin of 4.9 ps.
 - The ECO stage takes the wires off every scan-enable and scan-in net in its first round, and every scan-enable, reset and set net in a later one, and reroutes them, because the incremental detailed route otherwise stops with DRT-1231 at untouched pins of those nets; the cause inside the router is not known. Each such stop costs the route step a restart: in R22 the slice's first round stopped so after 35 minutes and took 151.5 minutes in all, and two attempts at its second round stopped after 25 and 45 minutes (runs/r22-eco-rounds.rst). How much of the wire length the reroutes add was not measured.
 - Repair in the ECO stage can stop with RSZ-0074, where the global routes that it reads from the database reach fewer pins of a net than it has (the R21 slice); the stage then repairs without buffering.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
-- runs/signoff.csv holds the R18 top's figures, the front end's of R22 and the slice's of R17, each recorded by a run with `--record`; `make signoff` runs without it, so the first passing slice and top runs on the repaired RTL need `--record` for the figures that the constraint change moved.
+- runs/signoff.csv holds the R18 top's figures and the partitions' of R22, each recorded by a run with `--record`; `make signoff` runs without it, so the first passing top run on the repaired RTL need `--record` for the figures that the constraint change moved.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
 - The twelve bench runs take 73 s in all when sign-off starts them together (R19), over the 40 s that sign-off aims at, which makes its gate-level simulation and mutant runs slow (the top's mutants took 1,594 s on three jobs); most of it is the 3G lists of `g3_primes`, about 9 cycles a bit for eleven sizes.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
