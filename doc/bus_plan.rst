@@ -111,7 +111,7 @@ The latency bounds come from these rules:
 * A slice passes every load word on to its east neighbour one cycle later (interface description, Load words).
 * Every other partition port is registered inside its partition (specification, Port budgets), so a hard-decision link, a control or status line and each of the die's streams takes one cycle from register to register, and each scan link one shift cycle.
 * The exchange takes exactly three cycles from a slice's ``xo`` register to the destination's ``xi`` register, against the specification's limit of 6 (specification, Exchange latency). The exchange out and in buses are the first and the last of these cycles. The bench's figure ``exchange_latency_cycles`` measures the three cycles as a whole, and reads 3 in the R17 sign-off run (runs/signoff-top-r17b.txt).
-* After the release of ``rst_n``, ``dm_ready`` rises within 8 cycles, and after that of ``ring_rst_n``, ``ring_in_ready`` rises within 4 ``ring_clk`` cycles (specification, Register ring and resets). The specification states no latency for a ring access.
+* The release of ``rst_n`` and of ``ring_rst_n`` is followed by ``dm_ready`` and ``ring_in_ready`` within the bounds of the specification's reset table (specification, Register ring and resets). The specification states no latency for a ring access.
 
 The measured latencies come from ``tb/run_bus_latency.py``, which binds ``tb/tdec_bus_monitor.sv`` into the engine, runs the bench's 12 runs on the RTL, follows each bus from its sending register to its receiving register, and fails on a bus over its bound or with no sample (runs/bus-latency.txt). The bench itself checks what the die's ports show: the release of each reset to its ready, and the exchange in the drain sweep. The script was seen to fail on a bad input: with the LTE exchange-out bound set to 2 cycles in a copy of the bench, 9 of the then 11 runs stop with "3 cycles, over its bound of 2" and it prints ``BUS LATENCY FAIL``.
 

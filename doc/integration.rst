@@ -114,7 +114,7 @@ Clocks and resets
 
 The port delays of the constraints count from the mean clock arrival at the engine's registers, not from the ``clk`` pin. Your registers on the ``dm_`` and ``dec_`` streams must therefore see their clock at the engine's insertion delay below, or the difference comes out of the budgets. The engine was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, and its slew limit at any pin is 0.32 ns.
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through two-stage synchronizers (``u_core_reset`` into ``clk``, ``u_ring_reset`` into ``ring_clk``). In ``func`` the release of ``rst_n`` is bounded at 1.25 ns from the pin and has no hold check, because it has no fixed phase to the clock. ``ring_rst_n`` is timed to ``ring_clk`` like the other ring inputs. In ``shift``, ``test_mode`` bypasses both synchronizers, so scan drives every reset pin directly. After the release of ``rst_n``, ``dm_ready`` rises within 8 cycles, and after that of ``ring_rst_n``, ``ring_in_ready`` rises within 4 ``ring_clk`` cycles (specification, Register ring and resets).
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through two-stage synchronizers (``u_core_reset`` into ``clk``, ``u_ring_reset`` into ``ring_clk``). In ``func`` the release of ``rst_n`` is bounded at 1.25 ns from the pin and has no hold check, because it has no fixed phase to the clock. ``ring_rst_n`` is timed to ``ring_clk`` like the other ring inputs. In ``shift``, ``test_mode`` bypasses both synchronizers, so scan drives every reset pin directly. The specification's reset table bounds the time from each release to ``dm_ready`` and ``ring_in_ready`` (specification, Register ring and resets).
 
 Every figure below is at SS with propagated clocks.
 

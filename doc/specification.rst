@@ -161,7 +161,7 @@ Each domain's reset is synchronized into the other domain. The two resets have t
 ============================ =====================================================================================
 Event                        Effect
 ============================ =====================================================================================
-``rst_n`` low                Every core register is reset, ``dm_ready`` and ``dec_valid`` are low, and a block in flight is lost. The ring keeps running, and every request for a register completes without a core access, with status 1 (core in reset) and data 0. With ``ring_out_ready`` high and no packet ahead of it, its response header leaves within 6 ``ring_clk`` cycles of its data flit. ``clk`` may stop while ``rst_n`` is low. The crossing's request and acknowledge are cleared on both sides.
+``rst_n`` low                Every core register is reset, ``dm_ready`` and ``dec_valid`` are low, and a block in flight is lost. The ring keeps running, and every request for a register whose data flit enters while ``rst_n`` is low completes without a core access, with status 1 (core in reset) and data 0, unless ``rst_n`` is released before its response has left. It may then be carried out instead and answered with status 0. With ``ring_out_ready`` high and no packet ahead of it, its response header leaves within 6 ``ring_clk`` cycles of its data flit. ``clk`` may stop while ``rst_n`` is low. The crossing's request and acknowledge are cleared on both sides.
 ``rst_n`` released           The core starts empty, with registers at their reset values. ``dm_ready`` is high by the 8th rising edge of ``clk`` after the release at the latest. A ring request whose data flit enters within 4 ``ring_clk`` cycles of the release may still complete with status 1, and every later one is carried out.
 ``ring_rst_n`` low           The ring stations are reset, ``ring_in_ready`` and ``ring_out_valid`` are low, and a packet in flight is lost. The crossing's request and acknowledge are cleared on both sides. Decoding goes on.
 ``ring_rst_n`` released      ``ring_in_ready`` is high by the 4th rising edge of ``ring_clk`` after the release at the latest. An access in the first cycle that ``ring_in_ready`` is high is carried out normally.
