@@ -172,14 +172,20 @@ if {$mode eq "flow"} {
 # them against ring_clk, as scan_in[4] is, from a second delay referred to
 # that clock, so that their setup and hold are checked in shift and repaired
 # in the flow. Each reference times the registers of its own clock. The two
-# cross pairs would time the same edge of the port a second time, as a
-# crossing against the other clock's registers, and are false paths.
+# cross pairs time the same edge of the port a second time, as a crossing
+# into the other clock's registers: they keep the clocks' hold false paths,
+# and their setup is bounded by one shift period, in which scan enable
+# changes at most once. The bound names the pins that the port drives:
+# OpenSTA names no path through the port itself, and it stopped with a
+# segmentation fault on a -through of the port's net (OpenROAD's sta, on the
+# R22 top).
 if {$mode ne "func"} {
   set scan_en_max [expr {$mode eq "shift" ? 2500 : 625}]
   set_input_delay {*}$ring -max $scan_en_max -add_delay [get_ports scan_en]
   set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through $scan_en_loads -to [get_clocks ring_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_en_loads -to [get_clocks clk]
 }
 
 # The flow's minimum input delays (see flow_core_input_hold)
