@@ -20,9 +20,12 @@ set_clock_uncertainty -setup 40 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Bound the ring-to-core crossing to one core period each way, since only the
-# synchronizers and the held data that their request qualifies cross
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# synchronizers and the held data that their request qualifies cross. In
+# shift, where both clocks run at the shift period, the core period is that
+# period, and the bound also holds the paths that scan enable and the reset
+# bypass take into the other clock's registers (see below).
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Drop hold between the asynchronous clocks, which have no fixed phase
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -106,9 +109,8 @@ if {$mode eq "shift"} {
 
   # With test_mode high, rst_n also clears the ring side's core-alive
   # synchronizer directly. Its flops hold 0 on both sides of the release, since
-  # core_alive is low whenever the core reset is, so the release is bounded
-  # by one shift period rather than the functional crossing's core period.
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+  # core_alive is low whenever the core reset is, so the crossing's bound of
+  # one shift period is all that this release needs.
   set ring_outputs [get_ports {scan_out[4] ring_in_ready ring_out_valid ring_out_data*}]
   set_output_delay {*}$ring -max 2500 $ring_outputs
   set_output_delay {*}$ring -min 0 $ring_outputs
@@ -173,19 +175,19 @@ if {$mode eq "flow"} {
 # that clock, so that their setup and hold are checked in shift and repaired
 # in the flow. Each reference times the registers of its own clock. The two
 # cross pairs time the same edge of the port a second time, as a crossing
-# into the other clock's registers: they keep the clocks' hold false paths,
-# and their setup is bounded by one shift period, in which scan enable
-# changes at most once. The bound names the pins that the port drives:
-# OpenSTA names no path through the port itself, and it stopped with a
-# segmentation fault on a -through of the port's net (OpenROAD's sta, on the
-# R22 top).
+# into the other clock's registers. In shift they keep the clocks' hold
+# false paths and the crossing's bound of one shift period, in which scan
+# enable changes at most once. The flow runs at the core period, where that
+# bound would hold them to 1.25 ns from a delay that the port's own clock
+# already times, so there the cross pairs are false paths.
 if {$mode ne "func"} {
   set scan_en_max [expr {$mode eq "shift" ? 2500 : 625}]
   set_input_delay {*}$ring -max $scan_en_max -add_delay [get_ports scan_en]
   set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-  set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through $scan_en_loads -to [get_clocks ring_clk]
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_en_loads -to [get_clocks clk]
+  if {$mode eq "flow"} {
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  }
 }
 
 # The flow's minimum input delays (see flow_core_input_hold)

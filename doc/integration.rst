@@ -185,7 +185,7 @@ Each level has one constraints file in ``constraints/`` (``tdec_top.sdc``, ``tde
      - 0
      - as in ``func``, with 8 cycles for the paths from ``scan_en``
 
-Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks, with 5% on-chip variation (derates of 0.95 and 1.05). The two clocks are asynchronous, and only the crossing's synchronizers and the data that their request qualifies pass between them, so every path between the clocks is bounded at one core period (1.25 ns) and has no hold check. ``scan_en`` is the exception, because it reaches the flops of both clocks. It has a delay referred to each clock, and it is timed for setup and hold into each clock's own flops against that clock. The two pairs that cross between the clocks through it time the same edge a second time: they have no hold check, and their setup is bounded at one shift period (10 ns), in which ``scan_en`` changes at most once. In ``shift``, where ``test_mode`` passes ``rst_n`` straight into the ring side's core-alive synchronizer, that path is bounded at one shift period. The partitions' files also carry their port budgets (port budgets, Second budgets).
+Every minimum delay is 0. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks, with 5% on-chip variation (derates of 0.95 and 1.05). The two clocks are asynchronous, and only the crossing's synchronizers and the data that their request qualifies pass between them, so every path between the clocks is bounded at one core period and has no hold check: 1.25 ns in ``func``, and in ``shift``, where both clocks run at the shift period, 10 ns. ``scan_en`` is the exception, because it reaches the flops of both clocks. It has a delay referred to each clock, and it is timed for setup and hold into each clock's own flops against that clock. The two pairs that cross between the clocks through it time the same edge a second time, and fall under the bound of one shift period, in which ``scan_en`` changes at most once; the flow, at the core period, takes them as false paths. So does the path in ``shift`` where ``test_mode`` passes ``rst_n`` straight into the ring side's core-alive synchronizer. The partitions' files also carry their port budgets (port budgets, Second budgets).
 
 Scan
 ----
