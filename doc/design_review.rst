@@ -197,5 +197,5 @@ The architecture was reviewed before the RTL was written, by working concrete ca
    * - P6
      - ``scan_en`` reaches the 328 ``ring_clk`` flops of chain 4, but its input delay was referred to ``clk`` only. Its paths into them were a crossing, with hold cut and setup held to a 10 ns bound, so no mode checked their hold and the flow repaired none.
      - medium
-     - ``constraints/tdec_top.sdc`` gives ``scan_en`` a second delay referred to ``ring_clk`` in ``shift`` and in the flow, and makes the two cross pairs through it false paths (ae48845).
-     - The top's sign-off in ``shift``, whose ``slack`` check times the ``ring_clk`` group from ``scan_en`` for setup and hold.
+     - ``constraints/tdec_top.sdc`` gives ``scan_en`` a second delay referred to ``ring_clk`` in ``shift`` and in the flow (ae48845). In ``shift`` the two cross pairs through it fall under the crossing's bound of one shift period, and in the flow they are false paths (fe0f754).
+     - The R22 top's sign-off in ``shift`` (runs/signoff-top-r22.txt), whose ``slack`` check times the ``ring_clk`` group from ``scan_en`` for setup and hold; ``scripts/scan_en_shift.tcl`` reports those paths: hold +176.5 ps at FF and setup +6,253.9 ps at SS into the ``ring_clk`` flops (runs/scan-en-shift-r22.txt).

@@ -32,16 +32,16 @@ tdec_slice,wire_length_um,523162
 tdec_top,bench_decode_mbps,241
 tdec_top,bench_exchange_latency_cycles,3
 tdec_top,bench_half_iteration_cycles,1697
-tdec_top,cell_area_um2,1882.88
+tdec_top,cell_area_um2,1890.37
 tdec_top,core_area_um2,131038
 tdec_top,die_area_um2,132926
-tdec_top,excepted_endpoints,388
-tdec_top,exceptions,9
-tdec_top,hold_slack_ns,0.004872
+tdec_top,excepted_endpoints,4698
+tdec_top,exceptions,8
+tdec_top,hold_slack_ns,0.005081
 tdec_top,max_delays_ns,11.25
 tdec_top,period_ns,1.25
-tdec_top,power_mw,197.271
-tdec_top,setup_slack_ns,0.044122
+tdec_top,power_mw,199.352
+tdec_top,setup_slack_ns,0.050683
 tdec_top,synth_cells,11049
-tdec_top,timed_endpoints,11417
-tdec_top,wire_length_um,161729
+tdec_top,timed_endpoints,13159
+tdec_top,wire_length_um,164908
