@@ -27,6 +27,9 @@ Changes
    * - a round with nothing to repair failed at the partitions (``return`` outside a procedure)
      - ``flow/eco.tcl`` is the partitions' stage script itself, and the top's sources it
      - the path ends with ``exit`` (``1364de9``)
+   * - the top's first sign-off failed ``constrained`` (no bound on the paths from ``scan_en`` into the other clock's flops in ``shift``) and ``exceptions`` (the two false paths through ``scan_en`` covered no endpoint)
+     - the cross pairs through ``scan_en`` were false paths in ``shift``, which removed the crossing's bound; a trial with 10 ns bounds through the port's loads passed ``constrained`` and still covered no endpoint in ``exceptions``, and a trial through the port's net stopped OpenROAD's sta with a segmentation fault
+     - the crossing's bound is one core period of the mode, 10 ns in ``shift``, which holds the cross pairs and the reset bypass there; only the flow keeps the two false paths, so the flow's constraints are those that built the layout (``fe0f754``)
 
 The run
 -------
@@ -45,9 +48,20 @@ At ``584f7cc`` the route took seven iterations with no DRT-1231 (7,119, 1,465, 1
 
 The slice's sign-off with ``--record`` started at 07:54 at ``584f7cc``, beside the top's flow, and is ``SIGNOFF PASS tdec_slice: 27 passed`` in 32 minutes (runs/signoff-slice-r22.txt; ``record`` not applicable with ``--record``): setup +3.9 ps at SS, hold +4.83 ps, port skew 57.6 ps (limit 62.5 ps), clock slew 49.9 ps, 44.81 mW (an estimate), IR 0.232%, DRC 0, shift setup +6,281 ps. Picture of the final layout: runs/tdec_slice_r22.png (``scripts/layout_picture.py`` on ``final.odb``).
 
-The top started on the R22 views at 07:54 (``flow/run.py tdec_top --to 16_views``, 12 route threads); its clock-tree stage took 3.2 minutes, and its global route was running when this record was written.
+The top
+-------
+
+The top started on the R22 views at 07:54 at ``584f7cc`` (``flow/run.py tdec_top --to 16_views``, 8 threads) and built its stages up to global routing; that session ended during global routing, and the run at ``7d2b6c3`` (the same flow inputs) kept them and went on. The clock-tree stage read setup +43.4 ps at SS and hold +4.9 ps at FF after repair (3.2 minutes). Global routing had no overflow; it read setup -15.9 ps at SS and hold -5.1 ps at FF before repair and +19.6 ps and -1.8 ps after it (19.0 minutes). Detailed routing ended with no marker in 19.5 minutes.
+
+The first ECO round balanced the partition clock taps again (delay buffers taken off at ``u_front`` and three slices, each tap now within 4.9 ps of its target), put 125 delay buffers on 22 leaves of the ``ring_clk`` tree (mean leaf arrivals 178.9 to 332.0 ps at SS before, 282.5 to 297.8 ps after), and 153 hold buffers on hold at FF of -6.44 ps; it took the wires off 443 changed and 1,741 scan nets and routed in 24 iterations to no marker. It ended at setup +5.10 ps at SS and hold -3.08 ps at FF after 14 swaps (15.8 minutes). The second round put 31 hold buffers on hold at FF of -3.08 ps, one delay buffer at a partition pin and a slew buffer on one net, took the wires off 65 changed and 500 scan-enable, reset and set nets, and routed to no marker in four iterations: setup +3.98 ps, hold +1.82 ps at FF (14.4 minutes). The third round found nothing to repair. The final stage read setup +4.0 ps at SS and hold +1.8 ps at FF (0.9 minutes), and the views stage took 1.5 minutes. SLVT: 756 of 13,393 logic cells (5.6%, ``scripts/check_vt_share.py`` on ``final.v``). Picture: runs/tdec_top_r22.png (``scripts/layout_picture.py`` with both partitions drawn in).
+
+The top's first sign-off at ``1ec0509`` failed ``constrained`` and ``exceptions`` at the cross pairs through ``scan_en`` (Changes, above) and was stopped after ``ir``. The second, at ``9f73b8a`` with 10 ns bounds through the port's loads, passed ``constrained``, failed ``exceptions`` and was stopped after ``gatesim``. Every other check that they ran passed. The constraint change at ``fe0f754`` leaves the flow's constraints as they were, so the top's stages were kept with ``--keep 15_final``. Its views stage ran again at ``9f73b8a``, whose bounds lengthened the setup arcs of ``scan_en`` to ``ring_clk`` (by 13.4 ps at SS), and at ``fe0f754``, which wrote the views of ``7d2b6c3`` byte for byte. The sign-off with ``--record`` at ``fe0f754`` is ``SIGNOFF PASS tdec_top: 29 passed`` in 56 minutes, 56 of them in ``drc`` (runs/signoff-top-r22.txt; ``record`` not applicable with ``--record``): setup +50.7 ps at SS in ``func`` and +5,548.5 ps in ``shift``, hold +5.08 ps at FF, port skew 57.3 ps (limit 62.5 ps), clock slew 39.9 ps, 199.35 mW for the engine (an estimate: typical-only SRAM views), IR 1.34% (9.36 mV), DRC 0, lines 99.7%, branches 99.4%, mutants 29 of 30 and 16 of 20. Its exceptions cover 4,698 endpoints, against R18's 388, because the crossing's bound now holds the paths from ``scan_en`` into the other clock's flops in ``shift``.
+
+``scripts/scan_en_shift.tcl`` reports the paths from ``scan_en`` in ``shift`` on the sign-off folder (runs/scan-en-shift-r22.txt): into the ``ring_clk`` flops, hold +296.6 ps at SS and +176.5 ps at FF, setup +6,253.9 ps at SS against ``ring_clk``, and +5,548.5 ps under the crossing's bound from the ``clk`` reference; into the ``clk`` flops, hold +44.4 ps at SS and +24.1 ps at FF (at ``u_front``'s pin).
+
+Flat timing of the whole engine (``scripts/flat_timing.py`` at ``fe0f754``, runs/flat-timing-r22.txt) is FLAT PASS: least setup +3.9 ps at SS, inside ``u_slice3``, and least hold +4.6 ps at FF, at an SRAM write-data pin inside ``u_front``; every exchange bus passes, the least being the exchange out of ``u_slice3`` at +15.7 ps of hold at FF. The own checks at ``1ec0509`` passed six of seven (four-state check, bus latency, scan shift at every level, flat timing); the level report fails on the slice's utilization, 61.4% against the project's bound of 61% (runs/level-report-r22.txt), after the second ECO round's 336 hold buffers; the front end is at 57.6%. The level report was run again at ``fe0f754`` with the same result. ``make sdc-views`` wrote the 18 constraint views from the three sign-off folders.
 
 Not run
 -------
 
-The top's sign-off, the top's flow past global routing, flat timing, ``make sdc-views`` and the own checks on R22. The last layouts signed off at every level remain R18's, on the RTL before the R19 repairs.
+``make -j3 signoff`` from an empty build folder at the final commit: the partitions' layouts come from R21's stages up to detailed routing and R22's ECO rounds, each at the commit named above, and the top's stages from ``7d2b6c3`` with the views stage again at ``fe0f754``.

@@ -145,9 +145,18 @@ R22   7f3db9c   ``tdec_slice`` ECO (extracted)  +4.3       0          -6.8   -- 
 R22   584f7cc   ``tdec_slice`` ECO2 (extracted) +3.9       0          -5.2   --        0      136.4 x 196.8
 R22   584f7cc   ``tdec_slice`` final            +3.9       --         +3.9   --        --     136.4 x 196.8
 R22   584f7cc   ``tdec_slice`` sign-off         +3.9       --         +4.8   --        pass   136.4 x 196.8
+R22   584f7cc   ``tdec_top``   clock tree       +43.4      --         +4.9   --        --     631.7 x 210.4
+R22   584f7cc   ``tdec_top``   global route     +19.6      0          -1.8   0         --     631.7 x 210.4
+R22   7d2b6c3   ``tdec_top``   detailed route   --         --         --     --        0      631.7 x 210.4
+R22   7d2b6c3   ``tdec_top``   ECO (extracted)  +5.1       0          -3.1   --        0      631.7 x 210.4
+R22   7d2b6c3   ``tdec_top``   ECO 2 (extr.)    +4.0       0          +1.8   --        0      631.7 x 210.4
+R22   7d2b6c3   ``tdec_top``   final            +4.0       --         +1.8   --        --     631.7 x 210.4
+R22   1ec0509   ``tdec_top``   sign-off         --         --         --     --        fail   631.7 x 210.4
+R22   9f73b8a   ``tdec_top``   sign-off         --         --         --     --        fail   631.7 x 210.4
+R22   fe0f754   ``tdec_top``   sign-off         +50.7      --         +5.1   --        pass   631.7 x 210.4
 ===== ========= ============== ================ ========== ========== ====== ========= ====== ================
 
-P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R11 is the R10 top's routing with the flow's own ECO stage (the scan-enable wires taken off); its sign-off row is a partial run of slack, electrical, routing, structure and placement (``signoff-top-r11-partial.txt``). R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period. R11's full sign-off row gives its verdicts as the run printed them (its log was on a machine that was replaced, and runs/signoff-top-r11.txt keeps the verdict lines read at the time). R12 and R13 are the rebuilds with the scan chains restitched along the clock tree and a 5 ps hold margin; the slice's detailed routing of each was stopped (R12 by the loss of the machine, R13 for the sign-off fixes of b4a20bb), and R14, from b4a20bb, was still running when the session landed. The front end's R12 sign-off did not finish; its R13 sign-off failed sdc, clocks and electrical (runs/r12-r13-clock-tree-order.rst). The slice's figures are hold at FF; the front end's R13 ECO hold is at FF (+6.9 ps at SS). Release 1.0 rebuilt every level from an empty build folder by ``make -j3 signoff``; its top sign-off row fails clocks (one port register's clock skew) and record (cell area against R17's record), runs/release-1.0.rst. R18 rebuilt the top from its clock tree at 0b4b761 on release 1.0's partitions, whose stages it kept (inputs unchanged in content) and whose sign-off it repeated; its top sign-off row, run with ``--record``, fails only on the two pending rows that it left empty (runs/r18-port-registers.rst). R22 kept R21's partition stages up to detailed routing and ran the ECO stage in its three sessions and two rounds (runs/r22-eco-rounds.rst); the slice's ECO row is its first round after its swaps, its ECO2 row the second round, both in the flow's timing with the clock net open at the clock pin, and its final row the final stage's timing with the pin joined; the front end's sign-off ran on its second round, which had nothing to repair. R21 rebuilt both partitions from synthesis at ae48845 (runs/r21-rebuild.rst); the front end's layout equals R20's, and the slice's ECO row gives the figures before its repairs. R20 is the front end rebuilt from its floorplan at 495bc1e; its first sign-off row, with ``--record``, fails only on its two pending rows that it left empty, and its second row passes. R19 rebuilt both partitions from an empty build folder with the RTL repairs of ae3461e; their sign-off rows fail clocks and record, and the top's global route stopped with congestion (runs/r19-rtl-repairs.rst). R15 rebuilt every level from an empty build folder; its first top (40daea9) was stopped in detailed routing with 18 rect-only markers, and the top's sign-off row gives the slack check's verdict and the failure of its grid, routing and LVS checks at the clock taps (runs/r15-rebuild.rst).
+P1 ran on the working tree of about the commit named. R7a's global-route figures are those before repair; its hold repair was stopped after 100 minutes. R8's top row is its sign-off timing on the partitions' views; the run had not ended (runs/r8). R9's first slice row is the ECO stage with buffers, whose detailed route stopped twice with DRT-1231; its second is the threshold-voltage ECO on the same routing. R9's top sign-off hold figure is the removal check in ``shift``; its DRC count is the deck's V6 spacing markers. R10's ECO row with buffers gives the figures before its repairs; its incremental detailed route stopped with DRT-1231, and the final row is the threshold-voltage ECO on the same routing. R11 is the R10 top's routing with the flow's own ECO stage (the scan-enable wires taken off); its sign-off row is a partial run of slack, electrical, routing, structure and placement (``signoff-top-r11-partial.txt``). R3's figures are those before repair: the incremental global route after repair stopped with GRT-0116 (congestion). The top's P1 figure is in the flow's own mode, with ``scan_en`` free at the 1.25 ns period. R11's full sign-off row gives its verdicts as the run printed them (its log was on a machine that was replaced, and runs/signoff-top-r11.txt keeps the verdict lines read at the time). R12 and R13 are the rebuilds with the scan chains restitched along the clock tree and a 5 ps hold margin; the slice's detailed routing of each was stopped (R12 by the loss of the machine, R13 for the sign-off fixes of b4a20bb), and R14, from b4a20bb, was still running when the session landed. The front end's R12 sign-off did not finish; its R13 sign-off failed sdc, clocks and electrical (runs/r12-r13-clock-tree-order.rst). The slice's figures are hold at FF; the front end's R13 ECO hold is at FF (+6.9 ps at SS). Release 1.0 rebuilt every level from an empty build folder by ``make -j3 signoff``; its top sign-off row fails clocks (one port register's clock skew) and record (cell area against R17's record), runs/release-1.0.rst. R18 rebuilt the top from its clock tree at 0b4b761 on release 1.0's partitions, whose stages it kept (inputs unchanged in content) and whose sign-off it repeated; its top sign-off row, run with ``--record``, fails only on the two pending rows that it left empty (runs/r18-port-registers.rst). R22 kept R21's partition stages up to detailed routing and ran the ECO stage in its three sessions and two rounds (runs/r22-eco-rounds.rst); the slice's ECO row is its first round after its swaps, its ECO2 row the second round, both in the flow's timing with the clock net open at the clock pin, and its final row the final stage's timing with the pin joined; the front end's sign-off ran on its second round, which had nothing to repair. The top's third ECO round had nothing to repair; its first sign-off row failed ``constrained`` and ``exceptions`` and was stopped after ``ir``, and its second, with 10 ns bounds in place of the false paths, failed ``exceptions`` and was stopped after ``gatesim``; neither printed its figures. The passing row at fe0f754 is on the same layout. R21 rebuilt both partitions from synthesis at ae48845 (runs/r21-rebuild.rst); the front end's layout equals R20's, and the slice's ECO row gives the figures before its repairs. R20 is the front end rebuilt from its floorplan at 495bc1e; its first sign-off row, with ``--record``, fails only on its two pending rows that it left empty, and its second row passes. R19 rebuilt both partitions from an empty build folder with the RTL repairs of ae3461e; their sign-off rows fail clocks and record, and the top's global route stopped with congestion (runs/r19-rtl-repairs.rst). R15 rebuilt every level from an empty build folder; its first top (40daea9) was stopped in detailed routing with 18 rect-only markers, and the top's sign-off row gives the slack check's verdict and the failure of its grid, routing and LVS checks at the clock taps (runs/r15-rebuild.rst).
 
 Records:
 
@@ -170,6 +179,6 @@ Records:
 - ``release-1.0.rst``: release 1.0, ``make -j3 signoff`` from a clean checkout of ``46724ae`` with an empty build folder: every level rebuilt and signed off (``signoff-slice-release-1.0.txt``, ``signoff-front-end-release-1.0.txt``, ``signoff-top-release-1.0.txt``), the constraints by mode and the own checks.
 - ``r19-rtl-repairs.rst``: the three RTL repairs, scan enable timed in shift, each input of the views on its own clock, the ECO stage's scan-in wires, both partitions rebuilt and their failing sign-off runs (``signoff-slice-r19.txt``, ``signoff-front-end-r19.txt``), the top's congested global route, and R20, the front end on the freeze outline (``signoff-front-end-r20.txt``, ``signoff-front-end-r20b.txt``).
 - ``r21-rebuild.rst``: scan enable timed into the ring domain, the ECO stage's repair after RSZ-0074, both partitions rebuilt on the repaired RTL and the front end's sign-off (``signoff-front-end-r21.txt``).
-- ``r22-eco-rounds.rst``: the ECO stage in three sessions with its route step restarted on DRT-1231, two rounds at each partition, the sign-off of both partitions (``signoff-front-end-r22.txt``, ``signoff-slice-r22.txt``).
+- ``r22-eco-rounds.rst``: the ECO stage in three sessions with its route step restarted on DRT-1231, two rounds at each partition, the top on their views and its crossing bound in ``shift``, the sign-off of every level (``signoff-front-end-r22.txt``, ``signoff-slice-r22.txt``, ``signoff-top-r22.txt``), flat timing (``flat-timing-r22.txt``), level report (``level-report-r22.txt``), the scan-enable paths in ``shift`` (``scan-en-shift-r22.txt``), pictures ``tdec_slice_r22.png`` and ``tdec_top_r22.png``.
 - ``r18-port-registers.rst``: the top's port registers on clock feeds of their own, the top rebuilt from its clock tree on release 1.0's partitions; sign-off of every level (``signoff-slice-r18.txt``, ``signoff-front-end-r18.txt``, ``signoff-top-r18.txt``), flat timing (``flat-timing-r18.txt``), level report (``level-report-r18.txt``), picture ``tdec_top_r18.png``.
 - ``r8-slice-and-top-sign-off.rst``: the first sign-off runs of the routed slice and top (``signoff-slice-r6.txt``, ``signoff-top-r7b.txt``), and flat timing of the whole engine (``flat-timing-r8.txt``).
