@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R18, whose top was rebuilt from its clock tree on the partitions of release 1.0. The R18 layout carries the RTL from before the R19 repairs (README, Status). Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
+Each decoder engine of the modem is one hard block, ``tdec_top``, which holds its front end (``u_front``) and four slices (``u_slice0`` to ``u_slice3``) and is placed twice. You place the block as a whole, feed it through its M9 supply pins, and drive its clocks, resets and streams at its die pins. The block is signed off at every level on run R22, on the RTL with the R19 repairs (README, Status). Every measured figure on this page comes from a committed run record and names its run. Each figure stands once, in one of the tables below.
 
 Outline and pins
 ----------------
@@ -41,13 +41,13 @@ Two engines share one register ring when ``ring_out`` of the first drives ``ring
      - Run
    * - Die
      - 631.68 x 210.43 um
-     - R18, runs/level-report-r18.txt
+     - R22, runs/level-report-r22.txt
    * - Channel widths
      - port 11.90 um, between neighbours 2.17 to 2.22 um, middle 11.82 um, south 11.90 um
-     - R18, runs/level-report-r18.txt
+     - R22, runs/level-report-r22.txt
    * - Supply pin shapes on M9
      - 25 for each rail
-     - R18, runs/signoff-top-r18b.txt
+     - R22, runs/signoff-top-r22.txt
 
 Supplies and power
 ------------------
@@ -64,20 +64,20 @@ Supplies and power
      - Run
    * - ``tdec_slice``
      - 4
-     - 44.28 each
-     - R18 (runs/signoff-slice-r18.txt)
+     - 44.81 each
+     - R22 (runs/signoff-slice-r22.txt)
    * - ``tdec_front``
      - 1
      - 15.59
-     - R18 (runs/signoff-front-end-r18.txt)
+     - R22 (runs/signoff-front-end-r22.txt)
    * - ``tdec_top``, its own cells
      - 1
-     - 4.6
-     - R18, the engine's figure less its partitions', from the same runs
+     - 4.5
+     - R22, the engine's figure less its partitions', from the same runs
    * - Engine
      - 1
-     - 197.27
-     - R18 (runs/signoff-top-r18b.txt)
+     - 199.35
+     - R22 (runs/signoff-top-r22.txt)
 
 IR drop
 -------
@@ -94,16 +94,16 @@ The specification's limit of 3% per rail is shared out as 0.5% inside a partitio
      - Run
    * - ``tdec_front``
      - 0.5%
-     - 0.192% (1.34 mV), and the ``ir`` check passes
-     - R18, runs/signoff-front-end-r18.txt
+     - 0.179% (1.26 mV), and the ``ir`` check passes
+     - R22, runs/signoff-front-end-r22.txt
    * - ``tdec_slice``
      - 0.5%
-     - 0.197% (1.38 mV), and the ``ir`` check passes
-     - R18, runs/signoff-slice-r18.txt
+     - 0.232% (1.62 mV), and the ``ir`` check passes
+     - R22, runs/signoff-slice-r22.txt
    * - ``tdec_top``
      - 2.5%
-     - 1.338% (9.37 mV), and the ``ir`` check passes
-     - R18, runs/signoff-top-r18b.txt
+     - 1.337% (9.36 mV), and the ``ir`` check passes
+     - R22, runs/signoff-top-r22.txt
 
 Each level's sign-off run prints a single drop figure for the level rather than one for each rail, and gives it against the 0.7 V supply.
 
@@ -126,26 +126,26 @@ Every figure below is at SS with propagated clocks.
      - Value
      - Run
    * - ``clk`` pin to the top's registers
-     - 732.4 to 812.4 ps, mean 755.2 ps, skew 80.0 ps
-     - R18, level report (runs/level-report-r18.txt)
+     - 762.2 to 840.4 ps, mean 779.0 ps, skew 78.2 ps
+     - R22, level report (runs/level-report-r22.txt)
    * - ``clk`` pin to the partitions' ``clk`` pins
-     - 379.2 to 577.2 ps
-     - R18, level report (runs/level-report-r18.txt)
+     - 369.9 to 594.4 ps
+     - R22, level report (runs/level-report-r22.txt)
    * - Slice ``clk`` pin to its registers
-     - 374.2 to 476.5 ps, mean 424.8 ps, skew 102.3 ps
-     - R18, level report (runs/level-report-r18.txt)
+     - 397.0 to 509.8 ps, mean 459.4 ps, skew 112.8 ps
+     - R22, level report (runs/level-report-r22.txt)
    * - Front-end ``clk`` pin to its registers
-     - 200.5 to 234.9 ps, mean 215.3 ps, skew 34.4 ps
-     - R18, level report (runs/level-report-r18.txt)
+     - 194.6 to 242.1 ps, mean 214.4 ps, skew 47.5 ps
+     - R22, level report (runs/level-report-r22.txt)
    * - ``ring_clk`` pin to the ring registers
-     - 288.5 to 327.3 ps, mean 309.1 ps, skew 38.9 ps, after the ECO stage's delay buffers on the ring tree's leaves (design review, L11)
-     - R18, level report (runs/level-report-r18.txt)
+     - 292.1 to 324.5 ps, mean 311.9 ps, skew 32.4 ps, after the ECO stage's delay buffers on the ring tree's leaves (design review, L11)
+     - R22, level report (runs/level-report-r22.txt)
    * - Slew at the slices' ``clk`` pins
-     - 22.7 to 23.4 ps (budget 40 ps)
-     - R18, level report (runs/level-report-r18.txt)
+     - 22.7 to 23.0 ps (budget 40 ps)
+     - R22, level report (runs/level-report-r22.txt)
    * - Slew at the front end's ``clk`` pin
-     - 14.8 ps
-     - R18, level report (runs/level-report-r18.txt)
+     - 14.5 ps
+     - R22, level report (runs/level-report-r22.txt)
 
 Modes
 -----
@@ -192,7 +192,7 @@ Scan
 
 Full scan covers every flip-flop except the reset synchronizers. Chains 0 to 3 run in the ``clk`` domain from the west edge through the matching chains of ``u_front`` and ``u_slice0`` to ``u_slice3``, and then through the top's own flops, which lie in the south channel, to their ``scan_out`` pins on the east edge. Chain 4 holds the ``ring_clk`` flops, with both its pins on the north edge. Shift at 100 MHz with ``scan_en`` and ``test_mode`` held at 1, and change ``scan_en`` for the capture only while the clocks run at that rate. Sign-off times its paths at that period, into the ``clk`` flops against ``clk`` and into the ``ring_clk`` flops of chain 4 against ``ring_clk``. The ASAP7 scan flop has only an inverted output, so a chain inverts at every flop, and a chain of an odd length returns its pattern inverted.
 
-On the R18 layouts every chain of the top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions, and every chain of each partition passes it alone (``scripts/own_checks.sh``, runs/r18-port-registers.rst).
+On the R22 layouts every chain of the top passes the scan shift simulation of ``scripts/scan_shift.py`` through the partitions, and every chain of each partition passes it alone (``scripts/own_checks.sh``, runs/r22-eco-rounds.rst). In ``shift`` at FF, ``scan_en`` has 176.5 ps of hold into the ``ring_clk`` flops and 24.1 ps into the ``clk`` flops (runs/scan-en-shift-r22.txt).
 
 Hand-off views
 --------------
@@ -273,16 +273,16 @@ Sign-off state
      - State
      - Run
    * - Front end
-     - ``SIGNOFF PASS`` with 28 checks
-     - R18, runs/signoff-front-end-r18.txt
+     - ``SIGNOFF PASS`` with 27 checks (setup +44.3 ps at SS, hold +4.63 ps at FF)
+     - R22, runs/signoff-front-end-r22.txt
    * - Slice
-     - ``SIGNOFF PASS`` with 28 checks
-     - R18, runs/signoff-slice-r18.txt
+     - ``SIGNOFF PASS`` with 27 checks (setup +3.9 ps at SS, hold +4.83 ps at FF)
+     - R22, runs/signoff-slice-r22.txt
    * - Top
-     - ``SIGNOFF PASS`` with 30 checks, levels among them (setup +44.1 ps at SS, hold +4.87 ps at FF)
-     - R18, runs/signoff-top-r18b.txt
+     - ``SIGNOFF PASS`` with 29 checks, levels among them (setup +50.7 ps at SS, hold +5.08 ps at FF)
+     - R22, runs/signoff-top-r22.txt
    * - Engine, flat
-     - ``FLAT PASS`` in ``func`` and ``shift`` at SS and FF: every inter-partition bus and every path inside the partitions (least setup +11.7 ps, least hold +1.7 ps)
-     - R18, runs/flat-timing-r18.txt
+     - ``FLAT PASS`` in ``func`` and ``shift`` at SS and FF: every inter-partition bus and every path inside the partitions (least setup +3.9 ps, least hold +4.6 ps)
+     - R22, runs/flat-timing-r22.txt
 
 The faults found on the routed layouts, with their fixes or the reason for none, are in the design review table, and the buses' slack, latency and tracks are in the bus plan.

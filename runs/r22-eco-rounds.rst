@@ -55,7 +55,7 @@ The top started on the R22 views at 07:54 at ``584f7cc`` (``flow/run.py tdec_top
 
 The first ECO round balanced the partition clock taps again (delay buffers taken off at ``u_front`` and three slices, each tap now within 4.9 ps of its target), put 125 delay buffers on 22 leaves of the ``ring_clk`` tree (mean leaf arrivals 178.9 to 332.0 ps at SS before, 282.5 to 297.8 ps after), and 153 hold buffers on hold at FF of -6.44 ps; it took the wires off 443 changed and 1,741 scan nets and routed in 24 iterations to no marker. It ended at setup +5.10 ps at SS and hold -3.08 ps at FF after 14 swaps (15.8 minutes). The second round put 31 hold buffers on hold at FF of -3.08 ps, one delay buffer at a partition pin and a slew buffer on one net, took the wires off 65 changed and 500 scan-enable, reset and set nets, and routed to no marker in four iterations: setup +3.98 ps, hold +1.82 ps at FF (14.4 minutes). The third round found nothing to repair. The final stage read setup +4.0 ps at SS and hold +1.8 ps at FF (0.9 minutes), and the views stage took 1.5 minutes. SLVT: 756 of 13,393 logic cells (5.6%, ``scripts/check_vt_share.py`` on ``final.v``). Picture: runs/tdec_top_r22.png (``scripts/layout_picture.py`` with both partitions drawn in).
 
-The top's first sign-off at ``1ec0509`` failed ``constrained`` and ``exceptions`` at the cross pairs through ``scan_en`` (Changes, above) and was stopped after ``ir``. The second, at ``9f73b8a`` with 10 ns bounds through the port's loads, passed ``constrained``, failed ``exceptions`` and was stopped after ``gatesim``. Every other check that they ran passed. The constraint change at ``fe0f754`` leaves the flow's constraints as they were, so the top's stages were kept with ``--keep 15_final``. Its views stage ran again at ``9f73b8a``, whose bounds lengthened the setup arcs of ``scan_en`` to ``ring_clk`` (by 13.4 ps at SS), and at ``fe0f754``, which wrote the views of ``7d2b6c3`` byte for byte. The sign-off with ``--record`` at ``fe0f754`` is ``SIGNOFF PASS tdec_top: 29 passed`` in 56 minutes, 56 of them in ``drc`` (runs/signoff-top-r22.txt; ``record`` not applicable with ``--record``): setup +50.7 ps at SS in ``func`` and +5,548.5 ps in ``shift``, hold +5.08 ps at FF, port skew 57.3 ps (limit 62.5 ps), clock slew 39.9 ps, 199.35 mW for the engine (an estimate: typical-only SRAM views), IR 1.34% (9.36 mV), DRC 0, lines 99.7%, branches 99.4%, mutants 29 of 30 and 16 of 20. Its exceptions cover 4,698 endpoints, against R18's 388, because the crossing's bound now holds the paths from ``scan_en`` into the other clock's flops in ``shift``.
+The top's first sign-off at ``1ec0509`` failed ``constrained`` and ``exceptions`` at the cross pairs through ``scan_en`` (Changes, above) and was stopped after ``ir``. The second, at ``9f73b8a`` with 10 ns bounds through the port's loads, passed ``constrained``, failed ``exceptions`` and was stopped after ``gatesim``. Every other check that they ran passed. The constraint change at ``fe0f754`` leaves the flow's constraints as they were, so the top's stages were kept with ``--keep 15_final``. Its views stage ran again at ``9f73b8a``, whose bounds lengthened the setup arcs of ``scan_en`` to ``ring_clk`` (by 13.4 ps at SS), and at ``fe0f754``, which wrote the views of ``7d2b6c3`` byte for byte. The sign-off with ``--record`` at ``fe0f754`` is ``SIGNOFF PASS tdec_top: 29 passed`` in 56 minutes on eight jobs, with ``drc`` ending last at 3,350 s (runs/signoff-top-r22.txt; ``record`` not applicable with ``--record``): setup +50.7 ps at SS in ``func`` and +5,548.5 ps in ``shift``, hold +5.08 ps at FF, port skew 57.3 ps (limit 62.5 ps), clock slew 39.9 ps, 199.35 mW for the engine (an estimate: typical-only SRAM views), IR 1.34% (9.36 mV), DRC 0, lines 99.7%, branches 99.4%, mutants 29 of 30 and 16 of 20. Its exceptions cover 4,698 endpoints, against R18's 388, because the crossing's bound now holds the paths from ``scan_en`` into the other clock's flops in ``shift``.
 
 ``scripts/scan_en_shift.tcl`` reports the paths from ``scan_en`` in ``shift`` on the sign-off folder (runs/scan-en-shift-r22.txt): into the ``ring_clk`` flops, hold +296.6 ps at SS and +176.5 ps at FF, setup +6,253.9 ps at SS against ``ring_clk``, and +5,548.5 ps under the crossing's bound from the ``clk`` reference; into the ``clk`` flops, hold +44.4 ps at SS and +24.1 ps at FF (at ``u_front``'s pin).
 

@@ -6,57 +6,40 @@ The engine is a top level (`tdec_top`) with five hardened partitions: four ident
 
 ![Placed engine: front end, four slices, channels and the 26 SRAMs](runs/layout_small.png)
 
-**The current design is that of run R22** (runs/r22-eco-rounds.rst; R21's partitions, runs/r21-rebuild.rst, on the R19 RTL repairs of runs/r19-rtl-repairs.rst): the RTL mends three decoding defects at the ports (3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination), sign-off times `scan_en` in `shift` into the flops of each clock against that clock, and the top's views time each input from its own clocks. R22 kept R21's partition stages up to detailed routing and ran the ECO stage, now three sessions a round and two rounds a partition. The front end is **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt), with the layout and figures of R20 and R21. The slice is **`SIGNOFF PASS`**, 27 checks (runs/signoff-slice-r22.txt, at `584f7cc`). The top has not been built on the R22 views to the end. **The current design is not signed off at the top.**
-
-The last layouts signed off at every level are R18's (top `6ad5591`, partitions of release 1.0 at `46724ae`; runs/r18-port-registers.rst), on the RTL before these repairs, which decodes the 3G sizes of eleven primes wrongly. Their figures below are marked R18.
+**The current design is that of run R22** (runs/r22-eco-rounds.rst), on the RTL with the R19 repairs (runs/r19-rtl-repairs.rst), which mend three decoding defects at the ports: 3G interleaver rows for eleven primes, the step rule at a start after a TBCC block, and 3G early termination. Every level is **`SIGNOFF PASS`**: the front end with 27 checks at `1364de9` (runs/signoff-front-end-r22.txt), the slice with 27 at `584f7cc` (runs/signoff-slice-r22.txt) and the top with 29 at `fe0f754` (runs/signoff-top-r22.txt). Flat timing of the whole engine is FLAT PASS (runs/flat-timing-r22.txt). Of the own checks, six of seven pass; the level report fails on the slice's utilization, 61.4% against the project's own bound of 61% (runs/level-report-r22.txt, Known weaknesses).
 
 ## Targets and measured results
 
-Figures marked R20 are from the front end rebuilt at `495bc1e`, whose R21 rebuild at `ae48845` and R22 ECO rounds at `1364de9` gave the same layout and sign-off figures (runs/signoff-front-end-r21.txt, runs/signoff-front-end-r22.txt; R22's SLVT share is 11.6% as well), the R22 slice (`584f7cc`, runs/signoff-slice-r22.txt) is signed off with setup +3.9 ps at SS, hold +4.83 ps, port skew 57.6 ps (limit 62.5 ps), clock slew 49.9 ps, 44.81 mW (an estimate), IR 0.232%, DRC 0, SLVT 9.4%, and those marked R19 are from the R19 partitions (`6a0905c`), which are not signed off (both in runs/r19-rtl-repairs.rst). The others are from release 1.0 (`46724ae`, runs/release-1.0.rst) or marked R18 (`0b4b761`, runs/r18-port-registers.rst: the release's partitions and a top rebuilt from its clock tree), on the RTL before the R19 repairs.
+Every figure is from R22: the sign-off runs named above, each with `--record` (runs/signoff.csv), flat timing and the level report at `fe0f754`, and `scripts/check_vt_share.py` on each level's `final.v`. Power and IR drop rest on typical-only SRAM views with each SRAM at 1.5 mW, and are estimates.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | `46724ae`, release sign-off runs (bench) |
+| Half-iteration, 6,144-bit LTE block | at most 1,700 cycles | 1,697 | every level's R22 sign-off (bench) |
 | Throughput, 6,144-bit LTE at six iterations | at least 240 Mb/s | 241 | same runs |
-| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 12 runs (LTE) | same runs; R19 RTL: `tb/run_bus_latency.py` at `3cf95e6` (runs/bus-latency.txt) |
-| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | R20: front end +44.3 ps (`shift`, with `scan_en` timed: +6,557 ps). R19: slice +2.2 ps, front end +4.1 ps (`shift`: +6,205 and +6,665 ps). Release 1.0: front end +19.4 ps, slice +11.7 ps, top +39.7 ps on the partitions' views; flat, whole engine: least +11.7 ps inside `u_slice0`, +22.4 ps on the demapper stream. R18: top +44.1 ps; flat least +11.7 ps inside `u_slice3`, demapper +28.6 ps | R20: runs/signoff-front-end-r20.txt and runs/signoff-front-end-r20b.txt; R19: runs/signoff-slice-r19.txt, runs/signoff-front-end-r19.txt; release sign-off runs: runs/signoff-front-end-release-1.0.txt, runs/signoff-slice-release-1.0.txt, runs/signoff-top-release-1.0.txt; flat: runs/flat-timing-release-1.0.txt. R18: runs/signoff-top-r18.txt, runs/flat-timing-r18.txt |
-| Hold at SS and FF | WNS >= 0 | R20: front end +4.63 ps. R19: slice +4.52 ps, front end +4.27 ps, in `func` and `shift`. Release 1.0: front end +0.23 ps, slice +5.14 ps, top +5.03 ps, removal passes; flat at FF: least +1.6 ps, on the exchange out of `u_slice3`. R18: top +4.87 ps; flat least +1.7 ps on the exchange out of `u_slice0` | same runs |
-| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | R20: front end 24.6 ps. R19: slice 68.0 ps at SS in `func` (`dummy_at4[23]`): **missed**; TT and FF pass; front end 31.4 ps. Release 1.0: partitions pass; release top 70.4 ps at `u_crossbar.in_message[3][2]` (scan_out[3]): **missed**. R18 top: 13.1 ps at SS, 3.6 ps at TT, 4.7 ps at FF: met | runs/signoff-top-release-1.0.txt; R18: runs/signoff-top-r18.txt |
-| Power | estimate | R20: front end 15.59 mW. R19: front end 15.66 mW, slice 44.80 mW. Release 1.0: front end 15.59 mW, slice 44.28 mW, engine 197.2 mW (R18: 197.27 mW) (typical SRAM views, SRAMs at 1.5 mW: estimates) | release sign-off runs; R18 top sign-off |
-| SLVT share of logic cells | at most 25% | R20: front end 11.6% (3,705 of 31,949). R19: slice 9.2% (7,475 of 80,882), front end 11.5% (3,690 of 32,145), `scripts/check_vt_share.py` on each `final.v`, taps, fillers and decaps left out. R18: the netlists are no longer on the build machine; their level report counted SLVT cells of every kind, 15,319 (slice), 6,319 (front end) and 1,849 (top), which are 19.4%, 19.9% and 13.8% of sign-off's placed cells with SLVT fillers and decaps still counted | R20 front end at `495bc1e`, R19 partitions at `6a0905c`; R18 figures from runs/level-report-r18.txt and the R18 sign-off reports |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | R20: front end 0.179%. R19: front end 0.175%, slice 0.223%. Release 1.0: front end 0.192%, slice 0.197%, top 1.33% (9.3 mV); `ir` passes at every level | release sign-off runs |
-| Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0%, channels 11.90 um | RTL freeze `88fb485`, `scripts/check_floorplan.py` |
-| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +1.6 ps on the exchange out of `u_slice3` at FF, +1.8 ps from `u_slice0`; R18: +1.7 ps from `u_slice0`, +2.2 ps from `u_slice3`) | `scripts/flat_timing.py` in the release's own checks (runs/flat-timing-release-1.0.txt); R18: runs/flat-timing-r18.txt |
-| Coverage, lines and branches | at least 90% each | top 99.7% / 98.7%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | release sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | R19: top 29 of 30, 16 of 20 (RTL at `421074b`), slice 29 of 30, 15 of 20, front end 27 of 30, 18 of 20. Release 1.0: top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | release sign-off runs |
+| Exchange latency | at most 6 cycles | 3 at the ports; 3 on every slice's exchange out and in, measured in the bench's 12 runs (LTE) | same runs; `tb/run_bus_latency.py` in the own checks at `1ec0509`, with the output of runs/bus-latency.txt |
+| Setup at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | front end +44.3 ps, slice +3.9 ps, top +50.7 ps on the partitions' views; `shift`: +6,557, +6,281 and +5,548 ps; flat, whole engine: least +3.9 ps inside `u_slice3`, +26.1 ps on the demapper stream | runs/signoff-front-end-r22.txt (`1364de9`), runs/signoff-slice-r22.txt (`584f7cc`), runs/signoff-top-r22.txt (`fe0f754`); runs/flat-timing-r22.txt (`fe0f754`) |
+| Hold at SS and FF | WNS >= 0 | front end +4.63 ps, slice +4.83 ps, top +5.08 ps, in `func` and `shift`, removal passing; flat at FF: least +4.6 ps at an SRAM write-data pin in `u_front`, +15.7 ps on the exchange out of `u_slice3`; `scan_en` into the `ring_clk` flops in `shift`: +176.5 ps at FF | same runs; runs/scan-en-shift-r22.txt (`fe0f754`) |
+| Clock skew at port registers (sign-off `clocks`) | at most 62.5 ps at every corner | front end 24.6 ps, slice 57.6 ps, top 57.3 ps | same sign-off runs |
+| Power | estimate | front end 15.59 mW, slice 44.81 mW, engine 199.35 mW | same sign-off runs |
+| SLVT share of logic cells | at most 25% | front end 11.6% (3,705 of 31,949), slice 9.4% (7,643 of 80,932), top 5.6% (756 of 13,393); taps, fillers and decaps left out | `scripts/check_vt_share.py` and runs/level-report-r22.txt (`fe0f754`) |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | front end 0.179%, slice 0.232%, top 1.337% (9.36 mV); `ir` passes at every level | same sign-off runs |
+| Outline | one 3:1 rectangle, 56% in each partition, channels at most 12 um | 631.68 x 210.43 um (3.002:1), partitions at 56.0% at the freeze, channels 11.90 um; routed, front end 57.6% and slice 61.4% | RTL freeze `88fb485`, `scripts/check_floorplan.py`; runs/level-report-r22.txt |
+| Exchange buses, flat extracted slack | at least 0 | every exchange out and in bus passes in `func` and `shift` at SS and FF (least hold +15.7 ps on the exchange out of `u_slice3` at FF, +16.4 ps from `u_slice0`) | runs/flat-timing-r22.txt (`fe0f754`) |
+| Coverage, lines and branches | at least 90% each | top 99.7% / 99.4%, slice 99.6% / 99.2%, front end 99.7% / 98.2% | same sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 16 of 20; slice 29 of 30, 15 of 20; front end 27 of 30, 18 of 20 | same sign-off runs |
 
 ## Status
 
 RTL freeze is declared at commit `88fb485`, and the outline is fixed from its netlists (`doc/specification.rst`, Floorplan). Later RTL changes, each for a failing run or test: the slice's assertions are gated by reset (runs/r8), the core reset also clears the ring side's copy of the core's alive flag (runs/r10), the slice's gated `pipe_clk` runs during reset (runs/r12-r13-clock-tree-order.rst), and the R19 repairs (`ae3461e`, review rows P1 to P3): 14-bit row-prime reduction in `tdec_front_prime`, the code of a start's own block in the slice's step rule, and the held abort in the slice's counters, channel fetch and exchange output.
 
-R22 (runs/r22-eco-rounds.rst), R21's partitions from their detailed routing on, with the ECO stage in three sessions a round and two rounds a partition:
+R22 (runs/r22-eco-rounds.rst) finishes R21's partitions (runs/r21-rebuild.rst) from their detailed routing with the ECO stage in three sessions a round, and builds the top on their views:
 
-- Front end: **`SIGNOFF PASS`**, 27 checks (runs/signoff-front-end-r22.txt, at `1364de9`): setup +44.3 ps, hold +4.63 ps, port skew 24.6 ps, 15.59 mW (an estimate), IR 0.179%, SLVT 11.6% of logic cells; the layout of R20 and R21. Its second ECO round had nothing to repair.
-- Slice: first ECO round routed with no marker after one restart of its route step (DRT-1231 at an untouched reset pin), ending at setup +4.34 ps at SS and hold -6.76 ps at FF in the flow's timing; the second round (336 hold buffers and one slew buffer on the `pipe_clk` tree, at `584f7cc`) routed with no marker, and the final stage, which joins the clock pin, read setup +3.9 ps at SS and hold +3.9 ps at FF. SLVT 9.4% of logic cells (7,643 of 80,932). Its sign-off with `--record` is **`SIGNOFF PASS`**, 27 checks (runs/signoff-slice-r22.txt): setup +3.9 ps at SS, hold +4.83 ps, port skew 57.6 ps (limit 62.5 ps), clock slew 49.9 ps, 44.81 mW (an estimate), IR 0.232%, DRC 0; the R19 port-skew miss is gone. Picture: runs/tdec_slice_r22.png.
-- Top: not built on R22 views.
+- Front end: two ECO rounds, the second with nothing to repair; **`SIGNOFF PASS`**, 27 checks, at `1364de9`. Its layout is that of R20 and R21.
+- Slice: two ECO rounds, the first routed after one restart of its route step (DRT-1231 at an untouched reset pin), the second with 336 hold buffers; **`SIGNOFF PASS`**, 27 checks, at `584f7cc`. Picture: runs/tdec_slice_r22.png.
+- Top: global route with no overflow, detailed route and three ECO rounds with no marker (the third had nothing to repair); the final stage read setup +4.0 ps at SS and hold +1.8 ps at FF in the flow's timing. **`SIGNOFF PASS`**, 29 checks, at `fe0f754`, after the crossing's bound in `shift` was set to one shift period (two earlier runs failed `constrained` and `exceptions` on the cross pairs through `scan_en`). Picture: runs/tdec_top_r22.png.
+- Own checks: four-state check, bus latency and scan shift at every level pass at `1ec0509`; flat timing passes at `fe0f754`; the level report fails on the slice's utilization (61.4% against 61%). `make sdc-views` wrote the 18 constraint views from the three sign-off folders.
 
-R21 (runs/r21-rebuild.rst), both partitions rebuilt from synthesis at `ae48845`:
-
-- Front end: **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r21.txt), the layout and figures of R20.
-- Slice: the clock stage delayed the `pipe_clk` tree by three buffers (37.1 ps early to 0.4 ps on placement's estimate); global route with no overflow, detailed route with one marker that the final stage removes. Its ECO stage stopped at its first setup repair with RSZ-0074 and now repeats such a repair without buffering (`a6d5b01`): setup +0.68 ps and hold +5.03 ps in the flow's timing before its reroute. The reroute then stopped with DRT-1231 at an untouched reset pin, and its second attempt held at 1,783 markers from its fifth to its thirteenth iteration and was stopped; no slice layout or sign-off.
-- Top: not built on R21 views. `scan_en` now has a second delay referred to `ring_clk` (`ae48845`), which the top's sign-off in `shift` will time.
-
-R19 (runs/r19-rtl-repairs.rst), both partitions rebuilt from an empty build folder at `6a0905c`:
-
-- Slice: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-slice-r19.txt): setup +2.2 ps at SS, hold +4.52 ps, 44.80 mW (an estimate), IR 0.223%; `clocks` fails on port skew at SS (68.0 ps, 19 of 3,877 port registers early, the tree's skew 141.4 ps), and `record` on timed endpoints and wire length.
-- Front end: **`SIGNOFF FAIL`**, 26 checks passed (runs/signoff-front-end-r19.txt): setup +4.1 ps, hold +4.27 ps, 15.66 mW (an estimate), IR 0.175%; `clocks` fails on one register's clock slew at TT (91.6 ps, hung by the tree builder on a net of 17 leaf buffers), and `record` as the slice's.
-- Top: global route stopped with congestion (GRT-0116, 484 overflowing edges) on the R19 views; no layout, no sign-off.
-- After R19, `59a422c` keeps each partition's RTL-freeze outline, which the R19 floorplans had widened by one site (slice) and three (front end), and `495bc1e` moves registers that the tree builder leaves on branch nets of a partition's clock tree to a leaf net (runs/r19-rtl-repairs.rst, After R19).
-- Front end, R20, rebuilt from its floorplan at `495bc1e`: its sign-off with `--record` (runs/signoff-front-end-r20.txt) passed every check, setup +44.3 ps, hold +4.63 ps, clock slew at TT 54.1 ps, 15.59 mW (an estimate), IR 0.179%, and failed only on its two pending rows, which had nothing left under them and are removed; the second run on the same layout at `a66df7f` is **`SIGNOFF PASS`**, 28 checks (runs/signoff-front-end-r20b.txt).
-- Slice: built on the freeze outline at `300efbc` only to its clock tree, where the new delay at the root of the `pipe_clk` tree (runs/r19-rtl-repairs.rst, The slice's early port registers) took that tree from 37.1 ps before the registers' mean at SS to 0.4 ps on placement's estimate, with three BUFx12f buffers. Whether it holds the port registers within 62.5 ps on the routed slice is not yet known.
-- Not run on R19: flat timing, `make sdc-views` and the own checks other than bus latency (`tb/run_bus_latency.py` passes on the repaired RTL, runs/bus-latency.txt).
-
-R18 (runs/r18-port-registers.rst), on the RTL before the repairs: every level **`SIGNOFF PASS`** (runs/signoff-slice-r18.txt, runs/signoff-front-end-r18.txt, runs/signoff-top-r18b.txt) and FLAT PASS (runs/flat-timing-r18.txt); the partitions are release 1.0's (`46724ae`, runs/release-1.0.rst), whose top failed `clocks` and `record`.
+Earlier runs, failed ones included, are in `runs/runs.rst` and their records. The last layouts signed off before R22 are R18's (runs/r18-port-registers.rst), on the RTL before the R19 repairs, which decodes the 3G sizes of eleven primes wrongly.
 
 Every open item is in `signoff/pending` with its figure and cause, and every run in `runs/runs.rst`.
 
@@ -64,21 +47,22 @@ Every open item is in `signoff/pending` with its figure and cause, and every run
 
 Found by runs or by reasoning, and not yet fixed:
 
-- The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with delay buffers (317 in R17, 107 in release 1.0, 120 in R18). The ring-domain registers should stay with the stations at placement.
+- The register ring's clock tree is mended, not fixed at its cause (review row L11): the placer put nine ring-side crossing registers in the south channel, the tree was rooted beside them, and the top's ECO stage pads the ring leaves with delay buffers (125 on 22 leaves in R22). The ring-domain registers should stay with the stations at placement.
 - The ECO stage runs two rounds at each partition and three at the top, because each round times the cells that it adds without their wires until it routes them; the rounds are fixed in `flow/run.py`, not repeated until hold is met, and a later round leaves hold between 0 and the 5 ps margin as it finds it.
-- The ECO stage runs its threshold-voltage touch-up only when hold at FF is below 0, not below its 5 ps margin (`flow/eco_finish.tcl`), so the front end's ECO left hold at +0.75 ps in the flow's timing (+0.23 ps in sign-off).
-- Flat timing reads hold on the exchange-out buses into the top at 1.6 ps (`u_slice3`) and 1.8 ps (`u_slice0`) at FF on the release layouts (0.7 and 2.3 ps from `u_slice0` and `u_slice1` in R17), where the top's ECO keeps 15 ps through the views: the views read those paths about 13 ps better than the flat netlist.
+- The ECO stage runs its threshold-voltage touch-up only when hold at FF is below 0, not below its 5 ps margin (`flow/eco_finish.tcl`), so the R22 top's ECO left hold at FF at +1.82 ps in the flow's timing (+5.08 ps in sign-off).
+- Flat timing reads the least hold of the whole engine at +4.6 ps at FF, at an SRAM write-data pin inside `u_front`, and the least setup at +3.9 ps at SS inside `u_slice3` (R22), the same as the front end's and the slice's own sign-off figures to 0.1 ps: the engine keeps no margin beyond the partitions' 4 to 5 ps.
 - The slice's clock pin is placed 48 nm wide and narrowed to 24 nm only in the final stage, which joins it to the clock net by hand-placed wire and mends setup by threshold-voltage swaps (review row L7); the ECO stage therefore times the clock net open at the pin. A pin placed 24 nm wide from the pin stage needs a slice rebuild.
 - The partitions' flows read their constraints before any parasitics with two corners loaded, as the top's did (review row L8); only the top's core inputs get the correction. The partitions' own sign-off runs pass hold at every port.
-- The top's registers are clocked about 745 ps after the clock port (R17 level report, mean 744.5 ps), because the slices' own insertion (mean 424.8 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
-- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 102.1 ps on R17.
+- The top's registers are clocked about 780 ps after the clock port (R22 level report, mean 779.0 ps), because the slices' own insertion (mean 459.4 ps) and the feed to the farthest slice are matched by delay buffers at the register tree and at the taps.
+- The slice's gated branches are balanced only coarsely by the tree builder: skew at its registers is 112.8 ps on R22.
 - No flow step holds a partition's port registers near its mean clock arrival: the R19 slice missed port skew at SS (19 registers up to 68.0 ps early), because the tree behind its pipeline clock gate (`pipe_clk`) arrives about 65 ps before the registers' mean (runs/r19-rtl-repairs.rst). The clock stage now delays that tree at its root (`clock_balanced_gates`); the R22 slice passes port skew at 57.6 ps against 62.5 ps, a margin of 4.9 ps.
 - The ECO stage takes the wires off every scan-enable and scan-in net in its first round, and every scan-enable, reset and set net in a later one, and reroutes them, because the incremental detailed route otherwise stops with DRT-1231 at untouched pins of those nets; the cause inside the router is not known. Each such stop costs the route step a restart: in R22 the slice's first round stopped so after 35 minutes and took 151.5 minutes in all, and two attempts at its second round stopped after 25 and 45 minutes (runs/r22-eco-rounds.rst). How much of the wire length the reroutes add was not measured.
 - Repair in the ECO stage can stop with RSZ-0074, where the global routes that it reads from the database reach fewer pins of a net than it has (the R21 slice); the stage then repairs without buffering.
 - The top's flow still stitches its own flops at the east ends of the scan chains, where the register tree has few sinks; since R18 the clock-tree stage moves those on port paths onto clock feeds of their own (3 and 4 buffers in R18) instead of placing them where the tree serves them.
-- runs/signoff.csv holds the R18 top's figures and the partitions' of R22, each recorded by a run with `--record`; `make signoff` runs without it, so the first passing top run on the repaired RTL need `--record` for the figures that the constraint change moved.
+- The routed slice is at 61.4% utilization, over the project's own bound of 61% in `scripts/level_report.py` (the specification fixes 56% at RTL freeze), after the second ECO round's 336 hold buffers (runs/r22-eco-rounds.rst); the own checks therefore fail on it. No run has tried to take it back under the bound.
+- runs/signoff.csv holds the R22 figures of every level, each recorded by a sign-off run with `--record`; `make signoff` runs without it.
 - Surviving mutants: the slice's 20, 91, 95, 97, 105 and 109 and the top's survivors have written reasons in the bench (`tb/tdec_tb.sv`), not new port-level tests.
-- The twelve bench runs take 73 s in all when sign-off starts them together (R19), over the 40 s that sign-off aims at, which makes its gate-level simulation and mutant runs slow (the top's mutants took 1,594 s on three jobs); most of it is the 3G lists of `g3_primes`, about 9 cycles a bit for eleven sizes.
+- The twelve bench runs take 80 s in all when the top's sign-off starts them together (R22), over the 40 s that sign-off aims at, which makes its gate-level simulation and mutant runs slow (the top's mutant check ended 1,853 s into the R22 run); most of it is the 3G lists of `g3_primes`, about 9 cycles a bit for eleven sizes.
 - Power figures rest on typical-only SRAM views with the SRAMs at 1.5 mW: estimates.
 - The scan links' latency is not measured by the bench, which holds `scan_en` low (doc/bus_plan.rst); `scripts/scan_shift.py` shifts a pattern through every chain of the routed levels instead.
 - The port-delay sums, each level timed alone, read the demapper stream at -59.0 ps of setup and the exchange out at -6.9 ps of hold at FF, where flat timing of the same R17 layouts passes them at +19.8 and +0.7 ps (runs/port-delays-final-r17.txt, doc/budgets.rst, Final budgets on the R17 layouts). The partitions' registers are clocked 62 to 80 ps after the top's reference register, which the sums take as zero; the rest of the difference is not analysed.
@@ -122,7 +106,7 @@ After detailed routing, each level has an ECO stage in three steps, each in a se
 
 `make` builds the hand-off views of every level: `build/LEVEL/final.gds`, `final.odb`, `final.def`, `final.v` and `final.spef`, and for every level, the top included, `build/LEVEL/views/LEVEL.lef` and `LEVEL_{slow,typical,fast}.lib` (each corner written in a session of its own; the top's by its stage `16_views`), with the constraints in `constraints/`. Each stage saves `build/LEVEL/N_stage.odb` and runs again only when the content of its inputs changes (`flow/run.py LEVEL --dry` shows which). `build/` is best a link to a folder outside the checkout.
 
-In run R15 (eight threads a level, 15 cores), the slice took 26 minutes from synthesis to global route, 76 minutes of detailed routing and 76 minutes of ECO; the front end took 9 minutes to global route, 16 of detailed routing and 13 of ECO; the top took 10 minutes to its clock tree, 26 of global route, 39 of detailed routing and 25 of ECO. Sign-off took about 25 minutes a partition on four to six cores; at the top its drc check runs last and longest. In run R17 the slice's ECO stage took 70.5 minutes and the front end's 15.6; the top took 1.8 minutes of global placement, 3.7 of clock tree, 29.0 of global route, 32.4 of detailed routing and 30.2, 29.9 and 36.2 for its three ECO rounds, and its sign-off about 35 minutes, of which drc took 34 (runs/signoff-top-r17.txt).
+In run R15 (eight threads a level, 15 cores), the slice took 26 minutes from synthesis to global route, 76 minutes of detailed routing and 76 minutes of ECO; the front end took 9 minutes to global route, 16 of detailed routing and 13 of ECO; the top took 10 minutes to its clock tree, 26 of global route, 39 of detailed routing and 25 of ECO. Sign-off took about 25 minutes a partition on four to six cores; at the top its drc check runs last and longest. In run R17 the slice's ECO stage took 70.5 minutes and the front end's 15.6; the top took 1.8 minutes of global placement, 3.7 of clock tree, 29.0 of global route, 32.4 of detailed routing and 30.2, 29.9 and 36.2 for its three ECO rounds, and its sign-off about 35 minutes, of which drc took 34 (runs/signoff-top-r17.txt). In run R22 (eight threads), the top took 19.0 minutes of global route, 19.5 of detailed routing, 15.8, 14.4 and 0.7 for its three ECO rounds, 0.9 for the final stage and 1.5 for its views; the slice's two ECO rounds took 151.5 and 62.7 minutes; the top's sign-off took 56 minutes on eight jobs, and its drc check ended last, at 3,350 s (runs/r22-eco-rounds.rst).
 
 ## Own checks
 
