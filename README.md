@@ -132,6 +132,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 1,798 s at commit `8bb90aa`, run at the lowest priority beside the slice's ECO stage on 12 threads (924 s at `421074b` on a quieter machine), over the aim of 20 minutes under that load and well within 180.
+It runs the model tests, the four-state check, the write-mask equivalence, `signoff` lock, design, bench, coverage and mutants on the top, the slice flow through global placement with its floorplan check, the synthesis of the front end and the top, and `signoff run --early` on every level. CI runs the slice flow through global placement. CI passed in 1,001 s at commit `24e1680`, from a fresh clone with an empty HOME on an otherwise idle machine, within the aim of 20 minutes (1,696 s at `584f7cc` beside the slice's sign-off).
 
 The sign-off command `signoff` is a tool that the project needs. It is not part of the repository and is never changed by it.
